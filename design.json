@@ -19,21 +19,63 @@
     "rtl/pimc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.138, "target_ns": 8.138}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pimc_tb",
-    "files": ["tb/pimc_tb.sv"],
+    "files": [
+      "tb/pimc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=workload +space=irregular",
+      "+case=workload +bp=random +seed=1",
+      "+case=readback +phase=0",
+      "+case=readback +bp=long +seed=2",
+      "+case=modes +phase=7",
+      "+case=phases +phase=all",
+      "+case=restart +phase=5",
+      "+case=reset_packet",
+      "+case=reset_traffic +phase=1",
+      "+case=limits +phase=6",
+      "+case=idle +phase=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/pimc_func.sdc", "flow/pimc_shift.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/pimc_func.sdc",
+      "flow/pimc_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

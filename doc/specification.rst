@@ -1,0 +1,490 @@
+Nonthaburi-PIMC specification
+=============================
+
+Nonthaburi-PIMC cancels the passive intermodulation (PIM) that two downlink
+carriers leave in the uplink of one receive antenna. It forms a third-order and
+a fifth-order basis signal from the two carriers, aligns them with the PIM path,
+filters them with N adaptive complex coefficients and subtracts the estimate from
+the uplink. The coefficients follow recursive least squares (RLS) with a
+forgetting factor lambda = 1 - 2^-K. The inverse covariance P is kept as 16-bit
+complex mantissas with one shared 6-bit exponent in a flop register file.
+
+The block runs on one clock, ``clk``, at 122.88 MHz. Every stream carries one
+sample in each slot of 8 cycles (15.36 MSPS). The ports, the configuration
+packets and the register map are given in the Nonthaburi-PIMC interface
+description. The reference model is bit-exact to this specification, and its
+results depend only on the order of the words on the three input streams, never
+on their cycle timing.
+
+Parameters
+----------
+
+========== ============================ ==================================
+Symbol     Value                        Meaning
+========== ============================ ==================================
+N          6 to 10, 8 at hand-off       filter taps
+N3         ceil(N/2)                    taps of b3
+N5         floor(N/2)                   taps of b5
+NE         N(N+1)/2 (36 at N = 8)       covariance entries, upper triangle
+RB_DEPTH   2N                           largest readback count
+M          see `Update schedule`_       update interval in samples
+D_MIN      8                            least coarse delay
+D_MAX      504                          largest delay of any delay line
+========== ============================ ==================================
+
+Rounding rule
+-------------
+
+Every rounding point uses one rule, written R(v, s, w). The exact integer v is
+divided by 2^s and rounded to the nearest integer, with ties to even. The
+result is then saturated to the w-bit two's-complement range. A shift s = 0 is
+exact and a negative s is a left shift. A complex value is rounded part by
+part. Where a saturation raises a status flag, the flag is named at the step.
+Right shifts written ``>>`` and the function floor are arithmetic, that is,
+toward minus infinity.
+
+Some steps also use sh(x, a), which is x * 2^a for a >= 0 and floor(x / 2^-a)
+for a < 0. Where a step says that a value is held to 48 bits, it is saturated
+to the 48-bit two's-complement range, part by part.
+
+Number formats
+--------------
+
+============================ ========= ==================== =======================
+Quantity                     Width     Value                Stored in
+============================ ========= ==================== =======================
+carrier and uplink sample    16 + 16   int * 2^-15          stream words
+basis sample b3, b5          16 + 16   int * 2^-15          basis histories
+coefficient w_i              18 + 18   int * 2^-16          active and staged sets
+covariance mantissa m_ij     16 + 16   m * 2^(E-47)         register file
+covariance exponent E        6         0 to 63              sequencer
+pi_i                         18 + 18   pi * 2^(E-48)        vector registers
+gain k_i                     18 + 18   k * 2^(31-z)         vector registers
+error e                      16 + 16   int * 2^-15          output word, snapshot
+============================ ========= ==================== =======================
+
+A sample word carries I in bits 15:0 and Q in bits 31:16. A covariance entry
+holds the real part in bits 15:0 and the imaginary part in bits 31:16. Only the
+upper triangle (i <= j) is stored. Entry (i, j) is at index
+i*N - i*(i-1)/2 + (j - i), and below the diagonal P_ji = conj(P_ij). The
+imaginary part of every diagonal entry is 0 at every write.
+
+Data flow
+---------
+
+The carrier samples are written into their delay lines as they arrive and are
+read back D0 and D1 samples later, so that the pair is aligned. The basis
+generator forms one b3 and one b5 sample from each aligned pair and writes them
+into the basis histories. Each history is read D samples later into a holding
+register. At the first cycle of each filter pass the holding register shifts
+into a short tap window, so the window holds the regressor u(n) for the whole
+pass. The filter computes the cancelled sample from u(n) and the active
+coefficient set. The RLS update engine takes a snapshot of u(n) and e(n) once
+every M samples and computes the next coefficient set and the next P.
+
+Sample indices count from 0 when ``CTRL.run`` rises. Uplink sample 0 is the
+first uplink sample word after the packet that set ``run``. Carrier sample 0 of
+each carrier is its first transfer at or after the transfer of uplink sample 0,
+so carrier sample k belongs with uplink sample k. Carrier samples that transfer
+while ``run`` is low, or before uplink sample 0, are accepted and dropped.
+
+Basis generator
+---------------
+
+For basis index j, x0 is carrier-0 sample j - D0 and x1 is carrier-1 sample
+j - D1, where a sample with a negative index is 0. Let a0, q0 be the I and Q of
+x0 and a1, q1 those of x1. The steps are:
+
+======== ====================================================== =====
+Value    Definition                                             Width
+======== ====================================================== =====
+sq_re    R(a0*a0 - q0*q0, 14, 18)                               18
+sq_im    R(a0*q0, 13, 18)                                       18
+pw       R(a0*a0 + q0*q0 + a1*a1 + q1*q1, 15, 18)               18
+t3_re    R(sq_re*a1 + sq_im*q1, 15, 18)                         18
+t3_im    R(sq_im*a1 - sq_re*q1, 15, 18)                         18
+t5       R(t3 * pw, 15, 18), part by part                       18
+r3, r5   rotator applied to t3 and t5                           exact
+b3       R(r3, 16 - SHIFT3, 16)                                 16
+b5       R(r5, 16 - SHIFT5, 16)                                 16
+======== ====================================================== =====
+
+This gives b3 = x0^2 conj(x1) and b5 = b3 (``|x0|^2 + |x1|^2``), each rotated by its
+own frequency. A saturation at any step of basis sample j, in either basis,
+raises BASIS_SAT. The flag is raised at pass j + D, the first filter pass that
+uses the sample, so that a readback can predict it. The 19 real products of one
+basis sample share three multipliers over the 8-cycle slot.
+
+Each basis has its own rotator. Its phase is phase(j) = (j * FREQ) mod 2^24,
+with FREQ3 for b3 and FREQ5 for b5, so phase(0) = 0 at every rise of ``run``.
+The quarter-wave table holds T[i] = round(32767 sin((pi/2)(i + 0.5)/128)) for
+i = 0 to 127, rounded half away from zero (T[0] = 201, T[127] = 32766). With
+quad = phase[23:22] and idx = phase[21:15]:
+
+====== ============== ==============
+quad   s              c
+====== ============== ==============
+0      T[idx]         T[127-idx]
+1      T[127-idx]     -T[idx]
+2      -T[idx]        -T[127-idx]
+3      -T[127-idx]    T[idx]
+====== ============== ==============
+
+The rotated value is r_re = t_re*c - t_im*s and r_im = t_re*s + t_im*c.
+
+Delay lines and D_MIN
+---------------------
+
+Each delay line holds 512 samples. D0 and D1 range over 0 to D_MAX, and D
+over D_MIN to D_MAX. A value outside its range is clamped by the delay line,
+and the register still reads back the value written. Every location not
+written since ``run`` rose reads 0 (fill mask), because the SRAMs are never
+cleared.
+
+A carrier sample transfers between 0 and 7 cycles after the uplink sample of
+the same index (the carrier window, stated in the integration notes). The pass
+of uplink sample n starts at least one cycle after its transfer, and the pass
+of sample n + D starts at least 8D cycles after the pass of sample n. Basis
+sample n must therefore be in its holding register no later than 8D - 6 cycles
+after carrier sample n transfers. With D = D_MIN = 8, the latency L_b from a
+carrier transfer at the port to the basis sample in the holding register must
+be at most 58 cycles. D_MIN is fixed at 8, which leaves room for a second SRAM
+read and a deeper basis pipeline without a change of interface.
+
+=============================================== ===========
+Figure                                          Cycles
+=============================================== ===========
+limit on L_b at D = D_MIN                       58
+L_b counted from the RTL                        open
+=============================================== ===========
+
+Regressor and filter
+--------------------
+
+At pass n the regressor is u_i = b3(n - D - i) for i = 0 to N3-1 and
+u_(N3+i) = b5(n - D - i) for i = 0 to N5-1, where a basis sample with a negative
+index is 0. The filter forms the exact sum y = sum_i conj(w_i) u_i over the
+active set, and the output word is e = R(d * 2^16 - y, 16, 16), where d is the
+uplink sample. While ``CTRL.run`` is low the output word is d, unchanged.
+Every uplink sample word gives exactly one output sample word.
+
+The filter pass of sample n starts when d(n) leaves the uplink skid register.
+Passes start at least 8 cycles apart for every N.
+
+RLS update
+----------
+
+An update takes its snapshot at pass s: u = u(s), e = e(s), K = ``CTRL.K`` (K
+values below 4 are used as 4), and div = (E < CEIL), with E and CEIL as they are
+at the snapshot. All sums are exact integers.
+
+1. pi. acc_i = sum_j Pt_ij u_j, where Pt_ij = m_ij for i <= j and
+   conj(m_ji) for i > j. Then pi_i = R(acc_i, 14, 18). A saturation raises
+   PI_SAT.
+
+2. gamma. q = sum_i Re(conj(u_i) pi_i) and
+   G = q * 2^16 + (2^16 - 2^(16-K)) * 2^(63-E), so gamma = G * 2^(E-79).
+   If G < 2^(75-E) (gamma below 2^-4), GAMMA_FLOOR is raised, steps 3 to 5
+   are skipped, P is reloaded to its initial diagonal and the staged set is
+   the active set.
+
+   Otherwise the reciprocal is formed as follows. z = floor(log2 G) and
+   gm = floor(G * 2^(17-z)), which lies in [2^17, 2^18). With t = gm[16:11],
+   the seed is y0 = round(2^24 / (129 + 2t)), rounded half up (a 64-entry
+   table of 18-bit values, y0[0] = 130056, y0[63] = 65793). Then
+   p = gm * y0, t2 = 2^35 - p and y = R(y0 * t2, 34, 18). The relative error
+   of y * gm / 2^34 is below 1e-4.
+
+3. Gain. k_i = R(pi_i * y, 17, 18), a complex value times a real one. The gain
+   is k_i * 2^(31-z). It cannot saturate, because y < 2^17.
+
+4. Covariance. For every stored entry (i <= j), W_ij = m_ij * 2^20 -
+   sh(k_i conj(pi_j), 50 - z), where the shifted product and W_ij are each held
+   to 48 bits. The imaginary part of W_ii is set to 0 first.
+
+   When div is true, L(W) = W + floor(W/2^K) + floor(W/2^2K) + floor(W/2^3K),
+   part by part. When div is false, L(W) = W and DIV_SKIP is raised.
+
+   V is the largest real part of L(W_ii). If V <= 0, COV_INDEF is raised and P
+   is reloaded to its initial diagonal, while step 5 still runs. Otherwise
+   d = floor(log2 V) - 34 and E' = E + d, clamped to 0 to 63, with d then set to
+   E' - E. Every entry is written as m'_ij = R(L(W_ij), 20 + d, 16), with the
+   diagonal imaginary part 0, and E becomes E'. A saturation raises COV_SAT.
+
+5. Coefficients. w'_i = R(w_i * 2^20 + sh(k_i conj(e), 52 - z), 20, 18), where
+   the shifted product and the sum are each held to 48 bits and w_i is the
+   active set. A saturation raises W_SAT. The result is written to the staged
+   set.
+
+The initial diagonal is m_ii = INIT_M, taken as a signed 16-bit value, with 0
+off the diagonal and E = INIT_E. INIT_M must be positive for normal operation.
+
+A negative INIT_M is the one way from the ports to a gamma below the floor in
+normal traffic (the limits case does it). The first update finds q < 0, raises
+GAMMA_FLOOR and reloads P, so every later update does the same and w stays 0.
+While the regressor is still 0, the same setting reaches COV_INDEF instead,
+because the diagonal of W is negative. INIT_M = 0 gives COV_INDEF at every
+update.
+
+COV_SAT can only come from rounding, because the largest diagonal mantissa lies
+in [2^14, 2^15) after renormalization and no off-diagonal entry of a positive
+definite P exceeds it. A diagonal value within half an LSB of 2^15 rounds up to
+it and saturates.
+
+Update schedule
+---------------
+
+After ``run`` rises, pass 0 takes a snapshot. The update of snapshot s commits
+its staged set and its flags at pass s + M, and the next snapshot is taken at
+the same pass. At a commit pass the commit takes place before the filter of
+that pass reads w, so that pass uses the new set. If an update has not ended by
+pass s + M, the commit and the next snapshot wait for the first pass that finds
+it ended, and OVERRUN is raised. With the schedule below this does not happen
+at full rate.
+
+The update is counted in multiply operations issued to the MAC units:
+
+===================== ==========================
+Phase                 Operations
+===================== ==========================
+1, pi = P u           N^2
+2, gamma              N, then the reciprocal
+3, gain               N
+4, covariance         N(N+1)/2
+5, coefficients       N
+===================== ==========================
+
+M is the least interval whose 8M cycles hold the update, counted from the
+first cycle of the snapshot pass to the last covariance or coefficient write,
+while the filter keeps its priority on ``u_mac0`` at full stream rate. Cells
+marked open are filled from the RTL's counted schedule.
+
+==== ====== ======================== ============ ============
+N    ops    cycles, RTL schedule     M, samples   8M, cycles
+==== ====== ======================== ============ ============
+6    75     open                     12           96
+7    98     open                     16           128
+8    124    open                     20           160
+9    153    open                     27           216
+10   185    open                     35           280
+==== ====== ======================== ============ ============
+
+The workload prints the longest update as ``FIGURE update_cycles``. It is read
+from UPDATE_CYCLES, which counts from the first cycle of the snapshot pass to
+the last covariance or coefficient write.
+
+Modes
+-----
+
+Freeze, re-initialize and a new K take effect at snapshots, never inside an
+update.
+
+``CTRL.freeze`` set
+    At the first scheduled snapshot after the packet, the pending update
+    commits and no snapshot is taken. No snapshot is taken while freeze is
+    set. When freeze is cleared, the first pass after the packet takes a
+    snapshot. Freeze set and cleared again before the scheduled snapshot has
+    no effect.
+
+``CTRL.reinit`` written 1
+    The request is held until the first snapshot after the packet. There the
+    staged set is discarded, P is reloaded to its initial diagonal, the active
+    set is kept, and the new update starts from the reloaded P. While frozen
+    the request waits for the snapshot that follows the unfreeze. The bit reads
+    0.
+
+``CTRL.K``
+    Latched at each snapshot. Values 0 to 3 are used as 4.
+
+``CTRL.run`` rising
+    The sample counts restart at 0, and the tap windows, holding registers,
+    fill masks, rotator phases, snapshot and staged set clear. P is reloaded to
+    its initial diagonal, w becomes 0, UPDATE_COUNT and UPDATE_CYCLES become 0
+    and EXPONENT becomes INIT_E. Every update, MAC operation, basis sample and
+    SRAM read in flight is discarded.
+
+``CTRL.run`` falling
+    The update in flight is aborted as above and the uplink passes through.
+    The active set and STATUS are kept.
+
+A discarded or aborted update never commits, so its flags never join STATUS and
+UPDATE_COUNT does not count it. EXPONENT changes only at a commit and at a rise
+of ``run``, so a re-initialize leaves it until the next commit.
+
+Concurrent requests
+-------------------
+
+Every place where two requests can meet on one address or resource is listed
+here with its outcome.
+
+============================================ ===============================================
+Requests                                     Outcome
+============================================ ===============================================
+both file write ports on one entry           never issued by the sequencer, and asserted
+                                             against in ``pimc_cov_file``
+file read and write of one entry, one cycle  the read returns the old value
+file read port claimed twice                 cannot happen, because every MAC owns its two
+                                             read ports and its write port
+filter and update on ``u_mac0``              the filter wins, and the update issues single
+                                             operations only in idle cycles
+configuration word and an update in flight   a register write takes effect at its word.
+                                             K, freeze and reinit wait for the next snapshot,
+                                             run-locked registers are refused while ``run`` is
+                                             high, and ``run`` cleared aborts the update
+readback and a commit                        the reply is copied into the readback buffer in
+                                             the cycle its request word is registered, so it
+                                             shows the state after the last uplink sample
+                                             ahead of the request, and a later commit does not
+                                             change it
+two read requests                            one reply is outstanding at a time. A request
+                                             that arrives while any word of the previous reply
+                                             has not entered the output FIFO is discarded and
+                                             raises READ_DROPPED
+cancelled sample and readback at the output  the sample enters the FIFO first. A readback word
+                                             enters only while two FIFO entries are free and
+                                             no sample enters in that cycle. A sample that
+                                             finds the FIFO full is dropped and counted
+flag raised and STATUS cleared, one word     the clear acts on every flag raised by words ahead
+                                             of it in the uplink stream, never on a later one.
+                                             Within one cycle a set wins over a clear
+sample dropped and DROP_COUNT written        the drop is counted after the clear
+============================================ ===============================================
+
+The outcome of a readback and of every update is therefore fixed by the order
+of the words on the three streams. The fields that depend on cycle timing are
+STATUS bits 7, 9 and 10, DROP_COUNT and UPDATE_CYCLES, and the testbench does
+not compare them.
+
+Latency
+-------
+
+An uplink word leaves as a cancelled sample 14 cycles after it enters, against
+a limit of 16, when the output is not held by backpressure.
+
+============================================ ======
+Step                                         Cycles
+============================================ ======
+uplink skid register                         1
+N filter issues on ``u_mac0``                8
+operand, product and accumulate              3
+error, round and saturate                    1
+output register                              1
+total                                        14
+============================================ ======
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the two-flop
+``pimc_reset_sync``. It must be held low for at least 2 cycles of ``clk``. The
+assertion clears every control and valid register at once, so the length only
+has to cover the synchronizer, which needs two clock edges with ``rst_n`` low
+to hold its output low through the release. Every TREADY is low from the
+assertion until the first cycle after the synchronized release, and the first
+word may be accepted in that cycle.
+
+Reset returns every register to its reset value and ``run`` to 0, and the
+parser discards configuration words until the next header. The coefficient
+sets and the covariance file have no reset, and the SRAMs are not cleared. The
+W_I, W_Q and EXPONENT registers are undefined until ``run`` first rises, and
+the testbench does not compare them before then. An update, a reply or
+a sample in flight at the assertion is lost. The block has one clock and one
+reset, so no domain is reset alone.
+
+Clocking and test
+-----------------
+
+``clk`` comes from the chip's sample-clock PLL. Registers are gated in groups
+through ``pimc_clock_gate``, one gate for each file entry, each vector
+register, each tap window, each pipeline stage and the configuration registers.
+The gates take their test enable from ``scan_en``. The SRAM read data is
+captured two cycles after the read (a multicycle path of 2), and no access
+follows a read in the next cycle, because ``A_DOUT`` holds only until the next
+read.
+
+Full scan uses eight chains of about 600 flops each, stitched by placement.
+Shift runs at 25 MHz. The synchronizer flops stay out of the chains, and
+``rst_n`` is held high during shift.
+
+======= ============= ===========================
+Mode    Period        Use
+======= ============= ===========================
+func    8.138 ns      functional, 122.88 MHz
+shift   40 ns         scan shift, 25 MHz
+======= ============= ===========================
+
+Floorplan
+---------
+
+The core is about 1,480 x 1,140 um at 52% utilization, sized from about
+32,000 cells at N = 8 (about 615,000 um^2 of standard cells after scan).
+Utilization is the standard-cell area after scan insertion and before the clock
+tree, over the core less the keep-out and the SRAMs with their halos. These
+figures are estimates until the first synthesis replaces them.
+
+The keep-out covers the north-east corner, 30% of the die width by 25% of its
+height, and holds no cells, straps or routing on any layer. The carrier SRAMs
+(``u_dl_tx0``, ``u_dl_tx1``) sit on the north edge west of the keep-out with
+their pins facing south, and the carrier ports enter between them. The basis
+SRAMs (``u_dl_b3``, ``u_dl_b5``) sit on the south edge, mirrored so that their
+pins face north. The register file and both MAC units form one placement region
+on the west side, between the uplink and output ports, of at most two fifths of
+the core. The vector registers and the sequencer are placed beside it. The
+basis generator lies between the two pairs of SRAMs, and the tap windows
+between the basis SRAMs and the region.
+
+Signals route on Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
+straps and TopMetal1 straps, and static IR drop stays within 3% on each rail.
+
+Test vectors
+------------
+
+The reference model writes one folder for each case under ``tests/cases``. All
+files hold hexadecimal words, one a line.
+
+============ ====== ==============================================================
+File         Digits Content
+============ ====== ==============================================================
+ul.mem       9      uplink words {tlast, tuser[1:0], tdata[31:0]}
+tx0.mem      8      carrier-0 words, line k with the k-th sample word of ul.mem
+tx1.mem      8      carrier-1 words, the same way
+out.mem      8      expected output sample words (TUSER = 0) in order
+rb.mem       9      expected readback words {tlast, tuser[1:0], tdata[31:0]}, echo
+                    headers included
+rb_mask.mem  8      for each readback word, the data bits that are compared
+reset.mem    8      index of the ul.mem word before which reset is asserted for
+                    its minimum length, FFFFFFFF for none
+count.mem    8      four lines: ul words, carrier words, out words, rb words
+============ ====== ==============================================================
+
+Every sample word of ul.mem has a carrier line, whether ``run`` is high or low.
+The testbench sends carrier k at a chosen phase of 0 to 7 cycles after uplink
+sample k. Configuration words are offered back to back, and sample words no
+faster than one per 8 cycles (spacing 8, or 9 and 7 in turn). When a case has a
+reset, out.mem and rb.mem hold only what follows it. A read request that
+expects a reply follows the previous one by at least four sample words. A read
+request placed directly behind another is discarded by the block, and the
+expected replies leave it out.
+
+============== ==== ===============================================================
+Case           N    Content
+============== ==== ===============================================================
+workload       8    two carriers at -12 dBFS, synthetic PIM path, status and
+                    coefficient readback at the end
+readback       8    register and coefficient reads at every offset in the update
+                    interval, and a request directly behind another
+modes          8    freeze, unfreeze, reinit and K changes at every offset, reinit
+                    while frozen
+phases         8    a run start at D = D_MIN, replayed at carrier phases 0 to 7
+restart        8    run cleared, a delay written and run set, back to back, at
+                    every third offset of the interval
+reset_packet   8    reset between a write header and its data word
+reset_traffic  8    reset during an update, with a configuration packet as the first
+                    word after release
+limits         8    format extremes, every malformed packet, clamped delays and the
+                    flags they raise
+idle           8    carriers idle until the exponent reaches COV_CEIL at K = 4, then
+                    traffic again
+workload_n6    6    short workload
+workload_n10   10   short workload
+============== ==== ===============================================================

@@ -1,0 +1,61 @@
+#!/bin/sh
+# The bench of design.json may not override a parameter, so each size is built from a copy of the RTL
+# whose top has its default N changed. Usage: scripts/run_taps.sh [N ...], default 6 and 10.
+set -eu
+
+cd "$(dirname "$0")/.."
+sizes=${*:-6 10}
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+failed=""
+for taps in $sizes; do
+  work=build/taps/n$taps
+  rm -rf "$work"
+  mkdir -p "$work/rtl"
+
+  # copy of the RTL with the top's default N
+  copies=""
+  for file in $rtl; do
+    cp "$file" "$work/rtl/"
+    copies="$copies $work/rtl/$(basename "$file")"
+  done
+  sed -E -i "s/(parameter[[:space:]]+(int[[:space:]]+(unsigned[[:space:]]+)?)?N[[:space:]]*=[[:space:]]*)8\b/\1$taps/" \
+    "$work/rtl/pimc.sv"
+  changed=$(diff rtl/pimc.sv "$work/rtl/pimc.sv" | grep -c '^>' || true)
+  if [ "$changed" -ne 1 ]; then
+    echo "run_taps: expected one line 'parameter ... N = 8' in rtl/pimc.sv, changed $changed" >&2
+    exit 1
+  fi
+
+  # the kit's cell model needs specify-delayed nets, which Verilator leaves undriven
+  cat > "$work/models.sv" <<'EOF'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+EOF
+
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 2 \
+    --top-module pimc_tb --Mdir "$work/obj" -o bench \
+    "$work/models.sv" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    $copies $bench > "$work/build.log" 2>&1 || { echo "run_taps: N = $taps does not build, see $work/build.log" >&2; exit 1; }
+
+  "$work/obj/bench" "+case=workload_n$taps" "+taps=$taps" "+period_ns=$period" > "$work/run.log" 2>&1 || true
+  grep '^FIGURE\|^ERROR\|^summary\|^BENCH' "$work/run.log" | sed "s/^/N = $taps: /"
+  verdict=$(grep -v '^- \|^FIGURE ' "$work/run.log" | grep . | tail -n 1)
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed="$failed $taps"
+  fi
+done
+
+if [ -n "$failed" ]; then
+  echo "run_taps: failed at N =$failed"
+  exit 1
+fi
+echo "run_taps: passed at N = $sizes"
