@@ -1,0 +1,513 @@
+module pimc_cmac #(
+  parameter bit SECOND_ACC = 1'b0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               flush,
+
+  input  logic               issue_valid,
+  input  logic [2:0]         issue_kind,
+  input  logic               issue_first,
+  input  logic               issue_last,
+  input  logic               issue_conj,
+  input  logic [5:0]         issue_tag,
+  input  logic [35:0]        a_operand,
+  input  logic [35:0]        b_operand,
+  input  logic               b_from_file,
+  input  logic [31:0]        file_word,
+
+  input  logic [31:0]        addend_word,
+  input  logic [35:0]        addend_vector,
+
+  input  logic               inject_valid,
+  input  logic [5:0]         inject_tag,
+  input  logic signed [48:0] inject_value,
+
+  input  logic signed [6:0]  entry_shift,
+  input  logic signed [6:0]  coef_shift,
+  input  logic               divide,
+  input  logic [3:0]         divide_step,
+  input  logic signed [6:0]  round_shift,
+
+  output logic signed [39:0] acc_re,
+  output logic signed [39:0] acc_im,
+  output logic signed [39:0] acc2_re,
+  output logic signed [39:0] acc2_im,
+
+  output logic               chain_valid,
+  output logic [2:0]         chain_kind,
+  output logic [5:0]         chain_tag,
+  output logic [35:0]        pi_value,
+  output logic               pi_sat,
+
+  output logic               gain_valid,
+  output logic [5:0]         gain_tag,
+  output logic [35:0]        gain_value,
+
+  output logic               coef_valid,
+  output logic [5:0]         coef_tag,
+  output logic [35:0]        coef_value,
+  output logic               coef_sat,
+
+  output logic               diag_valid,
+  output logic [5:0]         diag_tag,
+  output logic signed [48:0] diag_value,
+
+  output logic               write_valid,
+  output logic [5:0]         write_addr,
+  output logic [31:0]        write_data,
+  output logic               write_sat
+);
+
+  localparam logic [2:0] KIND_FILTER = 3'd0;
+  localparam logic [2:0] KIND_PI     = 3'd1;
+  localparam logic [2:0] KIND_GAMMA  = 3'd2;
+  localparam logic [2:0] KIND_GAIN   = 3'd3;
+  localparam logic [2:0] KIND_DIAG   = 3'd4;
+  localparam logic [2:0] KIND_ENTRY  = 3'd5;
+  localparam logic [2:0] KIND_COEF   = 3'd6;
+
+  localparam logic signed [47:0] WIDE_MAX = {1'b0, {47{1'b1}}};
+  localparam logic signed [47:0] WIDE_MIN = {1'b1, {47{1'b0}}};
+
+  // R(value, shift, 18) with ties to even, result in [17:0] and saturation in [18]
+  function automatic logic [18:0] round18(input logic signed [63:0] value, input int shift);
+    logic signed [63:0] quot;
+    logic               half;
+    logic               sticky;
+    logic signed [63:0] result;
+    logic               up;
+    quot = value >>> shift;
+    half = (shift > 0) ? value[shift-1] : 1'b0;
+    sticky = 1'b0;
+    for (int b = 0; b < 62; b++) begin
+      if (b < shift - 1) begin
+        sticky = sticky | value[b];
+      end
+    end
+    up = half & (sticky | quot[0]);
+    result = quot + {63'd0, up};
+    if (result > 64'sd131071) begin
+      round18 = {1'b1, 18'h1ffff};
+    end else if (result < -64'sd131072) begin
+      round18 = {1'b1, 18'h20000};
+    end else begin
+      round18 = {1'b0, result[17:0]};
+    end
+  endfunction
+
+  // R(value, shift, 16) for shift 0..47, one barrel gives the quotient and the half bit
+  function automatic logic [16:0] round16(input logic signed [62:0] value, input logic [5:0] shift);
+    logic signed [63:0] moved;
+    logic [62:0]        below;
+    logic               sticky;
+    logic               up;
+    logic               fits;
+    logic [17:0]        top;
+    moved = $signed({value, 1'b0}) >>> shift;
+    below = ~({63{1'b1}} << shift) >> 1;
+    sticky = |(value & below);
+    up = moved[0] & (sticky | moved[1]);
+    fits = moved[63:17] == {47{moved[17]}};
+    top = moved[18:1] + {17'd0, up};
+    if (!fits || top[17:15] != {3{top[15]}}) begin
+      round16 = moved[63] ? {1'b1, 16'h8000} : {1'b1, 16'h7fff};
+    end else begin
+      round16 = {1'b0, top[15:0]};
+    end
+  endfunction
+
+  // shifts by amount (-28..40) and saturates to 48 bits, flooring on a right shift
+  function automatic logic signed [47:0] align(input logic signed [36:0] value, input logic signed [6:0] amount);
+    logic signed [76:0] wide;
+    logic [6:0]         right;
+    wide = {value, 40'd0};
+    right = 7'(7'sd40 - amount);
+    wide = wide >>> right;
+    if (wide > 77'(WIDE_MAX)) begin
+      align = WIDE_MAX;
+    end else if (wide < 77'(WIDE_MIN)) begin
+      align = WIDE_MIN;
+    end else begin
+      align = wide[47:0];
+    end
+  endfunction
+
+  function automatic logic signed [47:0] saturate48(input logic signed [49:0] value);
+    if (value > 50'(WIDE_MAX)) begin
+      saturate48 = WIDE_MAX;
+    end else if (value < 50'(WIDE_MIN)) begin
+      saturate48 = WIDE_MIN;
+    end else begin
+      saturate48 = value[47:0];
+    end
+  endfunction
+
+  // W + floor(W/2^K) + floor(W/2^2K) + floor(W/2^3K), with step = K - 4
+  function automatic logic signed [48:0] forget(input logic signed [47:0] value, input logic [3:0] step);
+    logic signed [43:0] first;
+    logic signed [39:0] second;
+    logic signed [35:0] third;
+    first = 44'(value >>> 4) >>> step;
+    second = 40'(value >>> 8) >>> {step, 1'b0};
+    third = 36'(value >>> 12) >>> (6'(step) + {1'b0, step, 1'b0});
+    forget = 49'(value) + 49'(first) + 49'(second) + 49'(third);
+  endfunction
+
+  // operand stage
+  logic              s0_valid;
+  logic [2:0]        s0_kind;
+  logic              s0_first;
+  logic              s0_last;
+  logic              s0_conj;
+  logic [5:0]        s0_tag;
+  logic signed [17:0] s0_a_re;
+  logic signed [17:0] s0_a_im;
+  logic signed [17:0] s0_b_re;
+  logic signed [17:0] s0_b_im;
+  logic              s0_clk;
+
+  logic [35:0] b_select;
+
+  assign b_select = b_from_file ? {{2{file_word[31]}}, file_word[31:16], {2{file_word[15]}}, file_word[15:0]} : b_operand;
+
+  pimc_clock_gate u_gate_s0 (
+    .clk(clk),
+    .en(issue_valid),
+    .test_en(scan_en),
+    .gclk(s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    s0_kind <= issue_kind;
+    s0_first <= issue_first;
+    s0_last <= issue_last;
+    s0_conj <= issue_conj;
+    s0_tag <= issue_tag;
+    s0_a_re <= a_operand[17:0];
+    s0_a_im <= a_operand[35:18];
+    s0_b_re <= b_select[17:0];
+    s0_b_im <= b_select[35:18];
+  end
+
+  // half products, multiplier split at bit 9
+  logic              s1_valid;
+  logic [2:0]        s1_kind;
+  logic              s1_first;
+  logic              s1_last;
+  logic              s1_conj;
+  logic [5:0]        s1_tag;
+  logic signed [26:0] s1_rr_hi;
+  logic signed [26:0] s1_rr_lo;
+  logic signed [26:0] s1_ii_hi;
+  logic signed [26:0] s1_ii_lo;
+  logic signed [26:0] s1_ri_hi;
+  logic signed [26:0] s1_ri_lo;
+  logic signed [26:0] s1_ir_hi;
+  logic signed [26:0] s1_ir_lo;
+  logic              s1_clk;
+
+  logic signed [8:0] b_re_hi;
+  logic signed [9:0] b_re_lo;
+  logic signed [8:0] b_im_hi;
+  logic signed [9:0] b_im_lo;
+
+  assign b_re_hi = s0_b_re[17:9];
+  assign b_re_lo = {1'b0, s0_b_re[8:0]};
+  assign b_im_hi = s0_b_im[17:9];
+  assign b_im_lo = {1'b0, s0_b_im[8:0]};
+
+  pimc_clock_gate u_gate_s1 (
+    .clk(clk),
+    .en(s0_valid),
+    .test_en(scan_en),
+    .gclk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_kind <= s0_kind;
+    s1_first <= s0_first;
+    s1_last <= s0_last;
+    s1_conj <= s0_conj;
+    s1_tag <= s0_tag;
+    s1_rr_hi <= 27'(s0_a_re * b_re_hi);
+    s1_rr_lo <= 27'(s0_a_re * b_re_lo);
+    s1_ii_hi <= 27'(s0_a_im * b_im_hi);
+    s1_ii_lo <= 27'(s0_a_im * b_im_lo);
+    s1_ri_hi <= 27'(s0_a_re * b_im_hi);
+    s1_ri_lo <= 27'(s0_a_re * b_im_lo);
+    s1_ir_hi <= 27'(s0_a_im * b_re_hi);
+    s1_ir_lo <= 27'(s0_a_im * b_re_lo);
+  end
+
+  // complex combine
+  logic              s2_valid;
+  logic [2:0]        s2_kind;
+  logic              s2_first;
+  logic              s2_last;
+  logic [5:0]        s2_tag;
+  logic signed [36:0] s2_re;
+  logic signed [36:0] s2_im;
+  logic              s2_clk;
+
+  logic signed [36:0] combine_re;
+  logic signed [36:0] combine_im;
+  logic [36:0]        flip_re;
+  logic [36:0]        flip_im;
+
+  // the subtracted product is inverted with two carry-ins, so each part is one adder tree
+  assign flip_re = {37{!s1_conj}};
+  assign flip_im = {37{s1_conj}};
+  assign combine_re = (37'(s1_rr_hi) <<< 9) + 37'(s1_rr_lo) + ((37'(s1_ii_hi) <<< 9) ^ flip_re) + (37'(s1_ii_lo) ^ flip_re)
+                + {35'd0, !s1_conj, 1'b0};
+  assign combine_im = (37'(s1_ir_hi) <<< 9) + 37'(s1_ir_lo) + ((37'(s1_ri_hi) <<< 9) ^ flip_im) + (37'(s1_ri_lo) ^ flip_im)
+                + {35'd0, s1_conj, 1'b0};
+
+  pimc_clock_gate u_gate_s2 (
+    .clk(clk),
+    .en(s1_valid),
+    .test_en(scan_en),
+    .gclk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_kind <= s1_kind;
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_tag <= s1_tag;
+    s2_re <= combine_re;
+    s2_im <= combine_im;
+  end
+
+  // accumulate, or align a single op
+  logic        s2_chain;
+  logic        s2_filter2;
+  logic        s2_single;
+  logic        s3_valid;
+  logic [2:0]  s3_kind;
+  logic [5:0]  s3_tag;
+  logic signed [47:0] s3_re;
+  logic signed [47:0] s3_im;
+  logic [35:0] s3_addend;
+  logic        s3_clk;
+  logic        acc_clk;
+  logic        chain_done;
+
+  assign s2_filter2 = SECOND_ACC && s2_kind == KIND_FILTER;
+  assign s2_chain = s2_valid && !s2_filter2 && (s2_kind == KIND_FILTER || s2_kind == KIND_PI || s2_kind == KIND_GAMMA);
+  assign s2_single = s2_valid && (s2_kind == KIND_DIAG || s2_kind == KIND_ENTRY || s2_kind == KIND_COEF);
+
+  pimc_clock_gate u_gate_acc (
+    .clk(clk),
+    .en(s2_chain),
+    .test_en(scan_en),
+    .gclk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (s2_first) begin
+      acc_re <= 40'(s2_re);
+      acc_im <= 40'(s2_im);
+    end else begin
+      acc_re <= acc_re + 40'(s2_re);
+      acc_im <= acc_im + 40'(s2_im);
+    end
+  end
+
+  if (SECOND_ACC) begin : g_acc2
+    logic acc2_clk;
+
+    pimc_clock_gate u_gate_acc2 (
+      .clk(clk),
+      .en(s2_valid && s2_filter2),
+      .test_en(scan_en),
+      .gclk(acc2_clk)
+    );
+
+    always_ff @(posedge acc2_clk) begin
+      if (s2_first) begin
+        acc2_re <= 40'(s2_re);
+        acc2_im <= 40'(s2_im);
+      end else begin
+        acc2_re <= acc2_re + 40'(s2_re);
+        acc2_im <= acc2_im + 40'(s2_im);
+      end
+    end
+  end else begin : g_no_acc2
+    assign acc2_re = '0;
+    assign acc2_im = '0;
+  end
+
+  pimc_clock_gate u_gate_s3 (
+    .clk(clk),
+    .en(s2_single),
+    .test_en(scan_en),
+    .gclk(s3_clk)
+  );
+
+  // the addend is read in this cycle, three cycles after issue
+  always_ff @(posedge s3_clk) begin
+    s3_kind <= s2_kind;
+    s3_tag <= s2_tag;
+    if (s2_kind == KIND_COEF) begin
+      s3_re <= align(s2_re, coef_shift);
+      s3_im <= align(s2_im, coef_shift);
+      s3_addend <= addend_vector;
+    end else begin
+      s3_re <= align(s2_re, entry_shift);
+      s3_im <= align(s2_im, entry_shift);
+      s3_addend <= {{2{addend_word[31]}}, addend_word[31:16], {2{addend_word[15]}}, addend_word[15:0]};
+    end
+  end
+
+  // chain results
+  logic [18:0] pi_re_round;
+  logic [18:0] pi_im_round;
+  logic [18:0] gain_re_round;
+  logic [18:0] gain_im_round;
+
+  assign chain_valid = chain_done;
+  assign pi_re_round = round18(64'(acc_re), 14);
+  assign pi_im_round = round18(64'(acc_im), 14);
+  assign pi_value = {pi_im_round[17:0], pi_re_round[17:0]};
+  assign pi_sat = pi_re_round[18] | pi_im_round[18];
+
+  // gains leave straight from the combine register
+  assign gain_valid = s2_valid && s2_kind == KIND_GAIN;
+  assign gain_tag = s2_tag;
+  assign gain_re_round = round18(64'(s2_re), 17);
+  assign gain_im_round = round18(64'(s2_im), 17);
+  assign gain_value = {gain_im_round[17:0], gain_re_round[17:0]};
+
+  // addend and saturation
+  logic        s4_valid;
+  logic [2:0]  s4_kind;
+  logic [5:0]  s4_tag;
+  logic signed [47:0] s4_re;
+  logic signed [47:0] s4_im;
+  logic        s4_clk;
+
+  logic signed [49:0] base_re;
+  logic signed [49:0] base_im;
+  logic signed [49:0] sum_re;
+  logic signed [49:0] sum_im;
+
+  assign base_re = 50'($signed(s3_addend[17:0])) <<< 20;
+  assign base_im = 50'($signed(s3_addend[35:18])) <<< 20;
+  assign sum_re = (s3_kind == KIND_COEF) ? base_re + 50'(s3_re) : base_re - 50'(s3_re);
+  assign sum_im = (s3_kind == KIND_COEF) ? base_im + 50'(s3_im) : base_im - 50'(s3_im);
+
+  pimc_clock_gate u_gate_s4 (
+    .clk(clk),
+    .en(s3_valid),
+    .test_en(scan_en),
+    .gclk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_kind <= s3_kind;
+    s4_tag <= s3_tag;
+    s4_re <= saturate48(sum_re);
+    if (s3_kind == KIND_DIAG) begin
+      s4_im <= '0;
+    end else begin
+      s4_im <= saturate48(sum_im);
+    end
+  end
+
+  // coefficient results
+  logic [18:0] coef_re_round;
+  logic [18:0] coef_im_round;
+
+  assign coef_valid = s4_valid && s4_kind == KIND_COEF;
+  assign coef_tag = s4_tag;
+  assign coef_re_round = round18(64'(s4_re), 20);
+  assign coef_im_round = round18(64'(s4_im), 20);
+  assign coef_value = {coef_im_round[17:0], coef_re_round[17:0]};
+  assign coef_sat = coef_re_round[18] | coef_im_round[18];
+
+  // division by lambda, or a held diagonal value
+  logic        s4_entry;
+  logic        s5_valid;
+  logic        s5_diag;
+  logic [5:0]  s5_tag;
+  logic signed [48:0] s5_re;
+  logic signed [48:0] s5_im;
+  logic        s5_clk;
+
+  assign s4_entry = s4_valid && (s4_kind == KIND_DIAG || s4_kind == KIND_ENTRY);
+
+  pimc_clock_gate u_gate_s5 (
+    .clk(clk),
+    .en(s4_entry || inject_valid),
+    .test_en(scan_en),
+    .gclk(s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    if (inject_valid) begin
+      s5_diag <= 1'b0;
+      s5_tag <= inject_tag;
+      s5_re <= inject_value;
+      s5_im <= '0;
+    end else begin
+      s5_diag <= s4_kind == KIND_DIAG;
+      s5_tag <= s4_tag;
+      if (divide) begin
+        s5_re <= forget(s4_re, divide_step);
+        s5_im <= forget(s4_im, divide_step);
+      end else begin
+        s5_re <= 49'(s4_re);
+        s5_im <= 49'(s4_im);
+      end
+    end
+  end
+
+  assign diag_valid = s5_valid && s5_diag;
+  assign diag_tag = s5_tag;
+  assign diag_value = s5_re;
+
+  // write-back, shift range -14..33 taken as 0..47 on the value scaled by 2^14
+  logic [5:0]  write_shift;
+  logic [16:0] write_re_round;
+  logic [16:0] write_im_round;
+
+  assign write_shift = 6'(round_shift + 7'sd14);
+  assign write_re_round = round16(63'(s5_re) <<< 14, write_shift);
+  assign write_im_round = round16(63'(s5_im) <<< 14, write_shift);
+  assign write_valid = s5_valid && !s5_diag;
+  assign write_addr = s5_tag;
+  assign write_data = {write_im_round[15:0], write_re_round[15:0]};
+  assign write_sat = write_re_round[16] | write_im_round[16];
+
+  // valid and chain tracking, a flush keeps the filter ops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      chain_done <= 1'b0;
+      chain_kind <= KIND_FILTER;
+      chain_tag <= '0;
+    end else begin
+      s0_valid <= issue_valid && !(flush && issue_kind != KIND_FILTER);
+      s1_valid <= s0_valid && !(flush && s0_kind != KIND_FILTER);
+      s2_valid <= s1_valid && !(flush && s1_kind != KIND_FILTER);
+      s3_valid <= s2_single && !flush;
+      s4_valid <= s3_valid && !flush;
+      s5_valid <= (s4_entry || inject_valid) && !flush;
+      chain_done <= s2_chain && s2_last && s2_kind != KIND_FILTER && !flush;
+      if (s2_chain && s2_last) begin
+        chain_kind <= s2_kind;
+        chain_tag <= s2_tag;
+      end
+    end
+  end
+
+  one_scale_source : assert property (@(posedge clk) disable iff (!rst_n) !(inject_valid && s4_entry));
+
+endmodule

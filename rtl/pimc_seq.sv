@@ -1,0 +1,883 @@
+module pimc_seq #(
+  parameter int N = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               ul_smp_valid,
+  output logic               ul_smp_ready,
+  output logic               pass_start,
+
+  input  logic               cfg_run,
+  input  logic               cfg_freeze,
+  input  logic [3:0]         cfg_k,
+  input  logic [5:0]         cfg_init_e,
+  input  logic [5:0]         cfg_ceil,
+  input  logic               cfg_reinit,
+
+  output logic               eng_commit,
+  output logic [5:0]         eng_flags,
+  output logic               eng_overrun,
+  output logic [15:0]        eng_update_cycles,
+  output logic [31:0]        eng_update_count,
+  output logic [5:0]         eng_exponent,
+
+  output logic               sample_advance,
+  output logic               snap_load,
+  output logic               error_load,
+  output logic               error_run,
+  output logic               error_keep,
+  output logic               coef_clear,
+  output logic               coef_hidden,
+  output logic               coef_commit,
+  output logic               coef_keep,
+
+  output logic               issue_valid0,
+  output logic [2:0]         issue_kind0,
+  output logic               issue_first0,
+  output logic               issue_last0,
+  output logic               issue_conj0,
+  output logic [5:0]         issue_tag0,
+  output logic               b_from_file0,
+  output logic [1:0]         a_source0,
+  output logic [3:0]         a_index0,
+  output logic [2:0]         b_source0,
+  output logic [3:0]         b_index0,
+  output logic [3:0]         addend_index0,
+
+  output logic               issue_valid1,
+  output logic [2:0]         issue_kind1,
+  output logic               issue_first1,
+  output logic               issue_last1,
+  output logic               issue_conj1,
+  output logic [5:0]         issue_tag1,
+  output logic               b_from_file1,
+  output logic [1:0]         a_source1,
+  output logic [3:0]         a_index1,
+  output logic [2:0]         b_source1,
+  output logic [3:0]         b_index1,
+  output logic [3:0]         addend_index1,
+
+  output logic [5:0]         read_addr0,
+  output logic [5:0]         read_addr1,
+  output logic [5:0]         read_addr2,
+  output logic [5:0]         read_addr3,
+  output logic               cov_init,
+  output logic               write_enable,
+
+  output logic               flush,
+  output logic               inject_valid0,
+  output logic               inject_valid1,
+  output logic [5:0]         inject_tag,
+  output logic [3:0]         inject_index,
+  output logic signed [6:0]  entry_shift,
+  output logic signed [6:0]  coef_shift,
+  output logic               divide,
+  output logic [3:0]         divide_step,
+  output logic signed [6:0]  round_shift,
+
+  input  logic               chain_valid1,
+  input  logic [2:0]         chain_kind1,
+  input  logic [5:0]         chain_tag1,
+  input  logic               pi_sat1,
+  input  logic               gain_valid0,
+  input  logic [5:0]         gain_tag0,
+  input  logic               gain_valid1,
+  input  logic [5:0]         gain_tag1,
+  input  logic               coef_valid0,
+  input  logic               coef_sat0,
+  input  logic               coef_valid1,
+  input  logic               coef_sat1,
+  input  logic               diag_valid0,
+  input  logic signed [48:0] diag_value0,
+  input  logic               diag_valid1,
+  input  logic signed [48:0] diag_value1,
+  input  logic               write_valid0,
+  input  logic               write_sat0,
+  input  logic               write_valid1,
+  input  logic               write_sat1,
+
+  output logic               recip_setup,
+  output logic               recip_start,
+  output logic [5:0]         recip_exponent,
+  output logic [3:0]         recip_k,
+  input  logic               recip_next,
+  input  logic               recip_floor,
+  input  logic [6:0]         recip_z
+);
+
+  localparam int NF0 = (N > 8) ? 8 : N;
+  localparam int NF1 = (N > 8) ? N - 8 : 1;
+  localparam int M = (N == 6) ? 12 : (N == 7) ? 16 : (N == 8) ? 20 : (N == 9) ? 27 : 35;
+
+  localparam logic [2:0] KIND_FILTER = 3'd0;
+  localparam logic [2:0] KIND_PI     = 3'd1;
+  localparam logic [2:0] KIND_GAMMA  = 3'd2;
+  localparam logic [2:0] KIND_GAIN   = 3'd3;
+  localparam logic [2:0] KIND_DIAG   = 3'd4;
+  localparam logic [2:0] KIND_ENTRY  = 3'd5;
+  localparam logic [2:0] KIND_COEF   = 3'd6;
+
+  localparam logic [2:0] PHASE_PI    = 3'd0;
+  localparam logic [2:0] PHASE_GAMMA = 3'd1;
+  localparam logic [2:0] PHASE_GAIN  = 3'd2;
+  localparam logic [2:0] PHASE_DIAG  = 3'd3;
+  localparam logic [2:0] PHASE_COEF  = 3'd4;
+  localparam logic [2:0] PHASE_ENTRY = 3'd5;
+  localparam logic [2:0] PHASE_END   = 3'd6;
+
+  localparam logic [1:0] A_TAPS      = 2'd0;
+  localparam logic [1:0] A_SNAPSHOT  = 2'd1;
+  localparam logic [1:0] A_PI        = 2'd2;
+  localparam logic [1:0] A_GAIN      = 2'd3;
+
+  localparam logic [2:0] B_COEF      = 3'd0;
+  localparam logic [2:0] B_PI        = 3'd1;
+  localparam logic [2:0] B_SNAPSHOT  = 3'd2;
+  localparam logic [2:0] B_RECIP     = 3'd3;
+  localparam logic [2:0] B_ERROR     = 3'd4;
+
+  localparam logic [3:0] LAST = 4'(N - 1);
+
+  localparam int FLAG_GAMMA_FLOOR = 0;
+  localparam int FLAG_COV_SAT     = 1;
+  localparam int FLAG_DIV_SKIP    = 2;
+  localparam int FLAG_PI_SAT      = 3;
+  localparam int FLAG_W_SAT       = 4;
+  localparam int FLAG_COV_INDEF   = 5;
+
+  typedef struct packed {
+    logic [2:0] phase;
+    logic [3:0] i;
+    logic [3:0] j;
+  } op_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] kind;
+    logic       first;
+    logic       last;
+    logic       conj;
+    logic [5:0] tag;
+    logic       from_file;
+    logic [1:0] a_source;
+    logic [3:0] a_index;
+    logic [2:0] b_source;
+    logic [3:0] b_index;
+    logic [5:0] read_addr;
+    logic [5:0] addend_addr;
+    logic [3:0] addend_index;
+    logic       update;
+  } issue_t;
+
+  // row starts are summed, because a division here is miscompiled by the simulator's narrowing
+  function automatic logic [5:0] entry_index(input logic [3:0] row, input logic [3:0] col);
+    logic [3:0] low;
+    logic [3:0] high;
+    int         value;
+    low = (row < col) ? row : col;
+    high = (row < col) ? col : row;
+    value = int'(high) - int'(low);
+    for (int r = 0; r < 16; r++) begin
+      if (r < int'(low)) begin
+        value = value + N - r;
+      end
+    end
+    entry_index = 6'(value);
+  endfunction
+
+  function automatic op_t successor(input op_t op);
+    successor = op;
+    case (op.phase)
+      PHASE_PI: begin
+        if (op.j != LAST) begin
+          successor.j = op.j + 4'd1;
+        end else if (op.i != LAST) begin
+          successor.i = op.i + 4'd1;
+          successor.j = 4'd0;
+        end else begin
+          successor = '{phase: PHASE_GAMMA, i: 4'd0, j: 4'd0};
+        end
+      end
+      PHASE_GAMMA, PHASE_GAIN, PHASE_DIAG: begin
+        if (op.i != LAST) begin
+          successor.i = op.i + 4'd1;
+        end else begin
+          successor = '{phase: op.phase + 3'd1, i: 4'd0, j: 4'd0};
+        end
+      end
+      PHASE_COEF: begin
+        if (op.i != LAST) begin
+          successor.i = op.i + 4'd1;
+        end else begin
+          successor = '{phase: PHASE_ENTRY, i: 4'd0, j: 4'd1};
+        end
+      end
+      PHASE_ENTRY: begin
+        if (op.j != LAST) begin
+          successor.j = op.j + 4'd1;
+        end else if (op.i != 4'(N - 2)) begin
+          successor.i = op.i + 4'd1;
+          successor.j = op.i + 4'd2;
+        end else begin
+          successor = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+        end
+      end
+      default: successor = op;
+    endcase
+  endfunction
+
+  function automatic issue_t describe(input op_t op, input logic fresh);
+    describe = '0;
+    describe.valid = 1'b1;
+    describe.update = 1'b1;
+    describe.tag = 6'(op.i);
+    describe.a_index = op.i;
+    describe.b_index = op.i;
+    describe.addend_index = op.i;
+    case (op.phase)
+      PHASE_PI: begin
+        describe.kind = KIND_PI;
+        describe.first = op.j == 4'd0;
+        describe.last = op.j == LAST;
+        describe.conj = op.i > op.j;
+        describe.from_file = 1'b1;
+        describe.a_source = fresh ? A_TAPS : A_SNAPSHOT;
+        describe.a_index = op.j;
+        describe.read_addr = entry_index(op.i, op.j);
+      end
+      PHASE_GAMMA: begin
+        describe.kind = KIND_GAMMA;
+        describe.first = op.i == 4'd0;
+        describe.last = op.i == LAST;
+        describe.conj = 1'b1;
+        describe.a_source = A_PI;
+        describe.b_source = B_SNAPSHOT;
+      end
+      PHASE_GAIN: begin
+        describe.kind = KIND_GAIN;
+        describe.a_source = A_PI;
+        describe.b_source = B_RECIP;
+      end
+      PHASE_DIAG: begin
+        describe.kind = KIND_DIAG;
+        describe.conj = 1'b1;
+        describe.a_source = A_GAIN;
+        describe.b_source = B_PI;
+        describe.addend_addr = entry_index(op.i, op.i);
+      end
+      PHASE_COEF: begin
+        describe.kind = KIND_COEF;
+        describe.conj = 1'b1;
+        describe.a_source = A_GAIN;
+        describe.b_source = B_ERROR;
+      end
+      default: begin
+        describe.kind = KIND_ENTRY;
+        describe.conj = 1'b1;
+        describe.a_source = A_GAIN;
+        describe.b_source = B_PI;
+        describe.b_index = op.j;
+        describe.tag = entry_index(op.i, op.j);
+        describe.addend_addr = entry_index(op.i, op.j);
+      end
+    endcase
+  endfunction
+
+  function automatic issue_t filter_op(input logic [3:0] tap, input logic first, input logic last);
+    filter_op = '0;
+    filter_op.valid = 1'b1;
+    filter_op.kind = KIND_FILTER;
+    filter_op.first = first;
+    filter_op.last = last;
+    filter_op.conj = 1'b1;
+    filter_op.a_source = A_TAPS;
+    filter_op.a_index = tap;
+    filter_op.b_source = B_COEF;
+    filter_op.b_index = tap;
+  endfunction
+
+  // run edges abort everything in flight except the filter
+  logic run_q;
+  logic abort;
+  logic run_rise;
+
+  assign abort = cfg_run != run_q;
+  assign run_rise = cfg_run && !run_q;
+  assign flush = abort;
+
+  // pass spacing
+  logic [2:0] spacing;
+  logic       filter_active;
+  logic [3:0] filter_count;
+
+  assign ul_smp_ready = spacing == 3'd0 && !abort && !cfg_reinit;
+  assign pass_start = ul_smp_valid && ul_smp_ready;
+
+  // filter issue, taps 0..7 on u_mac0 and the rest on u_mac1
+  logic   filter0_next;
+  logic   filter1_next;
+  logic   [3:0] filter_tap;
+  issue_t filter0_op;
+  issue_t filter1_op;
+
+  assign filter_tap = pass_start ? 4'd0 : filter_count;
+  assign filter0_next = pass_start || (filter_active && filter_count < 4'(NF0));
+  assign filter1_next = (N > 8) && (pass_start || (filter_active && filter_count < 4'(NF1)));
+  assign filter0_op = filter_op(filter_tap, filter_tap == 4'd0, filter_tap == 4'(NF0 - 1));
+  assign filter1_op = filter_op(filter_tap + 4'd8, filter_tap == 4'd0, filter_tap == 4'(NF1 - 1));
+
+  // error stage timing, four cycles after the last u_mac0 issue
+  logic [4:0] error_delay;
+  logic [4:0] error_delay_run;
+  logic [4:0] error_delay_keep;
+  logic       pass_run;
+  logic       pass_keep;
+
+  // update state
+  logic        busy;
+  logic        ended;
+  logic        reinit_pending;
+  logic [5:0]  since_snapshot;
+  logic [5:0]  exponent;
+  logic [3:0]  update_k;
+  logic [5:0]  update_flags;
+  logic [15:0] timer;
+  logic [15:0] last_write;
+  op_t         head;
+  logic [N-1:0] pi_ready;
+  logic [N-1:0] gain_ready;
+  logic        recip_ready;
+  logic        diag_issued;
+  logic [1:0]  diag_age;
+  logic [3:0]  inject_count;
+  logic        exponent_ready;
+  logic        suppress;
+  logic signed [48:0] peak;
+  logic [3:0]  diag_count;
+
+  // snapshot and commit decision
+  logic due;
+  logic take;
+  logic commit;
+  logic reload;
+
+  assign due = busy && (32'(since_snapshot) + 32'd1 >= 32'(M));
+
+  always_comb begin
+    take = 1'b0;
+    commit = 1'b0;
+    reload = 1'b0;
+    if (pass_start && cfg_run) begin
+      if (busy) begin
+        if (due && ended) begin
+          if (cfg_freeze) begin
+            commit = 1'b1;
+          end else if (reinit_pending) begin
+            reload = 1'b1;
+            take = 1'b1;
+          end else begin
+            commit = 1'b1;
+            take = 1'b1;
+          end
+        end
+      end else if (!cfg_freeze) begin
+        reload = reinit_pending;
+        take = 1'b1;
+      end
+    end
+  end
+
+  // operand readiness
+  logic [5:0] start_exponent;
+  op_t        head_now;
+  op_t        second;
+  op_t        third;
+  logic       single_now;
+  logic       single_second;
+  logic       ready_now;
+  logic       ready_second;
+  logic       updating;
+  logic [N-1:0] pi_ready_now;
+  logic [N-1:0] gain_ready_now;
+
+  assign start_exponent = reload || run_rise ? cfg_init_e : exponent;
+  assign head_now = take ? '{phase: PHASE_PI, i: 4'd0, j: 4'd0} : head;
+  assign second = successor(head_now);
+  assign third = successor(second);
+  assign updating = !abort && (take || (busy && !ended && head.phase != PHASE_END));
+
+  // a value written at the end of this cycle can be read by an op issued in the next
+  always_comb begin
+    pi_ready_now = take ? '0 : pi_ready;
+    gain_ready_now = take ? '0 : gain_ready;
+    if (chain_valid1 && chain_kind1 == KIND_PI) begin
+      pi_ready_now[chain_tag1[3:0]] = 1'b1;
+    end
+    if (gain_valid0) begin
+      gain_ready_now[gain_tag0[3:0]] = 1'b1;
+    end
+    if (gain_valid1) begin
+      gain_ready_now[gain_tag1[3:0]] = 1'b1;
+    end
+  end
+
+  function automatic logic op_ready(input op_t op, input logic [N-1:0] pis, input logic [N-1:0] gains,
+                                    input logic reciprocal, input logic diag_done, input logic [1:0] age);
+    case (op.phase)
+      PHASE_PI: op_ready = 1'b1;
+      PHASE_GAMMA: op_ready = pis[op.i];
+      PHASE_GAIN: op_ready = reciprocal;
+      PHASE_DIAG: op_ready = gains[op.i];
+      PHASE_COEF: op_ready = gains[op.i];
+      PHASE_ENTRY: op_ready = gains[op.i] && diag_done && age != 2'd0;
+      default: op_ready = 1'b0;
+    endcase
+  endfunction
+
+  logic recip_ready_now;
+  logic floor_now;
+
+  assign floor_now = recip_next && recip_floor && !take;
+  assign recip_ready_now = !take && (recip_ready || (recip_next && !recip_floor));
+  assign single_now = head_now.phase >= PHASE_GAIN && head_now.phase != PHASE_END;
+  assign single_second = second.phase >= PHASE_GAIN && second.phase != PHASE_END;
+  assign ready_now = op_ready(head_now, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued && !take, diag_age);
+  assign ready_second = op_ready(second, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued && !take, diag_age);
+
+  // exponent decision, and the entry ops it cancels when P is not positive
+  logic exponent_now;
+  logic indefinite_now;
+
+  assign exponent_now = busy && !take && diag_count == 4'(N) && !exponent_ready;
+  assign indefinite_now = suppress || (exponent_now && peak <= 49'sd0);
+
+  // dual issue: chains only on u_mac1, single ops on u_mac0 when the filter leaves it idle
+  issue_t issue0_next;
+  issue_t issue1_next;
+  op_t    head_next;
+  logic   issued_diag_last;
+
+  always_comb begin
+    issue0_next = '0;
+    issue1_next = '0;
+    head_next = head_now;
+    issued_diag_last = 1'b0;
+    if (filter0_next) begin
+      issue0_next = filter0_op;
+    end
+    if (filter1_next) begin
+      issue1_next = filter1_op;
+    end
+    if (updating && !floor_now && ready_now) begin
+      if (!filter1_next) begin
+        issue1_next = describe(head_now, take);
+        head_next = second;
+        if (single_now && !filter0_next && single_second && ready_second) begin
+          issue0_next = describe(second, 1'b0);
+          head_next = third;
+        end
+      end else if (single_now && !filter0_next) begin
+        issue0_next = describe(head_now, 1'b0);
+        head_next = second;
+      end
+    end
+    if (floor_now || (indefinite_now && head_next.phase == PHASE_ENTRY)) begin
+      head_next = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+    end
+    if (head_now.phase == PHASE_DIAG && head_next.phase != PHASE_DIAG) begin
+      issued_diag_last = 1'b1;
+    end
+  end
+
+  // issue registers
+  issue_t issue0;
+  issue_t issue1;
+  issue_t [4:1] delay0;
+  issue_t [4:1] delay1;
+  logic [5:0] history0;
+  logic [5:0] history1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue0 <= '0;
+      issue1 <= '0;
+      delay0 <= '0;
+      delay1 <= '0;
+      history0 <= '0;
+      history1 <= '0;
+    end else begin
+      issue0 <= issue0_next;
+      issue1 <= issue1_next;
+      delay0 <= {delay0[3:1], issue0};
+      delay1 <= {delay1[3:1], issue1};
+      history0 <= {history0[4:0], issue0.valid && issue0.update && !abort};
+      history1 <= {history1[4:0], issue1.valid && issue1.update && !abort};
+      if (abort) begin
+        history0 <= '0;
+        history1 <= '0;
+      end
+    end
+  end
+
+  assign issue_valid0 = issue0.valid;
+  assign issue_kind0 = issue0.kind;
+  assign issue_first0 = issue0.first;
+  assign issue_last0 = issue0.last;
+  assign issue_conj0 = issue0.conj;
+  assign issue_tag0 = issue0.tag;
+  assign b_from_file0 = issue0.from_file;
+  assign a_source0 = issue0.a_source;
+  assign a_index0 = issue0.a_index;
+  assign b_source0 = issue0.b_source;
+  assign b_index0 = issue0.b_index;
+  assign read_addr0 = issue0.read_addr;
+  assign read_addr1 = delay0[3].addend_addr;
+  assign addend_index0 = delay0[3].addend_index;
+
+  assign issue_valid1 = issue1.valid;
+  assign issue_kind1 = issue1.kind;
+  assign issue_first1 = issue1.first;
+  assign issue_last1 = issue1.last;
+  assign issue_conj1 = issue1.conj;
+  assign issue_tag1 = issue1.tag;
+  assign b_from_file1 = issue1.from_file;
+  assign a_source1 = issue1.a_source;
+  assign a_index1 = issue1.a_index;
+  assign b_source1 = issue1.b_source;
+  assign b_index1 = issue1.b_index;
+  assign read_addr2 = issue1.read_addr;
+  assign read_addr3 = delay1[3].addend_addr;
+  assign addend_index1 = delay1[3].addend_index;
+
+  // held diagonal write-back, in a cycle where the unit's scale stage is free
+  logic inject0_next;
+  logic inject1_next;
+  logic inject_any;
+  logic inject_busy0;
+  logic inject_busy1;
+
+  // an entry op issued four cycles ago reaches the scale stage in the next cycle
+  assign inject_busy0 = delay0[4].valid && (delay0[4].kind == KIND_DIAG || delay0[4].kind == KIND_ENTRY);
+  assign inject_busy1 = delay1[4].valid && (delay1[4].kind == KIND_DIAG || delay1[4].kind == KIND_ENTRY);
+  assign inject_any = !abort && busy && !ended && exponent_ready && !suppress && inject_count != 4'(N);
+  assign inject0_next = inject_any && !inject_busy0;
+  assign inject1_next = inject_any && inject_busy0 && !inject_busy1;
+
+  // exponent from the largest diagonal value
+  logic signed [48:0] peak_pair;
+  logic signed [48:0] peak_next;
+  logic [5:0]         lead;
+  logic signed [7:0]  step;
+  logic signed [7:0]  target;
+  logic [5:0]         new_exponent;
+
+  always_comb begin
+    peak_pair = diag_value0;
+    if (!diag_valid0 || (diag_valid1 && diag_value1 > diag_value0)) begin
+      peak_pair = diag_value1;
+    end
+    peak_next = peak;
+    if ((diag_valid0 || diag_valid1) && peak_pair > peak) begin
+      peak_next = peak_pair;
+    end
+  end
+
+  always_comb begin
+    lead = 6'd0;
+    for (int b = 0; b < 48; b++) begin
+      if (peak[b]) begin
+        lead = 6'(b);
+      end
+    end
+    step = 8'(lead) - 8'sd34;
+    target = 8'(exponent) + step;
+    if (target < 8'sd0) begin
+      new_exponent = 6'd0;
+    end else if (target > 8'sd63) begin
+      new_exponent = 6'd63;
+    end else begin
+      new_exponent = 6'(target);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      peak <= {1'b1, 48'd0};
+    end else begin
+      peak <= peak_next;
+    end
+  end
+
+  // writes and update end
+  logic file_written;
+  logic coef_written;
+  logic in_flight;
+  logic inject_flight;
+
+  assign write_enable = !suppress;
+  assign file_written = !suppress && (write_valid0 || write_valid1);
+  assign coef_written = coef_valid0 || coef_valid1;
+  assign in_flight = (issue0.valid && issue0.update) || (issue1.valid && issue1.update) || |history0 || |history1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_flight <= 1'b0;
+      inject_valid0 <= 1'b0;
+      inject_valid1 <= 1'b0;
+      inject_tag <= '0;
+      inject_index <= '0;
+    end else begin
+      inject_valid0 <= inject0_next;
+      inject_valid1 <= inject1_next;
+      inject_flight <= inject0_next || inject1_next;
+      inject_tag <= entry_index(inject_count, inject_count);
+      inject_index <= inject_count;
+    end
+  end
+
+  // pass and filter control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      spacing <= 3'd0;
+      filter_active <= 1'b0;
+      filter_count <= 4'd0;
+      error_delay <= '0;
+      error_delay_run <= '0;
+      error_delay_keep <= '0;
+      pass_run <= 1'b0;
+      pass_keep <= 1'b0;
+      sample_advance <= 1'b0;
+      snap_load <= 1'b0;
+    end else begin
+      run_q <= cfg_run;
+      snap_load <= take;
+      if (pass_start) begin
+        spacing <= 3'd7;
+        filter_active <= 1'b1;
+        filter_count <= 4'd1;
+        pass_run <= cfg_run;
+        pass_keep <= take;
+      end else begin
+        if (spacing != 3'd0) begin
+          spacing <= spacing - 3'd1;
+        end
+        if (filter_active) begin
+          if (filter_count == 4'(NF0)) begin
+            filter_active <= 1'b0;
+          end else begin
+            filter_count <= filter_count + 4'd1;
+          end
+        end
+      end
+      sample_advance <= filter0_next && filter_tap == 4'(NF0 - 1);
+      error_delay <= {error_delay[3:0], filter0_next && filter_tap == 4'(NF0 - 1)};
+      error_delay_run <= {error_delay_run[3:0], pass_start ? cfg_run : pass_run};
+      error_delay_keep <= {error_delay_keep[3:0], pass_start ? take : pass_keep};
+    end
+  end
+
+  assign error_load = error_delay[4];
+  assign error_run = error_delay_run[4];
+  assign error_keep = error_delay_keep[4];
+
+  // update control
+  logic [5:0] flags_next;
+  logic       init_pulse;
+
+  // the commit and a reload at the snapshot land before the first issue of the pass
+  assign coef_commit = commit;
+
+  // w clears at the first pass after run rises, since the filter of an earlier pass may still be reading it
+  logic clear_pending;
+
+  assign coef_clear = pass_start && clear_pending;
+  assign coef_hidden = clear_pending;
+  assign cov_init = init_pulse || reload;
+
+  always_comb begin
+    flags_next = update_flags;
+    if (chain_valid1 && chain_kind1 == KIND_PI && pi_sat1) begin
+      flags_next[FLAG_PI_SAT] = 1'b1;
+    end
+    if ((coef_valid0 && coef_sat0) || (coef_valid1 && coef_sat1)) begin
+      flags_next[FLAG_W_SAT] = 1'b1;
+    end
+    if (!suppress && ((write_valid0 && write_sat0) || (write_valid1 && write_sat1))) begin
+      flags_next[FLAG_COV_SAT] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      ended <= 1'b0;
+      reinit_pending <= 1'b0;
+      since_snapshot <= '0;
+      exponent <= '0;
+      update_k <= 4'd8;
+      update_flags <= '0;
+      timer <= '0;
+      last_write <= '0;
+      head <= '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+      pi_ready <= '0;
+      gain_ready <= '0;
+      recip_ready <= 1'b0;
+      diag_issued <= 1'b0;
+      diag_age <= '0;
+      inject_count <= '0;
+      exponent_ready <= 1'b0;
+      suppress <= 1'b0;
+      diag_count <= '0;
+      entry_shift <= '0;
+      coef_shift <= '0;
+      divide <= 1'b0;
+      divide_step <= '0;
+      round_shift <= '0;
+      init_pulse <= 1'b0;
+      clear_pending <= 1'b0;
+      coef_keep <= 1'b0;
+      recip_setup <= 1'b0;
+      eng_commit <= 1'b0;
+      eng_flags <= '0;
+      eng_overrun <= 1'b0;
+      eng_update_cycles <= '0;
+      eng_update_count <= '0;
+      eng_exponent <= '0;
+    end else begin
+      init_pulse <= 1'b0;
+      coef_keep <= 1'b0;
+      recip_setup <= take;
+      if (coef_clear) begin
+        clear_pending <= 1'b0;
+      end
+      eng_commit <= 1'b0;
+      eng_overrun <= 1'b0;
+
+      if (cfg_reinit) begin
+        reinit_pending <= 1'b1;
+      end
+
+      // progress of the update in flight
+      head <= head_next;
+      pi_ready <= pi_ready_now;
+      gain_ready <= gain_ready_now;
+      update_flags <= flags_next;
+      if (timer != 16'hffff) begin
+        timer <= timer + 16'd1;
+      end
+      if (file_written || coef_written) begin
+        last_write <= timer + 16'd1;
+      end
+      if (busy && recip_next && !take) begin
+        recip_ready <= !recip_floor;
+        entry_shift <= 7'(7'sd50 - 7'(recip_z));
+        coef_shift <= 7'(7'sd52 - 7'(recip_z));
+        if (recip_floor) begin
+          update_flags[FLAG_GAMMA_FLOOR] <= 1'b1;
+          init_pulse <= 1'b1;
+          coef_keep <= 1'b1;
+          exponent <= cfg_init_e;
+          last_write <= timer + 16'd2;
+        end else if (!divide) begin
+          update_flags[FLAG_DIV_SKIP] <= 1'b1;
+        end
+      end
+      if (issued_diag_last) begin
+        diag_issued <= 1'b1;
+        diag_age <= 2'd0;
+      end else if (diag_age != 2'd3) begin
+        diag_age <= diag_age + 2'd1;
+      end
+      if (inject0_next || inject1_next) begin
+        inject_count <= inject_count + 4'd1;
+      end
+      diag_count <= diag_count + 4'(diag_valid0) + 4'(diag_valid1);
+      if (exponent_now) begin
+        exponent_ready <= 1'b1;
+        if (peak <= 49'sd0) begin
+          update_flags[FLAG_COV_INDEF] <= 1'b1;
+          suppress <= 1'b1;
+          init_pulse <= 1'b1;
+          exponent <= cfg_init_e;
+          last_write <= timer + 16'd2;
+        end else begin
+          exponent <= new_exponent;
+          round_shift <= 7'(7'sd20 + 7'(new_exponent) - 7'(exponent));
+        end
+      end
+      if (busy && !ended && head.phase == PHASE_END && !in_flight && !inject_flight
+          && (inject_count == 4'(N) || suppress || update_flags[FLAG_GAMMA_FLOOR])) begin
+        ended <= 1'b1;
+        if (last_write > eng_update_cycles) begin
+          eng_update_cycles <= last_write;
+        end
+      end
+
+      // pass boundary: commit, snapshot, overrun
+      if (pass_start && cfg_run) begin
+        if (!take || busy) begin
+          since_snapshot <= (since_snapshot == 6'h3f) ? since_snapshot : since_snapshot + 6'd1;
+        end
+        if (due && !ended) begin
+          eng_overrun <= 1'b1;
+        end
+      end
+      if (commit) begin
+        busy <= 1'b0;
+        eng_commit <= 1'b1;
+        eng_flags <= update_flags;
+        eng_update_count <= eng_update_count + 32'd1;
+        eng_exponent <= exponent;
+      end
+      if (reload) begin
+        reinit_pending <= 1'b0;
+        exponent <= cfg_init_e;
+      end
+      if (take) begin
+        busy <= 1'b1;
+        ended <= 1'b0;
+        since_snapshot <= '0;
+        update_k <= (cfg_k < 4'd4) ? 4'd4 : cfg_k;
+        divide <= start_exponent < cfg_ceil;
+        divide_step <= (cfg_k < 4'd4) ? 4'd0 : cfg_k - 4'd4;
+        update_flags <= '0;
+        timer <= 16'd1;
+        last_write <= '0;
+        recip_ready <= 1'b0;
+        diag_issued <= 1'b0;
+        diag_age <= '0;
+        inject_count <= '0;
+        exponent_ready <= 1'b0;
+        suppress <= 1'b0;
+        diag_count <= '0;
+        end
+
+      // run edges
+      if (abort) begin
+        busy <= 1'b0;
+        ended <= 1'b0;
+        head <= '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+        recip_ready <= 1'b0;
+        exponent_ready <= 1'b0;
+        diag_count <= '0;
+        inject_count <= 4'(N);
+      end
+      if (run_rise) begin
+        init_pulse <= 1'b1;
+        clear_pending <= 1'b1;
+        exponent <= cfg_init_e;
+        eng_exponent <= cfg_init_e;
+        eng_update_count <= '0;
+        eng_update_cycles <= '0;
+      end
+    end
+  end
+
+  // the gamma chain result stays in the accumulator while the reciprocal starts
+  assign recip_start = busy && !abort && chain_valid1 && chain_kind1 == KIND_GAMMA;
+  assign recip_exponent = exponent;
+  assign recip_k = update_k;
+
+endmodule

@@ -1,0 +1,89 @@
+module pimc_tap_window #(
+  parameter int N = 8
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            restart,
+  input  logic            active,
+  input  logic            pass_start,
+
+  input  logic [31:0]     hold3,
+  input  logic [31:0]     hold5,
+  input  logic            hold_sat,
+
+  output logic [32*N-1:0] taps,
+  output logic            basis_sat
+);
+
+  localparam int N3 = (N + 1) / 2;
+  localparam int N5 = N / 2;
+
+  logic [N3-1:0][31:0] window3;
+  logic [N5-1:0][31:0] window5;
+  logic        shift;
+  logic        window3_clk;
+  logic        window5_clk;
+
+  assign shift = pass_start & active;
+
+  pimc_clock_gate u_window3_gate (
+    .clk(clk),
+    .en(shift | restart),
+    .test_en(scan_en),
+    .gclk(window3_clk)
+  );
+
+  pimc_clock_gate u_window5_gate (
+    .clk(clk),
+    .en(shift | restart),
+    .test_en(scan_en),
+    .gclk(window5_clk)
+  );
+
+  // the holding registers are the basis lines' capture registers
+  always_ff @(posedge window3_clk) begin
+    for (int i = 0; i < N3; i++) begin
+      if (restart) begin
+        window3[i] <= 32'd0;
+      end else if (i == 0) begin
+        window3[i] <= hold3;
+      end else begin
+        window3[i] <= window3[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge window5_clk) begin
+    for (int i = 0; i < N5; i++) begin
+      if (restart) begin
+        window5[i] <= 32'd0;
+      end else if (i == 0) begin
+        window5[i] <= hold5;
+      end else begin
+        window5[i] <= window5[i - 1];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < N3; i++) begin : g_taps3
+    assign taps[32 * i +: 32] = window3[i];
+  end
+
+  for (genvar i = 0; i < N5; i++) begin : g_taps5
+    assign taps[32 * (N3 + i) +: 32] = window5[i];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      basis_sat <= 1'b0;
+    end else begin
+      basis_sat <= shift & hold_sat & ~restart;
+    end
+  end
+
+  // the regressor holds for a whole pass
+  window_still: assert property (@(posedge clk) disable iff (!rst_n) !(shift | restart) |=> $stable(taps));
+  pass_apart: assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !($past(pass_start, 1) | $past(pass_start, 2) | $past(pass_start, 3) | $past(pass_start, 4) | $past(pass_start, 5) | $past(pass_start, 6) | $past(pass_start, 7)));
+
+endmodule
