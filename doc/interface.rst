@@ -90,7 +90,7 @@ A write is the header followed by ``count`` data words (TUSER = 2'b01). Data
 word i writes address (start + i) mod 256 as it is registered. Sample words may
 stand between the words of a packet, and the packet stays open across them.
 
-A read is the header alone, with 1 <= count <= RB_DEPTH (2N, so 16 at N = 8).
+A read is the header alone, with 1 <= count <= RB_DEPTH (2N, so 12 at N = 6).
 The registers start to start + count - 1, modulo 256, are copied into the
 readback buffer in the cycle the header is registered, so the reply shows the
 state after every uplink word ahead of the request. The reply is:

@@ -22,10 +22,10 @@ Parameters
 ========== ============================ ==================================
 Symbol     Value                        Meaning
 ========== ============================ ==================================
-N          6 to 10, 8 at hand-off       filter taps
+N          6 to 10, 6 at hand-off       filter taps
 N3         ceil(N/2)                    taps of b3
 N5         floor(N/2)                   taps of b5
-NE         N(N+1)/2 (36 at N = 8)       covariance entries, upper triangle
+NE         N(N+1)/2 (21 at N = 6)       covariance entries, upper triangle
 RB_DEPTH   2N                           largest readback count
 M          see `Update schedule`_       update interval in samples
 D_MIN      8                            least coarse delay
@@ -256,17 +256,18 @@ Phase                 Operations
 
 M is the least interval whose 8M cycles hold the update, counted from the
 first cycle of the snapshot pass to the last covariance or coefficient write,
-while the filter keeps its priority on ``u_mac0`` at full stream rate. Cells
-marked open are filled from the RTL's counted schedule.
+while the filter keeps its priority on ``u_mac0`` at full stream rate. The
+RTL schedule is the longest update measured by the testbench in the workload at
+each size. N = 7 and 9 have not been simulated.
 
 ==== ====== ======================== ============ ============
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
-6    75     open                     12           96
-7    98     open                     16           128
-8    124    open                     20           160
-9    153    open                     27           216
-10   185    open                     35           280
+6    75     86                       12           96
+7    98     not measured             16           128
+8    124    141                      20           160
+9    153    not measured             27           216
+10   185    264                      35           280
 ==== ====== ======================== ============ ============
 
 The workload prints the longest update as ``FIGURE update_cycles``. It is read
@@ -358,19 +359,33 @@ not compare them.
 Latency
 -------
 
-An uplink word leaves as a cancelled sample 14 cycles after it enters, against
-a limit of 16, when the output is not held by backpressure.
+The latency is counted from the cycle an uplink sample word transfers into the
+block to the cycle its cancelled sample transfers out, when the output is not
+held by backpressure. The limit is 16 cycles. ``u_mac0`` issues at most eight
+filter taps, and the taps above eight run on ``u_mac1`` in the same cycles.
 
-============================================ ======
+============================================ ==================
 Step                                         Cycles
-============================================ ======
+============================================ ==================
 uplink skid register                         1
-N filter issues on ``u_mac0``                8
-operand, product and accumulate              3
+filter issues on ``u_mac0``                  min(N, 8)
+operand, product, combine and accumulate     4
 error, round and saturate                    1
 output register                              1
-total                                        14
-============================================ ======
+total in steady state                        min(N, 8) + 7
+============================================ ==================
+
+A pass cannot start in the cycle that ``CTRL.run`` changes, so the first
+sample after a configuration write can take one cycle more. The testbench
+reports the longest latency in the workload, which includes that case.
+
+==== ======================== =====================
+N    steady state, counted    longest, measured
+==== ======================== =====================
+6    13                       14
+8    15                       16
+10   15                       16
+==== ======================== =====================
 
 Reset
 -----
@@ -469,22 +484,22 @@ expected replies leave it out.
 ============== ==== ===============================================================
 Case           N    Content
 ============== ==== ===============================================================
-workload       8    two carriers at -12 dBFS, synthetic PIM path, status and
+workload       6    two carriers at -12 dBFS, synthetic PIM path, status and
                     coefficient readback at the end
-readback       8    register and coefficient reads at every offset in the update
+readback       6    register and coefficient reads at every offset in the update
                     interval, and a request directly behind another
-modes          8    freeze, unfreeze, reinit and K changes at every offset, reinit
+modes          6    freeze, unfreeze, reinit and K changes at every offset, reinit
                     while frozen
-phases         8    a run start at D = D_MIN, replayed at carrier phases 0 to 7
-restart        8    run cleared, a delay written and run set, back to back, at
+phases         6    a run start at D = D_MIN, replayed at carrier phases 0 to 7
+restart        6    run cleared, a delay written and run set, back to back, at
                     every third offset of the interval
-reset_packet   8    reset between a write header and its data word
-reset_traffic  8    reset during an update, with a configuration packet as the first
+reset_packet   6    reset between a write header and its data word
+reset_traffic  6    reset during an update, with a configuration packet as the first
                     word after release
-limits         8    format extremes, every malformed packet, clamped delays and the
+limits         6    format extremes, every malformed packet, clamped delays and the
                     flags they raise
-idle           8    carriers idle until the exponent reaches COV_CEIL at K = 4, then
+idle           6    carriers idle until the exponent reaches COV_CEIL at K = 4, then
                     traffic again
-workload_n6    6    short workload
+workload_n8    8    short workload
 workload_n10   10   short workload
 ============== ==== ===============================================================

@@ -1,5 +1,5 @@
 module pimc #(
-  parameter int N = 8
+  parameter int N = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -195,13 +195,18 @@ module pimc #(
   logic       carrier_launch;
   logic       basis_launch;
 
+  logic [2:0] grid;
+  logic [2:0] grid_next;
+
   assign restart = cfg_run ^ run_seen;
+  assign grid_next = grid + 3'd1;
   assign run_pass = pass_start & cfg_run;
   assign slot_next = pass_start ? 4'd1 : slot + 4'(slot != 4'd8);
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       run_seen <= 1'b0;
+      grid <= 3'd0;
       slot <= 4'd8;
       started <= 1'b0;
       pass_index <= 9'd0;
@@ -210,6 +215,7 @@ module pimc #(
       ul_popped <= 4'd0;
     end else begin
       run_seen <= cfg_run;
+      grid <= grid_next;
       slot <= slot_next;
       if (pass_start) begin
         ul_popped <= ul_popped + 4'd1;
@@ -266,7 +272,8 @@ module pimc #(
   logic        x_valid;
   logic [31:0] x0;
   logic [31:0] x1;
-  logic        basis_done;
+  logic        basis_done3;
+  logic        basis_done5;
   logic [31:0] basis3;
   logic [31:0] basis5;
   logic        basis_flag;
@@ -286,6 +293,7 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot_next(slot_next),
+    .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
     .launch(carrier_launch),
@@ -322,6 +330,7 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot_next(slot_next),
+    .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
     .launch(carrier_launch),
@@ -351,14 +360,14 @@ module pimc #(
     .OFFSET(1),
     .DELAY_MIN(8),
     .READ_SLOT(3),
-    .WRITE_SLOT(7),
-    .FLAG(1'b1)
+    .FLAG(1'b0)
   ) u_line_b3 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
     .slot_next(slot_next),
+    .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
     .launch(basis_launch),
@@ -369,12 +378,12 @@ module pimc #(
     .in_ready(),
     .ul_popped(ul_popped),
     .since_start(since_start),
-    .wr_valid(basis_done),
+    .wr_valid(basis_done3),
     .wr_data(basis3),
-    .wr_flag(basis_flag),
+    .wr_flag(1'b0),
     .rd_valid(),
     .rd_data(hold3),
-    .rd_flag(hold_sat),
+    .rd_flag(),
     .sram_men(b3_men),
     .sram_wen(b3_wen),
     .sram_ren(b3_ren),
@@ -388,14 +397,14 @@ module pimc #(
     .OFFSET(1),
     .DELAY_MIN(8),
     .READ_SLOT(3),
-    .WRITE_SLOT(7),
-    .FLAG(1'b0)
+    .FLAG(1'b1)
   ) u_line_b5 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
     .slot_next(slot_next),
+    .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
     .launch(basis_launch),
@@ -406,12 +415,12 @@ module pimc #(
     .in_ready(),
     .ul_popped(ul_popped),
     .since_start(since_start),
-    .wr_valid(basis_done),
+    .wr_valid(basis_done5),
     .wr_data(basis5),
-    .wr_flag(1'b0),
+    .wr_flag(basis_flag),
     .rd_valid(),
     .rd_data(hold5),
-    .rd_flag(),
+    .rd_flag(hold_sat),
     .sram_men(b5_men),
     .sram_wen(b5_wen),
     .sram_ren(b5_ren),
@@ -477,7 +486,8 @@ module pimc #(
     .b3(basis3),
     .b5(basis5),
     .sat(basis_flag),
-    .done(basis_done)
+    .done3(basis_done3),
+    .done5(basis_done5)
   );
 
   // tap windows

@@ -61,9 +61,13 @@ module pimc_axis_out (
     assign entry[i] = stored;
   end
 
-  // output register
+  // output register, fed past the entries when the FIFO is empty
+  // the word is still written, and its read pointer moves in the same cycle, so the write side never sees tready
+  logic bypass;
+
+  assign bypass = used == 3'd0;
   assign load = ~m_axis_out_tvalid | m_axis_out_tready;
-  assign take = load & (used != 3'd0);
+  assign take = load & (~bypass | write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,7 +82,7 @@ module pimc_axis_out (
         read_ptr <= read_ptr + 3'd1;
       end
       if (load) begin
-        m_axis_out_tvalid <= used != 3'd0;
+        m_axis_out_tvalid <= ~bypass | write;
       end
     end
   end
@@ -86,7 +90,7 @@ module pimc_axis_out (
   // a plain enable, since a clock gate here would put the port ahead of its latch
   always_ff @(posedge clk) begin
     if (take) begin
-      {m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata} <= entry[read_ptr[1:0]];
+      {m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata} <= bypass ? write_word : entry[read_ptr[1:0]];
     end
   end
 

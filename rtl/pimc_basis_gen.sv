@@ -16,7 +16,8 @@ module pimc_basis_gen (
   output logic [31:0] b3,
   output logic [31:0] b5,
   output logic        sat,
-  output logic        done
+  output logic        done3,
+  output logic        done5
 );
 
   // round half to even, then saturate to width bits; bit 18 of the result flags saturation
@@ -184,23 +185,20 @@ module pimc_basis_gen (
     return value;
   endfunction
 
-  // schedule position, one bit a cycle from the first cycle that x0 and x1 are valid
-  logic [8:0] step;
+  // schedule position: step[i] is set in cycle k(i - 1), with k0 the first multiplier cycle
+  logic [15:0] step;
 
   assign step[0] = start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step[8:1] <= 8'd0;
+      step[15:1] <= 15'd0;
     end else if (restart) begin
-      step[8:1] <= 8'd0;
+      step[15:1] <= 15'd0;
     end else begin
-      step[8:1] <= step[7:0];
+      step[15:1] <= step[14:0];
     end
   end
-
-  // b5 and the flag are valid from the next cycle
-  assign done = step[8];
 
   logic signed [17:0] a0;
   logic signed [17:0] q0;
@@ -212,7 +210,7 @@ module pimc_basis_gen (
   assign a1 = 18'(signed'(x1[15:0]));
   assign q1 = 18'(signed'(x1[31:16]));
 
-  // rotators and their shared table
+  // rotators and their shared table, read in k1 for b3 and k4 for b5
   logic [6:0]         index3;
   logic [6:0]         index5;
   logic [6:0]         table_index;
@@ -245,7 +243,7 @@ module pimc_basis_gen (
     .scan_en(scan_en),
     .restart(restart),
     .freq(freq5),
-    .lookup(step[3]),
+    .lookup(step[5]),
     .index(index5),
     .table_low(table_low),
     .table_high(table_high),
@@ -253,238 +251,328 @@ module pimc_basis_gen (
     .cosine(cosine5)
   );
 
-  // intermediate values
+  // rounded values
+  logic [18:0]        square_re_next;
+  logic [18:0]        square_im_next;
+  logic [18:0]        narrow_next;
   logic signed [17:0] square_re;
   logic signed [17:0] square_im;
-  logic signed [32:0] power_part;
   logic signed [17:0] power;
-  logic signed [17:0] third_re;
-  logic signed [17:0] third_im;
   logic signed [17:0] fifth_re;
   logic signed [17:0] fifth_im;
-  logic signed [35:0] partial_re;
-  logic signed [35:0] partial_im;
+  logic signed [17:0] square_re_now;
+  logic signed [17:0] square_im_now;
+  logic signed [17:0] narrow_now;
 
-  // multiplier operands
+  assign square_re_now = square_re_next[17:0];
+  assign square_im_now = square_im_next[17:0];
+  assign narrow_now = narrow_next[17:0];
+
+  // operand selection, one cycle ahead of each issue; every multiplier
+  // is used at most once in each residue of the cycle number modulo 8
+  logic signed [17:0] m0_a_next;
+  logic signed [17:0] m0_b_next;
+  logic signed [17:0] m1_a_next;
+  logic signed [17:0] m1_b_next;
+  logic signed [17:0] m2_a_next;
+  logic signed [17:0] m2_b_next;
+  logic               m0_load;
+  logic               m1_load;
+  logic               m2_load;
+
+  always_comb begin
+    m0_a_next = a0;
+    m0_b_next = a0;
+    m1_a_next = q0;
+    m1_b_next = q0;
+    m2_a_next = a0;
+    m2_b_next = q0;
+    m0_load = step[0] | step[1] | step[3] | step[4] | step[6] | step[7] | step[10];
+    m1_load = step[0] | step[1] | step[3] | step[6] | step[7] | step[10] | step[12];
+    m2_load = step[0] | step[3] | step[6] | step[7] | step[12];
+    if (step[1]) begin
+      m0_a_next = a1;
+      m0_b_next = a1;
+      m1_a_next = q1;
+      m1_b_next = q1;
+    end
+    if (step[3]) begin
+      m0_a_next = square_re_now;
+      m0_b_next = a1;
+      m1_a_next = square_im_now;
+      m1_b_next = q1;
+      m2_a_next = square_im_now;
+      m2_b_next = a1;
+    end
+    if (step[4]) begin
+      m0_a_next = square_re;
+      m0_b_next = q1;
+    end
+    if (step[6] | step[7]) begin
+      m0_a_next = narrow_now;
+      m0_b_next = power;
+      m1_a_next = narrow_now;
+      m1_b_next = 18'(step[6] ? cosine3 : sine3);
+      m2_a_next = narrow_now;
+      m2_b_next = 18'(step[6] ? sine3 : cosine3);
+    end
+    if (step[10]) begin
+      m0_a_next = fifth_re;
+      m0_b_next = 18'(cosine5);
+      m1_a_next = fifth_re;
+      m1_b_next = 18'(sine5);
+    end
+    if (step[12]) begin
+      m1_a_next = fifth_im;
+      m1_b_next = 18'(sine5);
+      m2_a_next = fifth_im;
+      m2_b_next = 18'(cosine5);
+    end
+  end
+
   logic signed [17:0] m0_a;
   logic signed [17:0] m0_b;
   logic signed [17:0] m1_a;
   logic signed [17:0] m1_b;
   logic signed [17:0] m2_a;
   logic signed [17:0] m2_b;
-  logic               m0_en;
-  logic               m1_en;
-  logic               m2_en;
+  logic               m0_issue;
+  logic               m1_issue;
+  logic               m2_issue;
+  logic               m0_clk;
+  logic               m1_clk;
+  logic               m2_clk;
 
-  always_comb begin
-    m0_a = a0;
-    m0_b = a0;
-    m1_a = q0;
-    m1_b = q0;
-    m2_a = a0;
-    m2_b = q0;
-    m0_en = step[0];
-    m1_en = step[0];
-    m2_en = step[0];
-    if (step[1]) begin
-      m0_a = a1;
-      m0_b = a1;
-      m1_a = q1;
-      m1_b = q1;
-      m0_en = 1'b1;
-      m1_en = 1'b1;
-    end
-    if (step[2]) begin
-      m0_a = square_re;
-      m0_b = a1;
-      m1_a = square_im;
-      m1_b = q1;
-      m2_a = square_im;
-      m2_b = a1;
-      m0_en = 1'b1;
-      m1_en = 1'b1;
-      m2_en = 1'b1;
-    end
-    if (step[3]) begin
-      m0_a = square_re;
-      m0_b = q1;
-      m0_en = 1'b1;
-    end
-    if (step[4]) begin
-      m0_a = third_re;
-      m0_b = power;
-      m1_a = third_re;
-      m1_b = 18'(cosine3);
-      m2_a = third_re;
-      m2_b = 18'(sine3);
-      m0_en = 1'b1;
-      m1_en = 1'b1;
-      m2_en = 1'b1;
-    end
-    if (step[5]) begin
-      m0_a = third_im;
-      m0_b = power;
-      m1_a = third_im;
-      m1_b = 18'(sine3);
-      m2_a = third_im;
-      m2_b = 18'(cosine3);
-      m0_en = 1'b1;
-      m1_en = 1'b1;
-      m2_en = 1'b1;
-    end
-    if (step[6]) begin
-      m0_a = fifth_re;
-      m0_b = 18'(cosine5);
-      m1_a = fifth_re;
-      m1_b = 18'(sine5);
-      m0_en = 1'b1;
-      m1_en = 1'b1;
-    end
-    if (step[7]) begin
-      m0_a = fifth_im;
-      m0_b = 18'(sine5);
-      m1_a = fifth_im;
-      m1_b = 18'(cosine5);
-      m0_en = 1'b1;
-      m1_en = 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_issue <= 1'b0;
+      m1_issue <= 1'b0;
+      m2_issue <= 1'b0;
+    end else begin
+      m0_issue <= m0_load & ~restart;
+      m1_issue <= m1_load & ~restart;
+      m2_issue <= m2_load & ~restart;
     end
   end
 
-  // three shared multipliers
-  logic signed [35:0] p0;
-  logic signed [35:0] p1;
-  logic signed [35:0] p2;
+  pimc_clock_gate u_m0_gate (
+    .clk(clk),
+    .en(m0_load),
+    .test_en(scan_en),
+    .gclk(m0_clk)
+  );
+
+  pimc_clock_gate u_m1_gate (
+    .clk(clk),
+    .en(m1_load),
+    .test_en(scan_en),
+    .gclk(m1_clk)
+  );
+
+  pimc_clock_gate u_m2_gate (
+    .clk(clk),
+    .en(m2_load),
+    .test_en(scan_en),
+    .gclk(m2_clk)
+  );
+
+  always_ff @(posedge m0_clk) begin
+    m0_a <= m0_a_next;
+    m0_b <= m0_b_next;
+  end
+
+  always_ff @(posedge m1_clk) begin
+    m1_a <= m1_a_next;
+    m1_b <= m1_b_next;
+  end
+
+  always_ff @(posedge m2_clk) begin
+    m2_a <= m2_a_next;
+    m2_b <= m2_b_next;
+  end
+
+  // each product is kept as two halves, split at bit 9 of the second operand,
+  // and the halves are added in the sum stage to keep the multiplier in one cycle
+  logic signed [26:0] p0_high;
+  logic signed [27:0] p0_low;
+  logic signed [26:0] p1_high;
+  logic signed [27:0] p1_low;
+  logic signed [26:0] p2_high;
+  logic signed [27:0] p2_low;
   logic               p0_clk;
   logic               p1_clk;
   logic               p2_clk;
 
   pimc_clock_gate u_p0_gate (
     .clk(clk),
-    .en(m0_en),
+    .en(m0_issue),
     .test_en(scan_en),
     .gclk(p0_clk)
   );
 
   pimc_clock_gate u_p1_gate (
     .clk(clk),
-    .en(m1_en),
+    .en(m1_issue),
     .test_en(scan_en),
     .gclk(p1_clk)
   );
 
   pimc_clock_gate u_p2_gate (
     .clk(clk),
-    .en(m2_en),
+    .en(m2_issue),
     .test_en(scan_en),
     .gclk(p2_clk)
   );
 
   always_ff @(posedge p0_clk) begin
-    p0 <= m0_a * m0_b;
+    p0_high <= m0_a * signed'(m0_b[17:9]);
+    p0_low <= m0_a * signed'({1'b0, m0_b[8:0]});
   end
 
   always_ff @(posedge p1_clk) begin
-    p1 <= m1_a * m1_b;
+    p1_high <= m1_a * signed'(m1_b[17:9]);
+    p1_low <= m1_a * signed'({1'b0, m1_b[8:0]});
   end
 
   always_ff @(posedge p2_clk) begin
-    p2 <= m2_a * m2_b;
+    p2_high <= m2_a * signed'(m2_b[17:9]);
+    p2_low <= m2_a * signed'({1'b0, m2_b[8:0]});
   end
 
-  // rounding points
-  logic [18:0]        square_re_next;
-  logic [18:0]        square_im_next;
-  logic [18:0]        power_next;
-  logic [18:0]        third_re_next;
-  logic [18:0]        third_im_next;
-  logic [18:0]        fifth_re_next;
-  logic [18:0]        fifth_im_next;
-  logic               rotate5;
-  logic signed [35:0] rotated_re;
-  logic signed [35:0] rotated_im;
+  logic signed [37:0] p0;
+  logic signed [37:0] p1;
+  logic signed [37:0] p2;
+
+  assign p0 = (38'(p0_high) <<< 9) + 38'(p0_low);
+  assign p1 = (38'(p1_high) <<< 9) + 38'(p1_low);
+  assign p2 = (38'(p2_high) <<< 9) + 38'(p2_low);
+
+  // sum stage
+  logic signed [37:0] sum_square_re;
+  logic signed [37:0] sum_square_im;
+  logic signed [37:0] power_part;
+  logic signed [37:0] third_part;
+  logic signed [37:0] narrow_sum;
+  logic signed [37:0] part3_re;
+  logic signed [37:0] part3_im;
+  logic signed [37:0] part5_re;
+  logic signed [37:0] part5_im;
+  logic signed [37:0] rotated_re;
+  logic signed [37:0] rotated_im;
+  logic               sum_clk;
+
+  pimc_clock_gate u_sum_gate (
+    .clk(clk),
+    .en(step[2] | step[3] | step[5] | step[6] | step[8] | step[9] | step[12] | step[14]),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (step[2]) begin
+      sum_square_re <= p0 - p1;
+      sum_square_im <= p2;
+      power_part <= p0 + p1;
+    end
+    if (step[3]) begin
+      narrow_sum <= power_part + p0 + p1;
+    end
+    if (step[5]) begin
+      narrow_sum <= p0 + p1;
+      third_part <= p2;
+    end
+    if (step[6]) begin
+      narrow_sum <= third_part - p0;
+    end
+    if (step[8]) begin
+      narrow_sum <= p0;
+      part3_re <= p1;
+      part3_im <= p2;
+    end
+    if (step[9]) begin
+      narrow_sum <= p0;
+      rotated_re <= part3_re - p1;
+      rotated_im <= part3_im + p2;
+    end
+    if (step[12]) begin
+      part5_re <= p0;
+      part5_im <= p1;
+    end
+    if (step[14]) begin
+      rotated_re <= part5_re - p1;
+      rotated_im <= part5_im + p2;
+    end
+  end
+
+  // rounding stage, where every shared register is read in its own residue modulo 8
   logic [3:0]         shift;
   logic signed [51:0] scaled_re;
   logic signed [51:0] scaled_im;
   logic [18:0]        basis_re_next;
   logic [18:0]        basis_im_next;
 
-  assign square_re_next = round_sat(52'(p0 - p1), 14, 18);
-  assign square_im_next = round_sat(52'(p2), 13, 18);
-  assign power_next = round_sat(52'(power_part) + 52'(p0) + 52'(p1), 15, 18);
-  assign third_re_next = round_sat(52'(p0) + 52'(p1), 15, 18);
-  assign third_im_next = round_sat(52'(p2) - 52'(p0), 15, 18);
-  assign fifth_re_next = round_sat(52'(p0), 15, 18);
-  assign fifth_im_next = round_sat(52'(p0), 15, 18);
+  assign square_re_next = round_sat(52'(sum_square_re), 14, 18);
+  assign square_im_next = round_sat(52'(sum_square_im), 13, 18);
+  assign narrow_next = round_sat(52'(narrow_sum), 15, 18);
 
   // the rotated product is shifted up by the basis shift, then rounded at a fixed point
-  assign rotate5 = step[8];
-  assign rotated_re = partial_re - (rotate5 ? p0 : p1);
-  assign rotated_im = partial_im + (rotate5 ? p1 : p2);
-  assign shift = rotate5 ? shift5 : shift3;
+  assign shift = step[15] ? shift5 : shift3;
   assign scaled_re = 52'(rotated_re) <<< shift;
   assign scaled_im = 52'(rotated_im) <<< shift;
   assign basis_re_next = round_sat(scaled_re, 16, 16);
   assign basis_im_next = round_sat(scaled_im, 16, 16);
 
-  logic stage_clk;
-  logic result3_clk;
-  logic result5_clk;
+  logic round_clk;
+  logic sat_early;
+  logic sat_late;
 
-  pimc_clock_gate u_stage_gate (
+  pimc_clock_gate u_round_gate (
     .clk(clk),
-    .en(|step[8:1]),
+    .en(step[3] | step[4] | step[6] | step[7] | step[9] | step[10] | step[15]),
     .test_en(scan_en),
-    .gclk(stage_clk)
+    .gclk(round_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    if (step[1]) begin
-      square_re <= square_re_next[17:0];
-      square_im <= square_im_next[17:0];
-      power_part <= 33'(p0) + 33'(p1);
-      sat <= square_re_next[18] | square_im_next[18];
-    end
-    if (step[2]) begin
-      power <= power_next[17:0];
-      sat <= sat | power_next[18];
-    end
+  // two flags, since the next sample starts before this one ends
+  always_ff @(posedge round_clk) begin
     if (step[3]) begin
-      third_re <= third_re_next[17:0];
-      sat <= sat | third_re_next[18];
+      square_re <= square_re_now;
+      square_im <= square_im_now;
+      sat_early <= square_re_next[18] | square_im_next[18];
     end
     if (step[4]) begin
-      third_im <= third_im_next[17:0];
-      sat <= sat | third_im_next[18];
+      power <= narrow_now;
+      sat_early <= sat_early | narrow_next[18];
     end
-    if (step[5]) begin
-      fifth_re <= fifth_re_next[17:0];
-      partial_re <= p1;
-      partial_im <= p2;
-      sat <= sat | fifth_re_next[18];
+    if (step[6] | step[7]) begin
+      sat_early <= sat_early | narrow_next[18];
     end
-    if (step[6]) begin
-      fifth_im <= fifth_im_next[17:0];
-      sat <= sat | fifth_im_next[18] | basis_re_next[18] | basis_im_next[18];
+    if (step[9]) begin
+      fifth_re <= narrow_now;
+      sat_early <= sat_early | narrow_next[18];
     end
-    if (step[7]) begin
-      partial_re <= p0;
-      partial_im <= p1;
+    if (step[10]) begin
+      fifth_im <= narrow_now;
+      sat_late <= sat_early | narrow_next[18] | basis_re_next[18] | basis_im_next[18];
     end
-    if (step[8]) begin
-      sat <= sat | basis_re_next[18] | basis_im_next[18];
+    if (step[15]) begin
+      sat <= sat_late | basis_re_next[18] | basis_im_next[18];
     end
   end
 
+  logic result3_clk;
+  logic result5_clk;
+
   pimc_clock_gate u_result3_gate (
     .clk(clk),
-    .en(step[6]),
+    .en(step[10]),
     .test_en(scan_en),
     .gclk(result3_clk)
   );
 
   pimc_clock_gate u_result5_gate (
     .clk(clk),
-    .en(step[8]),
+    .en(step[15]),
     .test_en(scan_en),
     .gclk(result5_clk)
   );
@@ -496,5 +584,8 @@ module pimc_basis_gen (
   always_ff @(posedge result5_clk) begin
     b5 <= {basis_im_next[15:0], basis_re_next[15:0]};
   end
+
+  assign done3 = step[10];
+  assign done5 = step[15];
 
 endmodule

@@ -71,15 +71,16 @@ module pimc_cmac #(
   localparam logic signed [47:0] WIDE_MAX = {1'b0, {47{1'b1}}};
   localparam logic signed [47:0] WIDE_MIN = {1'b1, {47{1'b0}}};
 
-  // R(value, shift, 18) with ties to even, result in [17:0] and saturation in [18]
+  // R(value, shift, 18) with ties to even for a fixed shift, saturation in [18]
   function automatic logic [18:0] round18(input logic signed [63:0] value, input int shift);
     logic signed [63:0] quot;
     logic               half;
     logic               sticky;
-    logic signed [63:0] result;
     logic               up;
+    logic               fits;
+    logic [19:0]        top;
     quot = value >>> shift;
-    half = (shift > 0) ? value[shift-1] : 1'b0;
+    half = value[shift-1];
     sticky = 1'b0;
     for (int b = 0; b < 62; b++) begin
       if (b < shift - 1) begin
@@ -87,13 +88,12 @@ module pimc_cmac #(
       end
     end
     up = half & (sticky | quot[0]);
-    result = quot + {63'd0, up};
-    if (result > 64'sd131071) begin
-      round18 = {1'b1, 18'h1ffff};
-    end else if (result < -64'sd131072) begin
-      round18 = {1'b1, 18'h20000};
+    fits = quot[63:18] == {46{quot[18]}};
+    top = {quot[18], quot[18:0]} + {19'd0, up};
+    if (!fits || top[19:17] != {3{top[17]}}) begin
+      round18 = quot[63] ? {1'b1, 18'h20000} : {1'b1, 18'h1ffff};
     end else begin
-      round18 = {1'b0, result[17:0]};
+      round18 = {1'b0, top[17:0]};
     end
   endfunction
 
@@ -125,34 +125,91 @@ module pimc_cmac #(
     wide = {value, 40'd0};
     right = 7'(7'sd40 - amount);
     wide = wide >>> right;
-    if (wide > 77'(WIDE_MAX)) begin
-      align = WIDE_MAX;
-    end else if (wide < 77'(WIDE_MIN)) begin
-      align = WIDE_MIN;
+    if (wide[76:47] != {30{wide[47]}}) begin
+      align = wide[76] ? WIDE_MIN : WIDE_MAX;
     end else begin
       align = wide[47:0];
     end
   endfunction
 
   function automatic logic signed [47:0] saturate48(input logic signed [49:0] value);
-    if (value > 50'(WIDE_MAX)) begin
-      saturate48 = WIDE_MAX;
-    end else if (value < 50'(WIDE_MIN)) begin
-      saturate48 = WIDE_MIN;
+    if (value[49:47] != {3{value[47]}}) begin
+      saturate48 = value[49] ? WIDE_MIN : WIDE_MAX;
     end else begin
       saturate48 = value[47:0];
     end
   endfunction
 
-  // W + floor(W/2^K) + floor(W/2^2K) + floor(W/2^3K), with step = K - 4
-  function automatic logic signed [48:0] forget(input logic signed [47:0] value, input logic [3:0] step);
+  // radix-4 Booth rows of a * b, or of -(a * b) when negate, reduced to two rows exact modulo 2^37
+  function automatic logic [73:0] product_rows(input logic signed [17:0] a, input logic signed [17:0] b,
+                                               input logic negate);
+    logic [36:0] row [10];
+    logic [36:0] single;
+    logic [36:0] double;
+    logic [19:0] digits;
+    logic [2:0]  digit;
+    logic        minus;
+    logic [36:0] level1 [7];
+    logic [36:0] level2 [5];
+    logic [36:0] level3 [4];
+    logic [36:0] level4 [3];
+    single = 37'(a);
+    double = 37'(a) << 1;
+    digits = {b[17], b, 1'b0};
+    row[9] = '0;
+    for (int k = 0; k < 9; k++) begin
+      digit = digits[2*k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: row[k] = single << (2 * k);
+        3'b011, 3'b100: row[k] = double << (2 * k);
+        default: row[k] = '0;
+      endcase
+      minus = digit[2] ^ negate;
+      // a negated row is inverted from bit 2k up, and its +1 is collected in the last row
+      if (minus && digit != 3'b000 && digit != 3'b111) begin
+        row[k] = ~row[k] & ({37{1'b1}} << (2 * k));
+        row[9][2*k] = 1'b1;
+      end
+    end
+    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
+    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
+    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
+    level1[6] = row[9];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    level2[4] = level1[6];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    level3[3] = level2[4];
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    product_rows = compress(level4[0], level4[1], level4[2]);
+  endfunction
+
+  // carry-save adder, sum in [73:37] and carry in [36:0]
+  function automatic logic [73:0] compress(input logic [36:0] x, input logic [36:0] y, input logic [36:0] z);
+    logic [36:0] carry;
+    carry = (x & y) | (x & z) | (y & z);
+    compress = {x ^ y ^ z, carry[35:0], 1'b0};
+  endfunction
+
+  // W + floor(W/2^K) + floor(W/2^2K) + floor(W/2^3K) as two rows, with step = K - 4
+  function automatic logic [97:0] forget_rows(input logic signed [47:0] value, input logic [3:0] step);
     logic signed [43:0] first;
     logic signed [39:0] second;
     logic signed [35:0] third;
+    logic [97:0]        partial;
     first = 44'(value >>> 4) >>> step;
     second = 40'(value >>> 8) >>> {step, 1'b0};
     third = 36'(value >>> 12) >>> (6'(step) + {1'b0, step, 1'b0});
-    forget = 49'(value) + 49'(first) + 49'(second) + 49'(third);
+    partial = compress49(49'(value), 49'(first), 49'(second));
+    forget_rows = compress49(partial[97:49], partial[48:0], 49'(third));
+  endfunction
+
+  function automatic logic [97:0] compress49(input logic [48:0] x, input logic [48:0] y, input logic [48:0] z);
+    logic [48:0] carry;
+    carry = (x & y) | (x & z) | (y & z);
+    compress49 = {x ^ y ^ z, carry[47:0], 1'b0};
   endfunction
 
   // operand stage
@@ -191,32 +248,17 @@ module pimc_cmac #(
     s0_b_im <= b_select[35:18];
   end
 
-  // half products, multiplier split at bit 9
+  // product rows in carry-save form
   logic              s1_valid;
   logic [2:0]        s1_kind;
   logic              s1_first;
   logic              s1_last;
-  logic              s1_conj;
   logic [5:0]        s1_tag;
-  logic signed [26:0] s1_rr_hi;
-  logic signed [26:0] s1_rr_lo;
-  logic signed [26:0] s1_ii_hi;
-  logic signed [26:0] s1_ii_lo;
-  logic signed [26:0] s1_ri_hi;
-  logic signed [26:0] s1_ri_lo;
-  logic signed [26:0] s1_ir_hi;
-  logic signed [26:0] s1_ir_lo;
+  logic [73:0]       s1_rr;
+  logic [73:0]       s1_ii;
+  logic [73:0]       s1_ri;
+  logic [73:0]       s1_ir;
   logic              s1_clk;
-
-  logic signed [8:0] b_re_hi;
-  logic signed [9:0] b_re_lo;
-  logic signed [8:0] b_im_hi;
-  logic signed [9:0] b_im_lo;
-
-  assign b_re_hi = s0_b_re[17:9];
-  assign b_re_lo = {1'b0, s0_b_re[8:0]};
-  assign b_im_hi = s0_b_im[17:9];
-  assign b_im_lo = {1'b0, s0_b_im[8:0]};
 
   pimc_clock_gate u_gate_s1 (
     .clk(clk),
@@ -229,16 +271,11 @@ module pimc_cmac #(
     s1_kind <= s0_kind;
     s1_first <= s0_first;
     s1_last <= s0_last;
-    s1_conj <= s0_conj;
     s1_tag <= s0_tag;
-    s1_rr_hi <= 27'(s0_a_re * b_re_hi);
-    s1_rr_lo <= 27'(s0_a_re * b_re_lo);
-    s1_ii_hi <= 27'(s0_a_im * b_im_hi);
-    s1_ii_lo <= 27'(s0_a_im * b_im_lo);
-    s1_ri_hi <= 27'(s0_a_re * b_im_hi);
-    s1_ri_lo <= 27'(s0_a_re * b_im_lo);
-    s1_ir_hi <= 27'(s0_a_im * b_re_hi);
-    s1_ir_lo <= 27'(s0_a_im * b_re_lo);
+    s1_rr <= product_rows(s0_a_re, s0_b_re, 1'b0);
+    s1_ii <= product_rows(s0_a_im, s0_b_im, !s0_conj);
+    s1_ri <= product_rows(s0_a_re, s0_b_im, s0_conj);
+    s1_ir <= product_rows(s0_a_im, s0_b_re, 1'b0);
   end
 
   // complex combine
@@ -253,16 +290,14 @@ module pimc_cmac #(
 
   logic signed [36:0] combine_re;
   logic signed [36:0] combine_im;
-  logic [36:0]        flip_re;
-  logic [36:0]        flip_im;
+  logic [73:0]        rows_re;
+  logic [73:0]        rows_im;
 
-  // the subtracted product is inverted with two carry-ins, so each part is one adder tree
-  assign flip_re = {37{!s1_conj}};
-  assign flip_im = {37{s1_conj}};
-  assign combine_re = (37'(s1_rr_hi) <<< 9) + 37'(s1_rr_lo) + ((37'(s1_ii_hi) <<< 9) ^ flip_re) + (37'(s1_ii_lo) ^ flip_re)
-                + {35'd0, !s1_conj, 1'b0};
-  assign combine_im = (37'(s1_ir_hi) <<< 9) + 37'(s1_ir_lo) + ((37'(s1_ri_hi) <<< 9) ^ flip_im) + (37'(s1_ri_lo) ^ flip_im)
-                + {35'd0, s1_conj, 1'b0};
+  // the signs are already in the product rows
+  assign rows_re = compress(s1_rr[73:37], s1_rr[36:0], s1_ii[73:37]);
+  assign rows_im = compress(s1_ir[73:37], s1_ir[36:0], s1_ri[73:37]);
+  assign combine_re = 37'(rows_re[73:37] + rows_re[36:0] + s1_ii[36:0]);
+  assign combine_im = 37'(rows_im[73:37] + rows_im[36:0] + s1_ri[36:0]);
 
   pimc_clock_gate u_gate_s2 (
     .clk(clk),
@@ -395,8 +430,13 @@ module pimc_cmac #(
 
   assign base_re = 50'($signed(s3_addend[17:0])) <<< 20;
   assign base_im = 50'($signed(s3_addend[35:18])) <<< 20;
-  assign sum_re = (s3_kind == KIND_COEF) ? base_re + 50'(s3_re) : base_re - 50'(s3_re);
-  assign sum_im = (s3_kind == KIND_COEF) ? base_im + 50'(s3_im) : base_im - 50'(s3_im);
+  logic        subtract;
+  logic [49:0] flip_wide;
+
+  assign subtract = s3_kind != KIND_COEF;
+  assign flip_wide = {50{subtract}};
+  assign sum_re = base_re + (50'(s3_re) ^ flip_wide) + {49'd0, subtract};
+  assign sum_im = base_im + (50'(s3_im) ^ flip_wide) + {49'd0, subtract};
 
   pimc_clock_gate u_gate_s4 (
     .clk(clk),
@@ -427,46 +467,68 @@ module pimc_cmac #(
   assign coef_value = {coef_im_round[17:0], coef_re_round[17:0]};
   assign coef_sat = coef_re_round[18] | coef_im_round[18];
 
-  // division by lambda, or a held diagonal value
+  // division by lambda in carry-save form
   logic        s4_entry;
   logic        s5_valid;
   logic        s5_diag;
   logic [5:0]  s5_tag;
-  logic signed [48:0] s5_re;
-  logic signed [48:0] s5_im;
+  logic [97:0] s5_re;
+  logic [97:0] s5_im;
   logic        s5_clk;
 
   assign s4_entry = s4_valid && (s4_kind == KIND_DIAG || s4_kind == KIND_ENTRY);
 
   pimc_clock_gate u_gate_s5 (
     .clk(clk),
-    .en(s4_entry || inject_valid),
+    .en(s4_entry),
     .test_en(scan_en),
     .gclk(s5_clk)
   );
 
   always_ff @(posedge s5_clk) begin
-    if (inject_valid) begin
-      s5_diag <= 1'b0;
-      s5_tag <= inject_tag;
-      s5_re <= inject_value;
-      s5_im <= '0;
+    s5_diag <= s4_kind == KIND_DIAG;
+    s5_tag <= s4_tag;
+    if (divide) begin
+      s5_re <= forget_rows(s4_re, divide_step);
+      s5_im <= forget_rows(s4_im, divide_step);
     end else begin
-      s5_diag <= s4_kind == KIND_DIAG;
-      s5_tag <= s4_tag;
-      if (divide) begin
-        s5_re <= forget(s4_re, divide_step);
-        s5_im <= forget(s4_im, divide_step);
-      end else begin
-        s5_re <= 49'(s4_re);
-        s5_im <= 49'(s4_im);
-      end
+      s5_re <= {49'(s4_re), 49'd0};
+      s5_im <= {49'(s4_im), 49'd0};
     end
   end
 
-  assign diag_valid = s5_valid && s5_diag;
-  assign diag_tag = s5_tag;
-  assign diag_value = s5_re;
+  // full-precision entry value, or a held diagonal value
+  logic        s6_valid;
+  logic        s6_diag;
+  logic [5:0]  s6_tag;
+  logic signed [48:0] s6_re;
+  logic signed [48:0] s6_im;
+  logic        s6_clk;
+
+  pimc_clock_gate u_gate_s6 (
+    .clk(clk),
+    .en(s5_valid || inject_valid),
+    .test_en(scan_en),
+    .gclk(s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    if (inject_valid) begin
+      s6_diag <= 1'b0;
+      s6_tag <= inject_tag;
+      s6_re <= inject_value;
+      s6_im <= '0;
+    end else begin
+      s6_diag <= s5_diag;
+      s6_tag <= s5_tag;
+      s6_re <= s5_re[97:49] + s5_re[48:0];
+      s6_im <= s5_im[97:49] + s5_im[48:0];
+    end
+  end
+
+  assign diag_valid = s6_valid && s6_diag;
+  assign diag_tag = s6_tag;
+  assign diag_value = s6_re;
 
   // write-back, shift range -14..33 taken as 0..47 on the value scaled by 2^14
   logic [5:0]  write_shift;
@@ -474,10 +536,10 @@ module pimc_cmac #(
   logic [16:0] write_im_round;
 
   assign write_shift = 6'(round_shift + 7'sd14);
-  assign write_re_round = round16(63'(s5_re) <<< 14, write_shift);
-  assign write_im_round = round16(63'(s5_im) <<< 14, write_shift);
-  assign write_valid = s5_valid && !s5_diag;
-  assign write_addr = s5_tag;
+  assign write_re_round = round16(63'(s6_re) <<< 14, write_shift);
+  assign write_im_round = round16(63'(s6_im) <<< 14, write_shift);
+  assign write_valid = s6_valid && !s6_diag;
+  assign write_addr = s6_tag;
   assign write_data = {write_im_round[15:0], write_re_round[15:0]};
   assign write_sat = write_re_round[16] | write_im_round[16];
 
@@ -490,6 +552,7 @@ module pimc_cmac #(
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
       chain_done <= 1'b0;
       chain_kind <= KIND_FILTER;
       chain_tag <= '0;
@@ -499,7 +562,8 @@ module pimc_cmac #(
       s2_valid <= s1_valid && !(flush && s1_kind != KIND_FILTER);
       s3_valid <= s2_single && !flush;
       s4_valid <= s3_valid && !flush;
-      s5_valid <= (s4_entry || inject_valid) && !flush;
+      s5_valid <= s4_entry && !flush;
+      s6_valid <= (s5_valid || inject_valid) && !flush;
       chain_done <= s2_chain && s2_last && s2_kind != KIND_FILTER && !flush;
       if (s2_chain && s2_last) begin
         chain_kind <= s2_kind;
@@ -508,6 +572,6 @@ module pimc_cmac #(
     end
   end
 
-  one_scale_source : assert property (@(posedge clk) disable iff (!rst_n) !(inject_valid && s4_entry));
+  one_scale_source : assert property (@(posedge clk) disable iff (!rst_n) !(inject_valid && s5_valid));
 
 endmodule

@@ -64,10 +64,8 @@ module pimc_config #(
   localparam logic [7:0] ADDR_COV_CEIL = 8'h0F;
   localparam logic [7:0] ADDR_COEF = 8'h10;
 
-  // parser stage
-  logic        word_valid;
+  // parser, decoding the word at the head of the uplink
   logic [34:0] word;
-  logic        word_clk;
   logic        word_header;
   logic [7:0]  word_opcode;
   logic [7:0]  word_count;
@@ -80,6 +78,7 @@ module pimc_config #(
   logic        pass_1;
   logic        pass_2;
 
+  assign word = in_word;
   assign word_header = word[33];
   assign word_opcode = word[31:24];
   assign word_count = word[23:16];
@@ -88,30 +87,19 @@ module pimc_config #(
 
   // a read waits until earlier words and passes have reached every register
   assign quiet = ~processed_1 & ~processed_2 & ~pass_1 & ~pass_2;
-  assign take = word_valid & (~word_read | quiet);
-  assign in_ready = ~word_valid | take;
-  assign busy = word_valid | processed_1 | processed_2;
+  assign take = in_valid & (~word_read | quiet);
+  assign in_ready = take;
 
-  pimc_clock_gate u_word_gate (
-    .clk(clk),
-    .en(in_valid & in_ready),
-    .test_en(scan_en),
-    .gclk(word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word <= in_word;
-  end
+  // a sample behind a word starts its pass once the registers show the word
+  assign busy = processed_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
       processed_1 <= 1'b0;
       processed_2 <= 1'b0;
       pass_1 <= 1'b0;
       pass_2 <= 1'b0;
     end else begin
-      word_valid <= (word_valid & ~take) | (in_valid & in_ready);
       processed_1 <= take;
       processed_2 <= processed_1;
       pass_1 <= pass_start;
@@ -261,6 +249,7 @@ module pimc_config #(
   end
 
   // readback snapshot, taken as the request is processed
+  // a request that closes an open write reports its own BAD_PACKET, which reaches status only at this edge
   logic            snap_clk;
   logic            snap_run;
   logic            snap_freeze;
@@ -291,7 +280,7 @@ module pimc_config #(
     snap_run <= cfg_run;
     snap_freeze <= cfg_freeze;
     snap_k <= cfg_k;
-    snap_status <= status;
+    snap_status <= {status[11] | packet_open, status[10:0]};
     snap_drop_count <= drop_count;
     snap_update_cycles <= eng_update_cycles;
     snap_update_count <= eng_update_count;

@@ -3,7 +3,6 @@ module pimc_delay_line #(
   parameter int OFFSET = -1,
   parameter int DELAY_MIN = 0,
   parameter int READ_SLOT = 2,
-  parameter int WRITE_SLOT = 7,
   parameter bit FLAG = 1'b0
 ) (
   input  logic        clk,
@@ -12,6 +11,7 @@ module pimc_delay_line #(
 
   input  logic        restart,
   input  logic [3:0]  slot_next,
+  input  logic [2:0]  grid_next,
   input  logic [8:0]  pass_index,
   input  logic        pass_full,
   input  logic        launch,
@@ -62,19 +62,21 @@ module pimc_delay_line #(
   logic               read_negative;
   logic               read_request;
   logic               reading;
+  logic [8:0]         read_addr;
+  logic               read_zero;
 
   assign read_index = signed'({2'b00, pass_index}) + 11'(OFFSET) - signed'({2'b00, delay_clamped});
   assign read_negative = ~pass_full & read_index[10];
   assign reading = sram_men & sram_ren;
-  assign read_request = launch & (slot_next == 4'(READ_SLOT)) & ~reading;
 
   // write side
-  logic        write_request;
-  logic        write_pending;
-  logic [8:0]  write_ptr;
-  logic        allowed;
+  logic       write_request;
+  logic       write_pending;
+  logic [8:0] write_ptr;
+  logic       allowed;
+  logic       writing;
 
-  assign allowed = ~reading & (slot_next != 4'(READ_SLOT)) & (slot_next != 4'(READ_SLOT + 1));
+  assign writing = sram_men & sram_wen;
 
   if (CARRIER) begin : g_carrier
     logic [3:0]  ahead;
@@ -85,7 +87,36 @@ module pimc_delay_line #(
     logic        keep;
     logic        pending_clk;
     logic [31:0] pending_data;
-    logic        writing;
+    logic        read_pending;
+    logic [8:0]  pending_addr;
+    logic        pending_zero;
+    logic        launch_now;
+
+    // reads wait for cycle 0 of the free-running grid, so that basis samples start a multiple of 8 cycles apart
+    assign launch_now = launch & (slot_next == 4'(READ_SLOT));
+    assign read_request = (read_pending | launch_now) & (grid_next == 3'd0);
+    assign read_addr = launch_now ? 9'(read_index) : pending_addr;
+    assign read_zero = launch_now ? read_negative : pending_zero;
+    assign allowed = ~reading & (grid_next != 3'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pending <= 1'b0;
+      end else if (restart) begin
+        read_pending <= 1'b0;
+      end else if (launch_now) begin
+        read_pending <= ~read_request;
+      end else if (read_request) begin
+        read_pending <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (launch_now) begin
+        pending_addr <= 9'(read_index);
+        pending_zero <= read_negative;
+      end
+    end
 
     // a carrier is sample 0 or later when it moved at or after uplink sample 0
     assign ahead = in_tag - ul_popped;
@@ -95,7 +126,6 @@ module pimc_delay_line #(
     assign decide = started | ~waiting;
     assign keep = started & (waiting | (lag < since_start));
 
-    assign writing = sram_men & sram_wen;
     assign in_ready = in_valid & decide & (~keep | ~write_pending | writing) & ~restart;
     assign write_request = write_pending & ~writing & allowed;
 
@@ -125,7 +155,11 @@ module pimc_delay_line #(
     assign sram_din = pending_data;
   end else begin : g_basis
     assign in_ready = 1'b0;
-    assign write_request = write_pending & allowed & (slot_next == 4'(WRITE_SLOT));
+    assign read_request = launch & (slot_next == 4'(READ_SLOT)) & ~reading;
+    assign read_addr = 9'(read_index);
+    assign read_zero = read_negative;
+    assign allowed = ~reading & (slot_next != 4'(READ_SLOT)) & (slot_next != 4'(READ_SLOT + 1));
+    assign write_request = write_pending & allowed;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -147,7 +181,7 @@ module pimc_delay_line #(
   logic       access_clk;
   logic [8:0] access_addr;
 
-  assign access_addr = read_request ? 9'(read_index) : write_ptr;
+  assign access_addr = read_request ? read_addr : write_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,8 +190,8 @@ module pimc_delay_line #(
       sram_ren <= 1'b0;
       write_ptr <= 9'd0;
     end else begin
-      sram_men <= (read_request & ~read_negative & ~restart) | (write_request & ~restart);
-      sram_ren <= read_request & ~read_negative & ~restart;
+      sram_men <= (read_request & ~read_zero & ~restart) | (write_request & ~restart);
+      sram_ren <= read_request & ~read_zero & ~restart;
       sram_wen <= write_request & ~restart;
       if (restart) begin
         write_ptr <= 9'd0;
@@ -182,7 +216,7 @@ module pimc_delay_line #(
 
   // read pipeline, captured two cycles after the macro clocks the read
   logic [2:0] read_token;
-  logic [2:0] read_zero;
+  logic [2:0] zero_pipe;
   logic       capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +233,7 @@ module pimc_delay_line #(
   end
 
   always_ff @(posedge clk) begin
-    read_zero <= {read_zero[1:0], read_negative};
+    zero_pipe <= {zero_pipe[1:0], read_zero};
   end
 
   pimc_clock_gate u_capture_gate (
@@ -211,7 +245,7 @@ module pimc_delay_line #(
 
   // multicycle path of 2 from the macro clock into this register
   always_ff @(posedge capture_clk) begin
-    if (restart | read_zero[2]) begin
+    if (restart | zero_pipe[2]) begin
       rd_data <= 32'd0;
     end else begin
       rd_data <= sram_dout;
@@ -232,7 +266,7 @@ module pimc_delay_line #(
     end
 
     always_ff @(posedge clk) begin
-      flag_pipe <= {flag_pipe[1:0], flag_store[9'(read_index)] & ~read_negative};
+      flag_pipe <= {flag_pipe[1:0], flag_store[read_addr] & ~read_zero};
     end
 
     always_ff @(posedge capture_clk) begin

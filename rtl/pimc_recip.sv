@@ -167,13 +167,12 @@ module pimc_recip (
     r4_delta <= 28'(r3_base) - 28'(r3_fraction * r3_seed);
   end
 
-  // stage 5: y0 * delta in two halves
+  // stage 5: y0 * delta in four slices of 7 bits
   logic               r5_valid;
   logic               r5_floor;
   logic [6:0]         r5_z;
   logic [16:0]        r5_seed;
-  logic signed [31:0] r5_high;
-  logic signed [31:0] r5_low;
+  logic signed [24:0] r5_slice [4];
   logic               r5_clk;
 
   pimc_clock_gate u_gate_r5 (
@@ -187,8 +186,10 @@ module pimc_recip (
     r5_floor <= r4_floor;
     r5_z <= r4_z;
     r5_seed <= r4_seed;
-    r5_high <= 32'($signed({1'b0, r4_seed}) * $signed(r4_delta[27:14]));
-    r5_low <= 32'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[13:0]}));
+    r5_slice[3] <= 25'($signed({1'b0, r4_seed}) * $signed(r4_delta[27:21]));
+    r5_slice[2] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[20:14]}));
+    r5_slice[1] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[13:7]}));
+    r5_slice[0] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[6:0]}));
   end
 
   // stage 6: y = R(y0 * 2^34 + y0 * delta, 34, 18), never saturates
@@ -199,7 +200,7 @@ module pimc_recip (
   logic [17:0]        sum;
   logic               y_clk;
 
-  assign product = (46'(r5_high) <<< 14) + 46'(r5_low);
+  assign product = (46'(r5_slice[3]) <<< 21) + (46'(r5_slice[2]) <<< 14) + (46'(r5_slice[1]) <<< 7) + 46'(r5_slice[0]);
   assign product_high = product[45:34];
   assign half = product[33];
   assign sticky = |product[32:0];

@@ -493,10 +493,10 @@ module pimc_seq #(
   // issue registers
   issue_t issue0;
   issue_t issue1;
-  issue_t [4:1] delay0;
-  issue_t [4:1] delay1;
-  logic [5:0] history0;
-  logic [5:0] history1;
+  issue_t [5:1] delay0;
+  issue_t [5:1] delay1;
+  logic [6:0] history0;
+  logic [6:0] history1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -509,10 +509,10 @@ module pimc_seq #(
     end else begin
       issue0 <= issue0_next;
       issue1 <= issue1_next;
-      delay0 <= {delay0[3:1], issue0};
-      delay1 <= {delay1[3:1], issue1};
-      history0 <= {history0[4:0], issue0.valid && issue0.update && !abort};
-      history1 <= {history1[4:0], issue1.valid && issue1.update && !abort};
+      delay0 <= {delay0[4:1], issue0};
+      delay1 <= {delay1[4:1], issue1};
+      history0 <= {history0[5:0], issue0.valid && issue0.update && !abort};
+      history1 <= {history1[5:0], issue1.valid && issue1.update && !abort};
       if (abort) begin
         history0 <= '0;
         history1 <= '0;
@@ -557,9 +557,9 @@ module pimc_seq #(
   logic inject_busy0;
   logic inject_busy1;
 
-  // an entry op issued four cycles ago reaches the scale stage in the next cycle
-  assign inject_busy0 = delay0[4].valid && (delay0[4].kind == KIND_DIAG || delay0[4].kind == KIND_ENTRY);
-  assign inject_busy1 = delay1[4].valid && (delay1[4].kind == KIND_DIAG || delay1[4].kind == KIND_ENTRY);
+  // an entry op issued five cycles ago reaches the last adder in the next cycle
+  assign inject_busy0 = delay0[5].valid && (delay0[5].kind == KIND_DIAG || delay0[5].kind == KIND_ENTRY);
+  assign inject_busy1 = delay1[5].valid && (delay1[5].kind == KIND_DIAG || delay1[5].kind == KIND_ENTRY);
   assign inject_any = !abort && busy && !ended && exponent_ready && !suppress && inject_count != 4'(N);
   assign inject0_next = inject_any && !inject_busy0;
   assign inject1_next = inject_any && inject_busy0 && !inject_busy1;
@@ -609,7 +609,7 @@ module pimc_seq #(
     end
   end
 
-  // writes and update end
+  // writes and update end, an op issued seven cycles ago writes in this cycle
   logic file_written;
   logic coef_written;
   logic in_flight;

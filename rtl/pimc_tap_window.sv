@@ -22,21 +22,33 @@ module pimc_tap_window #(
   logic [N3-1:0][31:0] window3;
   logic [N5-1:0][31:0] window5;
   logic        shift;
+  logic        clear_pending;
   logic        window3_clk;
   logic        window5_clk;
 
   assign shift = pass_start & active;
 
+  // a run change clears the windows at the next shift, because the filter of the pass in flight still reads them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else if (restart) begin
+      clear_pending <= 1'b1;
+    end else if (shift) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
   pimc_clock_gate u_window3_gate (
     .clk(clk),
-    .en(shift | restart),
+    .en(shift),
     .test_en(scan_en),
     .gclk(window3_clk)
   );
 
   pimc_clock_gate u_window5_gate (
     .clk(clk),
-    .en(shift | restart),
+    .en(shift),
     .test_en(scan_en),
     .gclk(window5_clk)
   );
@@ -44,10 +56,10 @@ module pimc_tap_window #(
   // the holding registers are the basis lines' capture registers
   always_ff @(posedge window3_clk) begin
     for (int i = 0; i < N3; i++) begin
-      if (restart) begin
-        window3[i] <= 32'd0;
-      end else if (i == 0) begin
+      if (i == 0) begin
         window3[i] <= hold3;
+      end else if (clear_pending) begin
+        window3[i] <= 32'd0;
       end else begin
         window3[i] <= window3[i - 1];
       end
@@ -56,10 +68,10 @@ module pimc_tap_window #(
 
   always_ff @(posedge window5_clk) begin
     for (int i = 0; i < N5; i++) begin
-      if (restart) begin
-        window5[i] <= 32'd0;
-      end else if (i == 0) begin
+      if (i == 0) begin
         window5[i] <= hold5;
+      end else if (clear_pending) begin
+        window5[i] <= 32'd0;
       end else begin
         window5[i] <= window5[i - 1];
       end
@@ -83,7 +95,7 @@ module pimc_tap_window #(
   end
 
   // the regressor holds for a whole pass
-  window_still: assert property (@(posedge clk) disable iff (!rst_n) !(shift | restart) |=> $stable(taps));
+  window_still: assert property (@(posedge clk) disable iff (!rst_n) !shift |=> $stable(taps));
   pass_apart: assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !($past(pass_start, 1) | $past(pass_start, 2) | $past(pass_start, 3) | $past(pass_start, 4) | $past(pass_start, 5) | $past(pass_start, 6) | $past(pass_start, 7)));
 
 endmodule

@@ -1,10 +1,27 @@
 #!/bin/sh
 # The bench of design.json may not override a parameter, so each size is built from a copy of the RTL
-# whose top has its default N changed. Usage: scripts/run_taps.sh [N ...], default 6 and 10.
+# whose top has its default N changed. Usage: scripts/run_taps.sh [N ...], default the sizes of 6, 8 and 10
+# other than the top's own.
 set -eu
 
 cd "$(dirname "$0")/.."
-sizes=${*:-6 10}
+
+pattern='^[[:space:]]*parameter[[:space:]]+(int[[:space:]]+(unsigned[[:space:]]+)?)?N[[:space:]]*=[[:space:]]*[0-9]+'
+default=$(grep -E "$pattern" rtl/pimc.sv | grep -oE '[0-9]+$' || true)
+if [ "$(echo "$default" | wc -w)" -ne 1 ]; then
+  echo "run_taps: expected one line 'parameter ... N = <taps>' in rtl/pimc.sv" >&2
+  exit 1
+fi
+
+sizes=${*:-}
+if [ -z "$sizes" ]; then
+  for taps in 6 8 10; do
+    if [ "$taps" -ne "$default" ]; then
+      sizes="$sizes $taps"
+    fi
+  done
+  sizes=${sizes# }
+fi
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -23,11 +40,11 @@ for taps in $sizes; do
     cp "$file" "$work/rtl/"
     copies="$copies $work/rtl/$(basename "$file")"
   done
-  sed -E -i "s/(parameter[[:space:]]+(int[[:space:]]+(unsigned[[:space:]]+)?)?N[[:space:]]*=[[:space:]]*)8\b/\1$taps/" \
+  sed -E -i "s/(parameter[[:space:]]+(int[[:space:]]+(unsigned[[:space:]]+)?)?N[[:space:]]*=[[:space:]]*)$default\b/\1$taps/" \
     "$work/rtl/pimc.sv"
   changed=$(diff rtl/pimc.sv "$work/rtl/pimc.sv" | grep -c '^>' || true)
-  if [ "$changed" -ne 1 ]; then
-    echo "run_taps: expected one line 'parameter ... N = 8' in rtl/pimc.sv, changed $changed" >&2
+  if [ "$taps" -ne "$default" ] && [ "$changed" -ne 1 ]; then
+    echo "run_taps: expected one line 'parameter ... N = $default' in rtl/pimc.sv, changed $changed" >&2
     exit 1
   fi
 
@@ -46,7 +63,11 @@ EOF
     "$work/models.sv" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     $copies $bench > "$work/build.log" 2>&1 || { echo "run_taps: N = $taps does not build, see $work/build.log" >&2; exit 1; }
 
-  "$work/obj/bench" "+case=workload_n$taps" "+taps=$taps" "+period_ns=$period" > "$work/run.log" 2>&1 || true
+  name=workload_n$taps
+  if [ "$taps" -eq "$default" ]; then
+    name=workload
+  fi
+  "$work/obj/bench" "+case=$name" "+taps=$taps" "+period_ns=$period" > "$work/run.log" 2>&1 || true
   grep '^FIGURE\|^ERROR\|^summary\|^BENCH' "$work/run.log" | sed "s/^/N = $taps: /"
   verdict=$(grep -v '^- \|^FIGURE ' "$work/run.log" | grep . | tail -n 1)
   if [ "$verdict" != "BENCH PASS" ]; then
