@@ -1,0 +1,39 @@
+include = "signoff/pimc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/pimc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pimc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pimc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pimc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the reset synchronizer for its scan twin and stitches eight chains after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is held high by case analysis while the chains shift, and the synchronizer stays out of the chains"
+
+[power]
+workload = "case=workload"
