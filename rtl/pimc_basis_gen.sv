@@ -256,7 +256,6 @@ module pimc_basis_gen (
   logic [18:0]        square_im_next;
   logic [18:0]        narrow_next;
   logic signed [17:0] square_re;
-  logic signed [17:0] square_im;
   logic signed [17:0] power;
   logic signed [17:0] fifth_re;
   logic signed [17:0] fifth_im;
@@ -439,13 +438,20 @@ module pimc_basis_gen (
     p2_low <= m2_a * signed'({1'b0, m2_b[8:0]});
   end
 
-  logic signed [37:0] p0;
-  logic signed [37:0] p1;
-  logic signed [37:0] p2;
+  // the halves enter every sum as separate terms, so that each sum is one carry-save tree
+  logic signed [37:0] p0_top;
+  logic signed [37:0] p0_bottom;
+  logic signed [37:0] p1_top;
+  logic signed [37:0] p1_bottom;
+  logic signed [37:0] p2_top;
+  logic signed [37:0] p2_bottom;
 
-  assign p0 = (38'(p0_high) <<< 9) + 38'(p0_low);
-  assign p1 = (38'(p1_high) <<< 9) + 38'(p1_low);
-  assign p2 = (38'(p2_high) <<< 9) + 38'(p2_low);
+  assign p0_top = 38'(p0_high) <<< 9;
+  assign p0_bottom = 38'(p0_low);
+  assign p1_top = 38'(p1_high) <<< 9;
+  assign p1_bottom = 38'(p1_low);
+  assign p2_top = 38'(p2_high) <<< 9;
+  assign p2_bottom = 38'(p2_low);
 
   // sum stage
   logic signed [37:0] sum_square_re;
@@ -470,37 +476,37 @@ module pimc_basis_gen (
 
   always_ff @(posedge sum_clk) begin
     if (step[2]) begin
-      sum_square_re <= p0 - p1;
-      sum_square_im <= p2;
-      power_part <= p0 + p1;
+      sum_square_re <= p0_top + p0_bottom - p1_top - p1_bottom;
+      sum_square_im <= p2_top + p2_bottom;
+      power_part <= p0_top + p0_bottom + p1_top + p1_bottom;
     end
     if (step[3]) begin
-      narrow_sum <= power_part + p0 + p1;
+      narrow_sum <= power_part + p0_top + p0_bottom + p1_top + p1_bottom;
     end
     if (step[5]) begin
-      narrow_sum <= p0 + p1;
-      third_part <= p2;
+      narrow_sum <= p0_top + p0_bottom + p1_top + p1_bottom;
+      third_part <= p2_top + p2_bottom;
     end
     if (step[6]) begin
-      narrow_sum <= third_part - p0;
+      narrow_sum <= third_part - p0_top - p0_bottom;
     end
     if (step[8]) begin
-      narrow_sum <= p0;
-      part3_re <= p1;
-      part3_im <= p2;
+      narrow_sum <= p0_top + p0_bottom;
+      part3_re <= p1_top + p1_bottom;
+      part3_im <= p2_top + p2_bottom;
     end
     if (step[9]) begin
-      narrow_sum <= p0;
-      rotated_re <= part3_re - p1;
-      rotated_im <= part3_im + p2;
+      narrow_sum <= p0_top + p0_bottom;
+      rotated_re <= part3_re - p1_top - p1_bottom;
+      rotated_im <= part3_im + p2_top + p2_bottom;
     end
     if (step[12]) begin
-      part5_re <= p0;
-      part5_im <= p1;
+      part5_re <= p0_top + p0_bottom;
+      part5_im <= p1_top + p1_bottom;
     end
     if (step[14]) begin
-      rotated_re <= part5_re - p1;
-      rotated_im <= part5_im + p2;
+      rotated_re <= part5_re - p1_top - p1_bottom;
+      rotated_im <= part5_im + p2_top + p2_bottom;
     end
   end
 
@@ -537,7 +543,6 @@ module pimc_basis_gen (
   always_ff @(posedge round_clk) begin
     if (step[3]) begin
       square_re <= square_re_now;
-      square_im <= square_im_now;
       sat_early <= square_re_next[18] | square_im_next[18];
     end
     if (step[4]) begin

@@ -17,7 +17,7 @@ module pimc_recip (
   output logic [17:0]        y
 );
 
-  // seed y0 = round(2^24 / (129 + 2t)) and base 2^34 - (64 + t) * 2^11 * y0
+  // seed y0 = round(2^24 / (129 + 2t)), and base 2^34 - (64 + t) * 2^11 * y0 + 2 for the two inverted rows
   function automatic logic [16:0] seed(input int t);
     longint divisor;
     divisor = 129 + 2 * t;
@@ -29,7 +29,43 @@ module pimc_recip (
     longint index;
     index = longint'(t);
     product = (64 + index) * 2048 * longint'(seed(t));
-    base = 27'((64'd1 << 34) - product);
+    base = 27'((64'd1 << 34) - product + 2);
+  endfunction
+
+  function automatic logic [55:0] compress(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third);
+    logic [27:0] carry;
+    carry = (first & second) | (first & third) | (second & third);
+    compress = {first ^ second ^ third, carry[26:0], 1'b0};
+  endfunction
+
+  // base - fraction * y0, with the product kept in carry-save form
+  function automatic logic [27:0] delta(input logic [26:0] offset, input logic [10:0] fraction, input logic [16:0] multiplicand);
+    logic [27:0] row [11];
+    logic [27:0] level1 [8];
+    logic [27:0] level2 [6];
+    logic [27:0] level3 [4];
+    logic [27:0] level4 [3];
+    logic [27:0] rows [2];
+    logic [27:0] last [2];
+    for (int k = 0; k < 11; k++) begin
+      row[k] = fraction[k] ? 28'(multiplicand) << k : 28'd0;
+    end
+    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
+    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
+    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
+    level1[6] = row[9];
+    level1[7] = row[10];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    {rows[0], rows[1]} = compress(level4[0], level4[1], level4[2]);
+    {last[0], last[1]} = compress(28'(offset), ~rows[0], ~rows[1]);
+    delta = last[0] + last[1];
   endfunction
 
   logic [78:0] lambda_term;
@@ -164,7 +200,7 @@ module pimc_recip (
     r4_floor <= r3_floor;
     r4_z <= r3_z;
     r4_seed <= r3_seed;
-    r4_delta <= 28'(r3_base) - 28'(r3_fraction * r3_seed);
+    r4_delta <= delta(r3_base, r3_fraction, r3_seed);
   end
 
   // stage 5: y0 * delta in four slices of 7 bits

@@ -227,7 +227,7 @@ module pimc_seq #(
     endcase
   endfunction
 
-  function automatic issue_t describe(input op_t op, input logic fresh);
+  function automatic issue_t describe(input op_t op);
     describe = '0;
     describe.valid = 1'b1;
     describe.update = 1'b1;
@@ -242,7 +242,7 @@ module pimc_seq #(
         describe.last = op.j == LAST;
         describe.conj = op.i > op.j;
         describe.from_file = 1'b1;
-        describe.a_source = fresh ? A_TAPS : A_SNAPSHOT;
+        describe.a_source = A_SNAPSHOT;
         describe.a_index = op.j;
         describe.read_addr = entry_index(op.i, op.j);
       end
@@ -402,15 +402,15 @@ module pimc_seq #(
   logic [N-1:0] gain_ready_now;
 
   assign start_exponent = reload || run_rise ? cfg_init_e : exponent;
-  assign head_now = take ? '{phase: PHASE_PI, i: 4'd0, j: 4'd0} : head;
+  assign head_now = head;
   assign second = successor(head_now);
   assign third = successor(second);
-  assign updating = !abort && (take || (busy && !ended && head.phase != PHASE_END));
+  assign updating = !abort && busy && !ended && head.phase != PHASE_END;
 
   // a value written at the end of this cycle can be read by an op issued in the next
   always_comb begin
-    pi_ready_now = take ? '0 : pi_ready;
-    gain_ready_now = take ? '0 : gain_ready;
+    pi_ready_now = pi_ready;
+    gain_ready_now = gain_ready;
     if (chain_valid1 && chain_kind1 == KIND_PI) begin
       pi_ready_now[chain_tag1[3:0]] = 1'b1;
     end
@@ -438,18 +438,18 @@ module pimc_seq #(
   logic recip_ready_now;
   logic floor_now;
 
-  assign floor_now = recip_next && recip_floor && !take;
-  assign recip_ready_now = !take && (recip_ready || (recip_next && !recip_floor));
+  assign floor_now = recip_next && recip_floor;
+  assign recip_ready_now = recip_ready || (recip_next && !recip_floor);
   assign single_now = head_now.phase >= PHASE_GAIN && head_now.phase != PHASE_END;
   assign single_second = second.phase >= PHASE_GAIN && second.phase != PHASE_END;
-  assign ready_now = op_ready(head_now, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued && !take, diag_age);
-  assign ready_second = op_ready(second, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued && !take, diag_age);
+  assign ready_now = op_ready(head_now, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
+  assign ready_second = op_ready(second, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
 
   // exponent decision, and the entry ops it cancels when P is not positive
   logic exponent_now;
   logic indefinite_now;
 
-  assign exponent_now = busy && !take && diag_count == 4'(N) && !exponent_ready;
+  assign exponent_now = busy && diag_count == 4'(N) && !exponent_ready;
   assign indefinite_now = suppress || (exponent_now && peak <= 49'sd0);
 
   // dual issue: chains only on u_mac1, single ops on u_mac0 when the filter leaves it idle
@@ -471,14 +471,14 @@ module pimc_seq #(
     end
     if (updating && !floor_now && ready_now) begin
       if (!filter1_next) begin
-        issue1_next = describe(head_now, take);
+        issue1_next = describe(head_now);
         head_next = second;
         if (single_now && !filter0_next && single_second && ready_second) begin
-          issue0_next = describe(second, 1'b0);
+          issue0_next = describe(second);
           head_next = third;
         end
       end else if (single_now && !filter0_next) begin
-        issue0_next = describe(head_now, 1'b0);
+        issue0_next = describe(head_now);
         head_next = second;
       end
     end
@@ -686,15 +686,16 @@ module pimc_seq #(
   logic [5:0] flags_next;
   logic       init_pulse;
 
-  // the commit and a reload at the snapshot land before the first issue of the pass
-  assign coef_commit = commit;
+  // the commit lands before the first filter issue of the pass, and a reload before the first update issue
 
-  // w clears at the first pass after run rises, since the filter of an earlier pass may still be reading it
+  // w clears at the first pass after run rises, since the filter of an earlier pass may still be reading it,
+  // so the staged set clears at once and is committed then
   logic clear_pending;
 
-  assign coef_clear = pass_start && clear_pending;
+  assign coef_clear = run_rise;
+  assign coef_commit = commit || (pass_start && clear_pending);
   assign coef_hidden = clear_pending;
-  assign cov_init = init_pulse || reload;
+  assign cov_init = init_pulse;
 
   always_comb begin
     flags_next = update_flags;
@@ -749,7 +750,7 @@ module pimc_seq #(
       init_pulse <= 1'b0;
       coef_keep <= 1'b0;
       recip_setup <= take;
-      if (coef_clear) begin
+      if (pass_start && clear_pending) begin
         clear_pending <= 1'b0;
       end
       eng_commit <= 1'b0;
@@ -770,7 +771,7 @@ module pimc_seq #(
       if (file_written || coef_written) begin
         last_write <= timer + 16'd1;
       end
-      if (busy && recip_next && !take) begin
+      if (busy && recip_next) begin
         recip_ready <= !recip_floor;
         entry_shift <= 7'(7'sd50 - 7'(recip_z));
         coef_shift <= 7'(7'sd52 - 7'(recip_z));
@@ -833,11 +834,15 @@ module pimc_seq #(
       end
       if (reload) begin
         reinit_pending <= 1'b0;
+        init_pulse <= 1'b1;
         exponent <= cfg_init_e;
       end
       if (take) begin
         busy <= 1'b1;
         ended <= 1'b0;
+        head <= '{phase: PHASE_PI, i: 4'd0, j: 4'd0};
+        pi_ready <= '0;
+        gain_ready <= '0;
         since_snapshot <= '0;
         update_k <= (cfg_k < 4'd4) ? 4'd4 : cfg_k;
         divide <= start_exponent < cfg_ceil;

@@ -221,14 +221,14 @@ module pimc_vectors #(
 
   pimc_clock_gate u_gate_active (
     .clk(clk),
-    .en(coef_clear || coef_commit),
+    .en(coef_commit),
     .test_en(scan_en),
     .gclk(active_clk)
   );
 
   always_ff @(posedge active_clk) begin
     for (int i = 0; i < N; i++) begin
-      active[i] <= coef_clear ? 36'd0 : staged[i];
+      active[i] <= staged[i];
     end
   end
 
