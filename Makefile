@@ -52,9 +52,16 @@ ci-flow: place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
+# the mutants take about six minutes on four cores, so they run beside the flow
 ci:
-	signoff run signoff/pimc.toml --only lock,design,bench --out build/signoff-ci
-	$(MAKE) --no-print-directory ci-flow
+	mkdir -p build && rm -f build/mutants.rc
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/pimc.toml --only lock,design,bench -j 4 --out build/signoff-ci
+	signoff run signoff/pimc.toml --only mutants -j 4 --out build/signoff-mutants > build/mutants.log 2>&1; echo $$? > build/mutants.rc &
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=8
+	while [ ! -s build/mutants.rc ]; do sleep 10; done
+	cat build/mutants.log
+	test "$$(cat build/mutants.rc)" = 0
 
 # every stage to GDS, then the whole sign-off run
 signoff:

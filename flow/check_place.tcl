@@ -19,11 +19,11 @@ if {[llength $open]} {
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
   error "check_setup found problems"
 }
-report_checks -unconstrained -path_delay max -group_path_count 5 -format end
 
 # A copy of the global placement is legalized here, so that macros, rows, blockages and the fence are judged as the
 # detailed placer will find them. The database itself stays as global placement left it.
-detailed_placement
+source $::env(PRE_DETAIL_PLACE_TCL)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 write_def $::env(RESULTS_DIR)/3_3_place_gp_legal.def
 

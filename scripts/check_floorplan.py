@@ -316,8 +316,10 @@ def main():
         name, region = fences[0]
         group = [g for g in design["groups"].values() if g["region"] == name]
         grouped = set(group[0]["members"]) if group else set()
-        report.check(members and members == grouped, "fence/members", "%d cells of u_cov_file, u_mac0 and u_mac1, "
-                     "%d in the group" % (len(members), len(grouped)))
+        # the detailed placer's hook lets cells that global placement left inside the fence join it
+        report.check(members and members <= grouped, "fence/members", "%d cells of u_cov_file, u_mac0 and u_mac1, "
+                     "%d of them missing from the group, %d other cells joined where they stood"
+                     % (len(members), len(members - grouped), len(grouped - members)))
         fence_area = sum(area(b) for b in region["boxes"]) / um / um
         share = fence_area / (area(core) / um / um)
         report.check(share <= float(settings["PIMC_FENCE_SHARE"]), "fence/share",

@@ -27,7 +27,7 @@ index = view.load_layout(def_file, options, False)
 view.max_hier()
 
 # cell outlines grey, SRAMs and regions drawn over them, wires and straps faint
-palette = {"OUTLINE": 0x9a9a9a, "REGIONS": 0xd02020}
+palette = {"OUTLINE": 0xc0c0c0, "REGIONS": 0xd02020}
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
