@@ -12,12 +12,21 @@ Run   Commit   Stage reached         WNS (ns)   TNS (ns)   hold (ns)  overflow D
 ===== ======== ===================== ========== ========== ========== ======== ===== ============ ========================
 n6    e1a511f  detailed placement    not timed  not timed  not timed  .        .     1,249,848     DPL-0036 on 936 cells
 r1    8b6ffd2  detailed placement    -11.560    -9,424.6   -0.471     .        .     1,293,636     ripple-carry counters
+r2    8b6ffd2  detailed placement    -10.323    not read   not read   .        .     1,342,738     ABC delay script
 ===== ======== ===================== ========== ========== ========== ======== ===== ============ ========================
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Both runs used
 N = 6. Run n6 was made from the working tree shortly before commit e1a511f, so
 its RTL is not exactly that commit's.
+
+Run r2 kept the RTL of r1 and mapped with ABC's delay script (ABC_AREA = 0):
+76,452 logic cells, and the carry chains of the counters left the worst paths.
+The worst path now runs from the uplink skid's valid flop through the
+sequencer's pass-start and snapshot control to its division, exponent and head
+registers, about 40 gates deep (runs/r2/worst_paths.txt). That is an RTL
+structure to pipeline, not a synthesis setting. Only the setup report was read
+for r2, so its TNS and hold are not given.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_.

@@ -46,9 +46,11 @@ Not signed off: the block has been placed but not yet routed, and no whole
   against about 32,000). Each MAC unit alone takes about 17,400 cells, mostly
   the variable alignment shifts, the 48-bit saturations and the
   division-by-lambda series of the update write-back.
-- Placed setup misses by 11.56 ns at the slow corner (run r1). The worst paths
-  are ripple-carry counters and adders (runs/r1/worst_paths.txt and the record
-  runs/r1_first_placement.rst); the next run maps with ABC's delay script.
+- Placed setup misses by 11.56 ns at the slow corner (run r1, ABC area script,
+  ripple-carry counters on the worst paths) and by 10.32 ns in run r2 (ABC
+  delay script), where the worst path is the sequencer's pass-start and
+  snapshot control, about 40 gates from the uplink skid (runs/README.rst).
+  That control must be pipelined in the RTL.
 - The per-read-port slack of the register file is not measured yet: the report
   script finds no timed path through the nets it selects and stops.
 - Branch coverage is 79.6% against 90%; it joins CI at RTL freeze.
