@@ -19,10 +19,13 @@ $(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/floorplan.tcl flow/tracks.tc
 $(RESULTS)/2_4_floorplan_pdn.odb: flow/pdn.tcl
 $(RESULTS)/3_2_place_iop.odb: flow/pins.tcl
 $(RESULTS)/3_3_place_gp.odb: flow/scan_stitch.tcl flow/global_place.tcl
+$(RESULTS)/3_5_place_dp.odb: flow/detail_place.tcl
+$(RESULTS)/4_1_cts.odb: flow/post_cts.tcl
 $(RESULTS)/%:
 	rm -f $@
 
-STAGES := 1_1_yosys_canonicalize.rtlil 1_synth.odb 2_1_floorplan.odb 2_4_floorplan_pdn.odb 3_2_place_iop.odb 3_3_place_gp.odb
+STAGES := 1_1_yosys_canonicalize.rtlil 1_synth.odb 2_1_floorplan.odb 2_4_floorplan_pdn.odb 3_2_place_iop.odb \
+	3_3_place_gp.odb 3_5_place_dp.odb 4_1_cts.odb
 .PHONY: stale
 stale: $(addprefix $(RESULTS)/,$(STAGES))
 

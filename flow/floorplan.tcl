@@ -5,6 +5,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set halo [expr {round($::env(PIMC_HALO) * $dbu)}]
 
+proc place_sram {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient
+}
+
 proc sram {name} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match "${name}\[./\]*" [$inst getName]]} {
@@ -51,16 +57,16 @@ set tx1_x [expr {[$core xMin] + $sram_width + round($::env(PIMC_CHANNEL) * $dbu)
 if {$tx1_x + $sram_width + $halo > $keepout_x} {
   error "u_dl_tx1 reaches into the keep-out"
 }
-place_macro -macro_name [$tx0 getName] -location [list [expr {double([$core xMin]) / $dbu}] [expr {double($north_y) / $dbu}]] -orientation R0
-place_macro -macro_name [$tx1 getName] -location [list [expr {double($tx1_x) / $dbu}] [expr {double($north_y) / $dbu}]] -orientation R0
+place_sram $tx0 [$core xMin] $north_y R0
+place_sram $tx1 $tx1_x $north_y R0
 
 # basis SRAMs side by side in the middle of the south edge, mirrored so that their pins face north
 set b3 [sram u_dl_b3]
 set b5 [sram u_dl_b5]
 set b3_x [expr {[$core xMin] + ([$core dx] - 2 * $sram_width - 2 * $halo) / 2}]
 set b5_x [expr {$b3_x + $sram_width + 2 * $halo}]
-place_macro -macro_name [$b3 getName] -location [list [expr {double($b3_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] -orientation MX
-place_macro -macro_name [$b5 getName] -location [list [expr {double($b5_x) / $dbu}] [expr {double([$core yMin]) / $dbu}]] -orientation MX
+place_sram $b3 $b3_x [$core yMin] MX
+place_sram $b5 $b5_x [$core yMin] MX
 
 # no rows within a halo of the SRAMs
 cut_rows -halo_width_x $::env(PIMC_HALO) -halo_width_y $::env(PIMC_HALO)

@@ -44,9 +44,9 @@ set_output_delay {*}$outside -max 4.4 $output
 set_output_delay {*}$outside -min 0.0 $output
 
 # scan
-set scan_in [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 2.9 $scan_in
-set_input_delay {*}$outside -min 0.0 $scan_in
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 2.9 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
