@@ -59,6 +59,12 @@ Not signed off: the block has been placed but not yet routed, and no whole
   The design is at N = 6, so the bench's own figures (12 samples, 87 cycles)
   meet them trivially. The 8-tap figures come from the project script, which
   signoff does not read. This is listed in signoff/pending.
+- The power grid has Metal1 rails, TopMetal1 straps and supply pins, and Metal5
+  straps only over the SRAMs. Metal5 straps across the whole core left VSS
+  rails unconnected in the grid generator (PDN-0179), so the plan's full Metal5
+  layer is not built yet. IR drop has not been analysed.
+- CI's flow part takes 22 minutes on a clean build, above the 20-minute aim;
+  `.ci/run` itself has not been run end to end.
 - `signoff/pending` lists every known miss with its figure.
 
 ## Figures
