@@ -45,13 +45,13 @@
     "plusargs": [
       "+case=workload",
       "+case=workload +space=irregular",
-      "+case=workload +bp=random +seed=1",
+      "+case=workload +bp=random +space=burst +phase=random +seed=1",
       "+case=readback +phase=0",
       "+case=readback +bp=long +seed=2",
       "+case=modes +phase=7",
       "+case=phases +phase=all",
       "+case=restart +phase=5",
-      "+case=reset_packet",
+      "+case=reset_packet +drop",
       "+case=reset_traffic +phase=1",
       "+case=limits +phase=6",
       "+case=idle +phase=2"

@@ -123,7 +123,9 @@ First review
      - A readback word enters the FIFO only while two entries are free.
      - readback with long backpressure (an 8-cycle stall 0 to 7 cycles after
        every reply header), workload with random backpressure. Every run
-       fails on a nonzero DROP_COUNT or SAMPLE_DROPPED.
+       fails on a nonzero DROP_COUNT or SAMPLE_DROPPED, except for the
+       samples that reset_packet drops on purpose into a held output and
+       then clears.
    * - DR-13
      - With one carrier off, P grows by 1/lambda every update and fills the
        exponent in about 0.9 ms at K = 4.
@@ -196,9 +198,12 @@ Second review
        clear of the read slots. The specification bounds the latency from a
        carrier transfer to the holding register at D_MIN = 8 and states the
        carrier window for integration.
-     - phases, as for DR-4. The other runs hold both carriers at one phase
-       per run (0 to 3 and 5 to 7), and limits also runs at D = D_MIN after
-       clamping. The latency counted from the RTL is not yet given.
+     - phases, as for DR-4. The workload with random backpressure draws
+       each carrier's phase at random for every sample, with uplink samples
+       in bursts of two 4 cycles apart. The other runs hold both carriers at
+       one phase per run (0 to 3 and 5 to 7), and limits also runs at
+       D = D_MIN after clamping. The latency counted from the RTL is not yet
+       given.
    * - SR-5
      - A second read request while the first reply drains reloads the
        readback buffer, so the first reply ends with words of the second.

@@ -209,6 +209,11 @@ class CaseBuilder:
             self.out.append(self.model.sample(data, x0, x1))
             self.since_reply += 1
 
+    def sample_until(self, index):
+        if self.model.pass_index > index:
+            raise RuntimeError("sample %d already sent" % index)
+        self.sample(index - self.model.pass_index)
+
     def wait_phase(self, phase):
         if not 0 <= phase < self.model.interval:
             raise RuntimeError("update phase %d outside the interval of %d" % (phase, self.model.interval))
@@ -290,6 +295,9 @@ def readback(taps=TAPS):
     return case
 
 
+LONG_FREEZE = 8200
+
+
 def modes(taps=TAPS):
     case = CaseBuilder("modes", taps, seed=3)
     case.sample(4)
@@ -321,6 +329,15 @@ def modes(taps=TAPS):
         case.wait_phase(phase)
         case.ctrl(k=6 if phase % 2 else 10)
     case.sample(2 * interval)
+
+    # a freeze held for more than 2^16 cycles, then released
+    case.wait_phase(5)
+    case.ctrl(k=8, freeze=1)
+    case.sample(LONG_FREEZE)
+    case.ctrl(k=8)
+    case.sample(2 * interval)
+    case.read(pm.ADDR_STATUS, 5)
+    case.sample(4)
 
     # reinit while frozen waits for the first snapshot after unfreeze
     case.wait_phase(3)
@@ -400,12 +417,18 @@ def reset_traffic(taps=TAPS):
     case.wait_phase(7)
     case.read(pm.ADDR_STATUS, 5)
     case.reset()
-    case.setup(delay_b=11)
+    case.setup(delay_b=11, freq3=0x0B1C2D, freq5=0x13A5E1)
     case.path_delay = 2
     case.ctrl(k=8)
     case.sample(600)
     case.read_results()
     return case
+
+
+# each window starts FLAG_SPAN history locations after the one before, once that one has ended
+FLAG_DELAY = 256
+FLAG_SPAN = 250
+FLAG_WINDOWS = (0, 762, 1524)
 
 
 def limits(taps=TAPS):
@@ -492,6 +515,64 @@ def limits(taps=TAPS):
     case.ctrl(k=8)
     case.sample(504 + 8 + 3 * interval)
     case.read_results()
+
+    # the run-locked registers read back what was written, not the clamped values
+    case.read(pm.ADDR_DELAY_TX0, 8)
+    case.sample(4)
+    case.ctrl(run=0)
+    case.clear_status()
+
+    # silent carriers, INIT_M = 0x7FFF and K = 15 round the diagonal up to 2^15
+    case.carrier0.mode = "silent"
+    case.carrier1.mode = "silent"
+    case.setup(init_m=0x7FFF, ceiling=63)
+    case.ctrl(k=15)
+    case.sample(3 * interval)
+    case.read_results()
+    case.ctrl(run=0)
+    case.clear_status()
+    case.carrier0.mode = "normal"
+    case.carrier1.mode = "normal"
+
+    # INIT_M = 3 * 2^13 with the division skipped puts pi on exact ties
+    case.setup(init_m=0x6000, init_e=40, ceiling=40)
+    case.ctrl(k=8)
+    case.sample(5 * interval)
+    case.read_results()
+    case.ctrl(run=0)
+    case.clear_status()
+
+    # a large exponent and a loud uplink saturate the shifted products
+    case.carrier0.set_level(-24.0)
+    case.carrier1.set_level(-24.0)
+    case.desired.sigma = dbfs(-1.0) / math.sqrt(2)
+    case.setup(shift3=0, shift5=0, init_e=60, ceiling=63)
+    case.ctrl(k=8)
+    case.sample(10 * interval)
+    case.read_results()
+    case.ctrl(run=0)
+    case.clear_status()
+    case.carrier0.set_level(-12.0)
+    case.carrier1.set_level(-12.0)
+    case.desired.sigma = dbfs(-45.0) / math.sqrt(2)
+
+    # BASIS_SAT comes from each location's own sample: in three windows every
+    # history location is read while saturated samples are being written
+    case.setup(delay_b=FLAG_DELAY)
+    case.ctrl(k=8)
+    for first in FLAG_WINDOWS:
+        case.sample_until(first + FLAG_SPAN)
+        case.carrier0.mode = "full"
+        case.carrier1.mode = "full"
+        case.sample_until(first + FLAG_DELAY)
+        case.clear_status()
+        case.sample_until(first + FLAG_SPAN + FLAG_DELAY)
+        case.read(pm.ADDR_STATUS, 1)
+        case.carrier0.mode = "normal"
+        case.carrier1.mode = "normal"
+    case.sample(4)
+    case.ctrl(run=0)
+    case.clear_status()
 
     # malformed packets, each followed by a status read and clear
     bad = [
