@@ -64,8 +64,10 @@ module pimc_axis_out (
   // output register, fed past the entries when the FIFO is empty
   // the word is still written, and its read pointer moves in the same cycle, so the write side never sees tready
   logic bypass;
+  logic [34:0] head_word;
 
   assign bypass = used == 3'd0;
+  assign head_word = bypass ? write_word : entry[read_ptr[1:0]];
   assign load = ~m_axis_out_tvalid | m_axis_out_tready;
   assign take = load & (~bypass | write);
 
@@ -74,6 +76,8 @@ module pimc_axis_out (
       write_ptr <= 3'd0;
       read_ptr <= 3'd0;
       m_axis_out_tvalid <= 1'b0;
+      m_axis_out_tlast <= 1'b0;
+      m_axis_out_tuser <= '0;
     end else begin
       if (write) begin
         write_ptr <= write_ptr + 3'd1;
@@ -84,13 +88,16 @@ module pimc_axis_out (
       if (load) begin
         m_axis_out_tvalid <= ~bypass | write;
       end
+      if (take) begin
+        {m_axis_out_tlast, m_axis_out_tuser} <= head_word[34:32];
+      end
     end
   end
 
   // a plain enable, since a clock gate here would put the port ahead of its latch
   always_ff @(posedge clk) begin
     if (take) begin
-      {m_axis_out_tlast, m_axis_out_tuser, m_axis_out_tdata} <= bypass ? write_word : entry[read_ptr[1:0]];
+      m_axis_out_tdata <= head_word[31:0];
     end
   end
 
