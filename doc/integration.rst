@@ -73,6 +73,14 @@ the wrong uplink sample. The chip must therefore start the carriers and the
 uplink from one frame strobe and keep their paths matched to within this
 window. The least coarse delay D_MIN = 8 already covers the window.
 
+Uplink samples may arrive unevenly, as long as the average stays at one in 8
+cycles, but two consecutive uplink samples must be at least 4 cycles apart.
+The block holds the carriers' TREADY low until the filter pass of the uplink
+sample ahead of them has started, so with a gap of 2 or 3 cycles a carrier word
+offered in time transfers 8 or 9 cycles after its uplink sample, outside the
+window above. The workload run with random backpressure sends uplink samples
+in pairs 4 cycles apart.
+
 The framer should keep ``m_axis_out_tready`` high. The output has a 4-word
 FIFO. A cancelled sample that finds it full is dropped and counted in
 DROP_COUNT. A readback reply never causes a drop, because its words wait for
@@ -97,7 +105,7 @@ Nonthaburi-PIMC interface description.
 Scan
 ----
 
-The block has full scan with eight chains of about 600 flops each.
+The block has full scan with eight chains of about 1,040 flops each.
 ``scan_en`` selects shift and is also the test enable of every clock gate.
 ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. ``rst_n`` must be
 held high during shift, because the reset synchronizer is not in the chains.

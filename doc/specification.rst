@@ -417,7 +417,7 @@ captured two cycles after the read (a multicycle path of 2), and no access
 follows a read in the next cycle, because ``A_DOUT`` holds only until the next
 read.
 
-Full scan uses eight chains of about 600 flops each, stitched by placement.
+Full scan uses eight chains of about 1,040 flops each (8,289 scan flops at N = 6), stitched by placement.
 Shift runs at 25 MHz. The synchronizer flops stay out of the chains, and
 ``rst_n`` is held high during shift.
 
