@@ -7,36 +7,39 @@ RESULTS := build/flow/results/ihp-sg13g2/pimc/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place check-place check-floorplan early ci-flow ci signoff clean-flow
+.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci views checks signoff clean-flow
 
 all: place
 
-# The flow restarts from the first stage whose database is older than its own scripts: such a database is removed here,
-# and the flow's own rules rebuild it and every later one.
-$(RESULTS)/1_1_yosys_canonicalize.rtlil: flow/config.mk flow/synth_keep.tcl
-$(RESULTS)/1_synth.odb: flow/scan_replace.tcl
-$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl
-$(RESULTS)/2_4_floorplan_pdn.odb: flow/pdn.tcl
-$(RESULTS)/3_2_place_iop.odb: flow/pins.tcl
-$(RESULTS)/3_3_place_gp.odb: flow/scan_stitch.tcl flow/global_place.tcl
-$(RESULTS)/3_5_place_dp.odb: flow/detail_place.tcl
-$(RESULTS)/4_1_cts.odb: flow/post_cts.tcl
-$(RESULTS)/%:
-	rm -f $@
+# Each stage restarts when the content of its inputs changes (scripts/stages.py), whatever the files' dates.
+STAGE_KEYS := python3 scripts/stages.py
+FLOW_VARIABLES ?=
+define orfs_stage
+	$(STAGE_KEYS) sync $(RESULTS) $(FLOW_VARIABLES)
+	$(ORFS) $(FLOW_VARIABLES) $(1)
+	$(STAGE_KEYS) save $(RESULTS) $(FLOW_VARIABLES)
+endef
 
-STAGES := 1_1_yosys_canonicalize.rtlil 1_synth.odb 2_1_floorplan.odb 2_4_floorplan_pdn.odb 3_2_place_iop.odb \
-	3_3_place_gp.odb 3_5_place_dp.odb 4_1_cts.odb
-.PHONY: stale
-stale: $(addprefix $(RESULTS)/,$(STAGES))
+synth:
+	$(call orfs_stage,synth)
 
-synth: stale
-	$(ORFS) synth
+floorplan:
+	$(call orfs_stage,floorplan)
 
-floorplan: stale
-	$(ORFS) floorplan
+place:
+	$(call orfs_stage,$(CURDIR)/$(RESULTS)/3_3_place_gp.odb)
 
-place: stale
-	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
+placed:
+	$(call orfs_stage,place)
+
+cts:
+	$(call orfs_stage,cts)
+
+route:
+	$(call orfs_stage,route)
+
+finish:
+	$(call orfs_stage,finish)
 
 # checks on the placed database
 check-place: place
@@ -66,10 +69,28 @@ ci:
 	cat build/mutants.log
 	test "$$(cat build/mutants.rc)" = 0
 
-# every stage to GDS, then the whole sign-off run
-signoff:
-	$(ORFS) finish
-	signoff run signoff/pimc.toml
+# hand-off views: GDS, netlist, SDC and SPEF from the last stage, LEF and one Liberty view a corner
+# Each corner's timing view is written in a session of its own, since with both corners loaded the fast view takes
+# the slow corner's clock-to-output.
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+
+# the project's own checks and measures on the routed design; every one runs, and any failure fails the target
+FINAL := $(RESULTS)/6_final.odb
+checks:
+	status=0; \
+	scripts/scan_shift.sh $(FINAL) || status=1; \
+	scripts/xprop.sh || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_slow CORNERS=slow || status=1; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_fast CORNERS=fast || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# every stage to GDS, the whole sign-off run, then the project's own checks
+signoff: views
+	signoff run signoff/pimc.toml --out build/signoff/pimc -j $(NUM_CORES); \
+	status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean-flow:
 	$(ORFS) clean_all

@@ -30,7 +30,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
-export ABC_AREA = 1
+# ABC's delay script: against the area script it removed the ripple-carry counters and gave 11% fewer cells
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 export POST_SYNTH_TCL = $(FLOW_DIR)/scan_replace.tcl
 
@@ -71,10 +72,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
+# The incremental repair inside global routing legalizes its new buffers without joining them to the engine fence,
+# so timing is repaired after the clock tree and by the ECO stage on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

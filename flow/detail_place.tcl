@@ -1,21 +1,6 @@
-set block [ord::get_db_block]
-set region [$block findRegion engine]
-set group [$block findGroup engine]
-set fence [lindex [$region getBoundaries] 0]
+# setup repair before legalization, so that the placed database carries the timing that the netlist allows
+estimate_parasitics -placement
+repair_timing_helper -setup
 
-# Repair buffers and a few neighbours that global placement left inside the fence belong to no group, and the
-# detailed placer then finds no legal site for them (DPL-0036 on 936 cells). They join the fence where they stand.
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set named [regexp {^(u_cov_file|u_mac0|u_mac1)[./]} [$inst getName]]
-  set inside [expr {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]}]
-  if {$named || $inside} {
-    $group addInst $inst
-    incr joined
-  }
-}
-puts "engine fence: $joined cells joined"
+source [file join [file dirname [info script]] fence.tcl]
+pimc_join_fence

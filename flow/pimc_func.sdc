@@ -47,6 +47,13 @@ set_output_delay {*}$outside -min 0.0 $output
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2.9 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
+
+# While the flow leaves scan_en free, its setup paths into every scan enable would be repaired at the functional
+# clock, although scan_en is held low in this mode and changes only between shift and capture. The flow
+# therefore times it from the clock edge. Sign-off reads this file without the variable.
+if {[info exists ::env(PIMC_SCAN_EN_FREE)]} {
+  set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max 4.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 

@@ -11,17 +11,21 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # worst slack through each read port of the register file
+# A port whose data reaches no timed endpoint is reported as such: in u_mac0 the file operand is selected only for
+# pi ops, which the sequencer issues to u_mac1 alone, so port R0's select there is a constant.
 foreach port {0 1 2 3} {
   set nets [get_nets -quiet "read_data${port}*"]
-  if {[llength $nets] == 0} {
-    error "no nets for read port $port"
+  if {[llength $nets] != 32} {
+    error "read port $port: [llength $nets] data nets found, 32 expected"
   }
-  set loads [get_pins -of_objects $nets -filter "direction == input"]
-  set path [find_timing_paths -through $loads -path_delay max -group_path_count 1]
+  set drivers [get_pins -of_objects $nets -filter "direction == output"]
+  set path [find_timing_paths -through $drivers -path_delay max -group_path_count 1]
   if {[llength $path] == 0} {
-    error "no timed path through read port $port"
+    puts "read port R$port: no timed path"
+  } else {
+    puts [format "read port R%d worst setup slack %.3f ns, %s to %s" $port [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  puts [format "read port R%d worst setup slack %.3f ns" $port [get_property $path slack]]
 }
 
 report_checks -path_delay max -group_path_count 15 -endpoint_path_count 1 -format end -digits 3

@@ -1,0 +1,35 @@
+# Repair and clock buffers that land inside the engine fence belong to no group, and the detailed placer then finds
+# no legal site for them (DPL-0036 on 936 cells after the first placement). They join the fence where they stand,
+# together with any engine cell that lost its group.
+proc pimc_join_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup engine]
+  set fence [lindex [[$block findRegion engine] getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set named [regexp {^(u_cov_file|u_mac0|u_mac1)[./]} [$inst getName]]
+    set inside [expr {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]}]
+    if {$named || $inside} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "engine fence: $joined cells joined"
+}
+
+# The flow's clock-tree and routing steps legalize their new buffers with no hook in between, so every
+# detailed_placement of the session first lets such buffers join the fence.
+proc pimc_fence_before_legalizing {} {
+  if {[info commands pimc_detailed_placement] ne ""} {
+    return
+  }
+  rename detailed_placement pimc_detailed_placement
+  proc detailed_placement {args} {
+    pimc_join_fence
+    pimc_detailed_placement {*}$args
+  }
+}
