@@ -630,9 +630,12 @@ module pimc #(
   logic [3:0]         inject_index;
   logic signed [6:0]  entry_shift;
   logic signed [6:0]  coef_shift;
-  logic               divide;
-  logic [3:0]         divide_step;
-  logic signed [6:0]  round_shift;
+  logic               divide0;
+  logic               divide1;
+  logic [3:0]         divide_step0;
+  logic [3:0]         divide_step1;
+  logic signed [6:0]  round_shift0;
+  logic signed [6:0]  round_shift1;
 
   logic [35:0]        a_operand0;
   logic [35:0]        b_operand0;
@@ -770,9 +773,12 @@ module pimc #(
     .inject_index(inject_index),
     .entry_shift(entry_shift),
     .coef_shift(coef_shift),
-    .divide(divide),
-    .divide_step(divide_step),
-    .round_shift(round_shift),
+    .divide0(divide0),
+    .divide1(divide1),
+    .divide_step0(divide_step0),
+    .divide_step1(divide_step1),
+    .round_shift0(round_shift0),
+    .round_shift1(round_shift1),
     .chain_valid1(chain_valid1),
     .chain_kind1(chain_kind1),
     .chain_tag1(chain_tag1),
@@ -919,9 +925,9 @@ module pimc #(
     .inject_value(inject_value0),
     .entry_shift(entry_shift),
     .coef_shift(coef_shift),
-    .divide(divide),
-    .divide_step(divide_step),
-    .round_shift(round_shift),
+    .divide(divide0),
+    .divide_step(divide_step0),
+    .round_shift(round_shift0),
     .acc_re(acc0_re),
     .acc_im(acc0_im),
     .acc2_re(unused_acc2_re),
@@ -971,9 +977,9 @@ module pimc #(
     .inject_value(inject_value1),
     .entry_shift(entry_shift),
     .coef_shift(coef_shift),
-    .divide(divide),
-    .divide_step(divide_step),
-    .round_shift(round_shift),
+    .divide(divide1),
+    .divide_step(divide_step1),
+    .round_shift(round_shift1),
     .acc_re(acc1_re),
     .acc_im(acc1_im),
     .acc2_re(acc2_re),

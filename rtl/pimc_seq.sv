@@ -72,9 +72,12 @@ module pimc_seq #(
   output logic [3:0]         inject_index,
   output logic signed [6:0]  entry_shift,
   output logic signed [6:0]  coef_shift,
-  output logic               divide,
-  output logic [3:0]         divide_step,
-  output logic signed [6:0]  round_shift,
+  output logic               divide0,
+  output logic               divide1,
+  output logic [3:0]         divide_step0,
+  output logic [3:0]         divide_step1,
+  output logic signed [6:0]  round_shift0,
+  output logic signed [6:0]  round_shift1,
 
   input  logic               chain_valid1,
   input  logic [2:0]         chain_kind1,
@@ -297,6 +300,26 @@ module pimc_seq #(
     filter_op.b_index = tap;
   endfunction
 
+  // highest set bit of a diagonal value
+  function automatic logic [5:0] leading_one(input logic [47:0] value);
+    leading_one = 6'd0;
+    for (int b = 0; b < 48; b++) begin
+      if (value[b]) begin
+        leading_one = 6'(b);
+      end
+    end
+  endfunction
+
+  localparam op_t    OP_END = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+  localparam op_t    OP_FIRST = '{phase: PHASE_PI, i: 4'd0, j: 4'd0};
+  localparam op_t    OP_SECOND = successor(OP_FIRST);
+  localparam issue_t ISSUE_FIRST = describe(OP_FIRST);
+  localparam issue_t ISSUE_SECOND = describe(OP_SECOND);
+  localparam op_t    OP_THIRD = successor(OP_SECOND);
+  localparam op_t    OP_FOURTH = successor(OP_THIRD);
+  localparam op_t    OP_FIFTH = successor(OP_FOURTH);
+  localparam issue_t ISSUE_THIRD = describe(OP_THIRD);
+
   // run edges abort everything in flight except the filter
   logic run_q;
   logic abort;
@@ -314,18 +337,27 @@ module pimc_seq #(
   assign ul_smp_ready = spacing == 3'd0 && !abort && !cfg_reinit;
   assign pass_start = ul_smp_valid && ul_smp_ready;
 
-  // filter issue, taps 0..7 on u_mac0 and the rest on u_mac1
+  // filter issue, taps 0..7 on u_mac0 from the pass start, and the rest on u_mac1 one cycle later
+  logic   filter0_more;
   logic   filter0_next;
   logic   filter1_next;
   logic   [3:0] filter_tap;
   issue_t filter0_op;
   issue_t filter1_op;
 
+  assign filter0_more = filter_active && filter_count < 4'(NF0);
   assign filter_tap = pass_start ? 4'd0 : filter_count;
-  assign filter0_next = pass_start || (filter_active && filter_count < 4'(NF0));
-  assign filter1_next = (N > 8) && (pass_start || (filter_active && filter_count < 4'(NF1)));
+  assign filter0_next = pass_start || filter0_more;
+  assign filter1_next = (N > 8) && filter_active && filter_count <= 4'(NF1);
   assign filter0_op = filter_op(filter_tap, filter_tap == 4'd0, filter_tap == 4'(NF0 - 1));
-  assign filter1_op = filter_op(filter_tap + 4'd8, filter_tap == 4'd0, filter_tap == 4'(NF1 - 1));
+  assign filter1_op = filter_op(filter_count + 4'd7, filter_count == 4'd1, filter_count == 4'(NF1));
+
+  // the update takes u_mac0 only in cycles where no pass can start, so its issue never waits for the uplink
+  logic mac0_free;
+  logic mac1_free;
+
+  assign mac0_free = spacing != 3'd0 && !filter0_more;
+  assign mac1_free = !filter1_next;
 
   // error stage timing, four cycles after the last u_mac0 issue
   logic [4:0] error_delay;
@@ -337,14 +369,21 @@ module pimc_seq #(
   // update state
   logic        busy;
   logic        ended;
+  logic        ended_pulse;
   logic        reinit_pending;
   logic [5:0]  since_snapshot;
   logic [5:0]  exponent;
   logic [3:0]  update_k;
   logic [5:0]  update_flags;
-  logic [15:0] timer;
+  logic [15:0] stamp;
+  logic [15:0] stamp_next;
   logic [15:0] last_write;
   op_t         head;
+  op_t         ahead;
+  op_t         third;
+  op_t         fourth;
+  issue_t      head_op;
+  issue_t      ahead_op;
   logic [N-1:0] pi_ready;
   logic [N-1:0] gain_ready;
   logic        recip_ready;
@@ -353,59 +392,81 @@ module pimc_seq #(
   logic [3:0]  inject_count;
   logic        exponent_ready;
   logic        suppress;
-  logic signed [48:0] peak;
   logic [3:0]  diag_count;
+  logic        divide;
+  logic [3:0]  divide_step;
+  logic signed [6:0] round_shift;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic        count_carry;
 
-  // snapshot and commit decision
+  assign eng_update_count = {count_high, count_low};
+  assign eng_flags = update_flags;
+
+  // snapshot and commit decision, formed from registers before the pass starts
   logic due;
+  logic take_ready;
+  logic commit_ready;
+  logic reload_ready;
+  logic overrun_ready;
   logic take;
   logic commit;
   logic reload;
+  logic pass_q;
+  logic take_q;
+  logic commit_q;
+  logic reload_q;
 
-  assign due = busy && (32'(since_snapshot) + 32'd1 >= 32'(M));
+  assign due = busy && since_snapshot >= 6'(M - 1);
+  assign overrun_ready = run_q && due && !ended;
 
+  // a pass starts only while cfg_run equals run_q, so the decision reads the local copy
   always_comb begin
-    take = 1'b0;
-    commit = 1'b0;
-    reload = 1'b0;
-    if (pass_start && cfg_run) begin
+    take_ready = 1'b0;
+    commit_ready = 1'b0;
+    reload_ready = 1'b0;
+    if (run_q) begin
       if (busy) begin
         if (due && ended) begin
           if (cfg_freeze) begin
-            commit = 1'b1;
+            commit_ready = 1'b1;
           end else if (reinit_pending) begin
-            reload = 1'b1;
-            take = 1'b1;
+            reload_ready = 1'b1;
+            take_ready = 1'b1;
           end else begin
-            commit = 1'b1;
-            take = 1'b1;
+            commit_ready = 1'b1;
+            take_ready = 1'b1;
           end
         end
       end else if (!cfg_freeze) begin
-        reload = reinit_pending;
-        take = 1'b1;
+        reload_ready = reinit_pending;
+        take_ready = 1'b1;
       end
     end
   end
 
+  assign take = pass_start && take_ready;
+  assign commit = pass_start && commit_ready;
+  assign reload = pass_start && reload_ready;
+
   // operand readiness
-  logic [5:0] start_exponent;
-  op_t        head_now;
-  op_t        second;
-  op_t        third;
-  logic       single_now;
-  logic       single_second;
-  logic       ready_now;
-  logic       ready_second;
-  logic       updating;
+  logic [5:0]   start_exponent;
+  op_t          fifth;
+  op_t          sixth;
+  op_t          third_next;
+  op_t          fourth_next;
+  logic         single_now;
+  logic         single_second;
+  logic         ready_now;
+  logic         ready_second;
+  logic         updating;
   logic [N-1:0] pi_ready_now;
   logic [N-1:0] gain_ready_now;
 
-  assign start_exponent = reload || run_rise ? cfg_init_e : exponent;
-  assign head_now = head;
-  assign second = successor(head_now);
-  assign third = successor(second);
-  assign updating = !abort && busy && !ended && head.phase != PHASE_END;
+  assign start_exponent = reload_q ? cfg_init_e : exponent;
+  assign fifth = successor(fourth);
+  assign sixth = successor(fifth);
+  assign updating = busy && !ended && head.phase != PHASE_END;
 
   // a value written at the end of this cycle can be read by an op issued in the next
   always_comb begin
@@ -422,6 +483,7 @@ module pimc_seq #(
     end
   end
 
+  // entries wait three cycles after the last diagonal op, for the exponent decision and its copies
   function automatic logic op_ready(input op_t op, input logic [N-1:0] pis, input logic [N-1:0] gains,
                                     input logic reciprocal, input logic diag_done, input logic [1:0] age);
     case (op.phase)
@@ -430,7 +492,7 @@ module pimc_seq #(
       PHASE_GAIN: op_ready = reciprocal;
       PHASE_DIAG: op_ready = gains[op.i];
       PHASE_COEF: op_ready = gains[op.i];
-      PHASE_ENTRY: op_ready = gains[op.i] && diag_done && age != 2'd0;
+      PHASE_ENTRY: op_ready = gains[op.i] && diag_done && age == 2'd3;
       default: op_ready = 1'b0;
     endcase
   endfunction
@@ -440,53 +502,102 @@ module pimc_seq #(
 
   assign floor_now = recip_next && recip_floor;
   assign recip_ready_now = recip_ready || (recip_next && !recip_floor);
-  assign single_now = head_now.phase >= PHASE_GAIN && head_now.phase != PHASE_END;
-  assign single_second = second.phase >= PHASE_GAIN && second.phase != PHASE_END;
-  assign ready_now = op_ready(head_now, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
-  assign ready_second = op_ready(second, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
+  assign single_now = head.phase >= PHASE_GAIN && head.phase != PHASE_END;
+  assign single_second = ahead.phase >= PHASE_GAIN && ahead.phase != PHASE_END;
+  assign ready_now = op_ready(head, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
+  assign ready_second = op_ready(ahead, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
 
   // exponent decision, and the entry ops it cancels when P is not positive
+  logic positive;
   logic exponent_now;
   logic indefinite_now;
 
   assign exponent_now = busy && diag_count == 4'(N) && !exponent_ready;
-  assign indefinite_now = suppress || (exponent_now && peak <= 49'sd0);
+  assign indefinite_now = suppress || (exponent_now && !positive);
 
   // dual issue: chains only on u_mac1, single ops on u_mac0 when the filter leaves it idle
   issue_t issue0_next;
   issue_t issue1_next;
   op_t    head_next;
+  op_t    ahead_next;
+  issue_t head_op_next;
+  issue_t ahead_op_next;
+  logic   issue_go;
   logic   issued_diag_last;
+
+  assign issue_go = updating && !floor_now && ready_now;
 
   always_comb begin
     issue0_next = '0;
     issue1_next = '0;
-    head_next = head_now;
-    issued_diag_last = 1'b0;
+    head_next = head;
+    ahead_next = ahead;
+    third_next = third;
+    fourth_next = fourth;
+    head_op_next = head_op;
+    ahead_op_next = ahead_op;
     if (filter0_next) begin
       issue0_next = filter0_op;
     end
     if (filter1_next) begin
       issue1_next = filter1_op;
     end
-    if (updating && !floor_now && ready_now) begin
-      if (!filter1_next) begin
-        issue1_next = describe(head_now);
-        head_next = second;
-        if (single_now && !filter0_next && single_second && ready_second) begin
-          issue0_next = describe(second);
-          head_next = third;
-        end
-      end else if (single_now && !filter0_next) begin
-        issue0_next = describe(head_now);
-        head_next = second;
+    if (issue_go && mac1_free) begin
+      issue1_next = head_op;
+      if (single_now && mac0_free && single_second && ready_second) begin
+        issue0_next = ahead_op;
+        head_next = third;
+        ahead_next = fourth;
+        third_next = fifth;
+        fourth_next = sixth;
+        head_op_next = describe(third);
+        ahead_op_next = describe(fourth);
+      end else begin
+        head_next = ahead;
+        ahead_next = third;
+        third_next = fourth;
+        fourth_next = fifth;
+        head_op_next = ahead_op;
+        ahead_op_next = describe(third);
       end
+    end else if (issue_go && single_now && mac0_free) begin
+      issue0_next = head_op;
+      head_next = ahead;
+      ahead_next = third;
+      third_next = fourth;
+      fourth_next = fifth;
+      head_op_next = ahead_op;
+      ahead_op_next = describe(third);
     end
     if (floor_now || (indefinite_now && head_next.phase == PHASE_ENTRY)) begin
-      head_next = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+      head_next = OP_END;
+      ahead_next = OP_END;
+      third_next = OP_END;
+      fourth_next = OP_END;
     end
-    if (head_now.phase == PHASE_DIAG && head_next.phase != PHASE_DIAG) begin
-      issued_diag_last = 1'b1;
+    issued_diag_last = head.phase == PHASE_DIAG && head_next.phase != PHASE_DIAG;
+
+    // the update registers load one cycle after the snapshot, and that cycle already issues the first op
+    if (take_q) begin
+      head_next = OP_FIRST;
+      ahead_next = OP_SECOND;
+      third_next = OP_THIRD;
+      fourth_next = OP_FOURTH;
+      head_op_next = ISSUE_FIRST;
+      ahead_op_next = ISSUE_SECOND;
+      if (mac1_free) begin
+        issue1_next = ISSUE_FIRST;
+        head_next = OP_SECOND;
+        ahead_next = OP_THIRD;
+        third_next = OP_FOURTH;
+        fourth_next = OP_FIFTH;
+        head_op_next = ISSUE_SECOND;
+        ahead_op_next = ISSUE_THIRD;
+      end
+    end
+    if (abort) begin
+      issue0_next.valid = issue0_next.valid && !issue0_next.update;
+      issue1_next.valid = issue1_next.valid && !issue1_next.update;
     end
   end
 
@@ -564,32 +675,45 @@ module pimc_seq #(
   assign inject0_next = inject_any && !inject_busy0;
   assign inject1_next = inject_any && inject_busy0 && !inject_busy1;
 
-  // exponent from the largest diagonal value
-  logic signed [48:0] peak_pair;
-  logic signed [48:0] peak_next;
-  logic [5:0]         lead;
-  logic signed [7:0]  step;
-  logic signed [7:0]  target;
-  logic [5:0]         new_exponent;
+  // exponent from the largest diagonal value, a leading-one stage and then a running maximum
+  logic [1:0]        diag_seen;
+  logic [1:0]        diag_positive;
+  logic [5:0]        diag_lead0;
+  logic [5:0]        diag_lead1;
+  logic [5:0]        lead;
+  logic [5:0]        lead_next;
+  logic signed [7:0] step;
+  logic signed [7:0] target;
+  logic [5:0]        new_exponent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diag_seen <= '0;
+      diag_positive <= '0;
+    end else begin
+      diag_seen[0] <= diag_valid0 && !abort;
+      diag_seen[1] <= diag_valid1 && !abort;
+      diag_positive[0] <= diag_valid0 && !abort && !diag_value0[48] && |diag_value0[47:0];
+      diag_positive[1] <= diag_valid1 && !abort && !diag_value1[48] && |diag_value1[47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    diag_lead0 <= leading_one(diag_value0[47:0]);
+    diag_lead1 <= leading_one(diag_value1[47:0]);
+  end
 
   always_comb begin
-    peak_pair = diag_value0;
-    if (!diag_valid0 || (diag_valid1 && diag_value1 > diag_value0)) begin
-      peak_pair = diag_value1;
+    lead_next = lead;
+    if (diag_positive[0] && diag_lead0 > lead_next) begin
+      lead_next = diag_lead0;
     end
-    peak_next = peak;
-    if ((diag_valid0 || diag_valid1) && peak_pair > peak) begin
-      peak_next = peak_pair;
+    if (diag_positive[1] && diag_lead1 > lead_next) begin
+      lead_next = diag_lead1;
     end
   end
 
   always_comb begin
-    lead = 6'd0;
-    for (int b = 0; b < 48; b++) begin
-      if (peak[b]) begin
-        lead = 6'(b);
-      end
-    end
     step = 8'(lead) - 8'sd34;
     target = 8'(exponent) + step;
     if (target < 8'sd0) begin
@@ -601,11 +725,29 @@ module pimc_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      peak <= {1'b1, 48'd0};
+  // each unit gets its own copy of the write-back and division controls, one cycle behind, so that the copy can
+  // sit beside the unit. The keep attribute stops synthesis from merging the two copies.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_shift0 <= '0;
+      divide0 <= 1'b0;
+      divide_step0 <= '0;
     end else begin
-      peak <= peak_next;
+      round_shift0 <= round_shift;
+      divide0 <= divide;
+      divide_step0 <= divide_step;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_shift1 <= '0;
+      divide1 <= 1'b0;
+      divide_step1 <= '0;
+    end else begin
+      round_shift1 <= round_shift;
+      divide1 <= divide;
+      divide_step1 <= divide_step;
     end
   end
 
@@ -614,11 +756,15 @@ module pimc_seq #(
   logic coef_written;
   logic in_flight;
   logic inject_flight;
+  logic ended_now;
 
   assign write_enable = !suppress;
   assign file_written = !suppress && (write_valid0 || write_valid1);
   assign coef_written = coef_valid0 || coef_valid1;
   assign in_flight = (issue0.valid && issue0.update) || (issue1.valid && issue1.update) || |history0 || |history1;
+  assign ended_now = busy && !ended && head.phase == PHASE_END && !in_flight && !inject_flight
+                     && (inject_count == 4'(N) || suppress || update_flags[FLAG_GAMMA_FLOOR]);
+  assign stamp_next = (stamp == 16'hffff) ? stamp : stamp + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -657,8 +803,8 @@ module pimc_seq #(
         spacing <= 3'd7;
         filter_active <= 1'b1;
         filter_count <= 4'd1;
-        pass_run <= cfg_run;
-        pass_keep <= take;
+        pass_run <= run_q;
+        pass_keep <= take_ready;
       end else begin
         if (spacing != 3'd0) begin
           spacing <= spacing - 3'd1;
@@ -673,8 +819,8 @@ module pimc_seq #(
       end
       sample_advance <= filter0_next && filter_tap == 4'(NF0 - 1);
       error_delay <= {error_delay[3:0], filter0_next && filter_tap == 4'(NF0 - 1)};
-      error_delay_run <= {error_delay_run[3:0], pass_start ? cfg_run : pass_run};
-      error_delay_keep <= {error_delay_keep[3:0], pass_start ? take : pass_keep};
+      error_delay_run <= {error_delay_run[3:0], pass_start ? run_q : pass_run};
+      error_delay_keep <= {error_delay_keep[3:0], pass_start ? take_ready : pass_keep};
     end
   end
 
@@ -685,6 +831,9 @@ module pimc_seq #(
   // update control
   logic [5:0] flags_next;
   logic       init_pulse;
+  logic       pi_saturated;
+  logic       coef_saturated;
+  logic       cov_saturated;
 
   // the commit lands before the first filter issue of the pass, and a reload before the first update issue
 
@@ -697,31 +846,54 @@ module pimc_seq #(
   assign coef_hidden = clear_pending;
   assign cov_init = init_pulse;
 
+  // saturation flags are registered where they arrive, and join the flags a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pi_saturated <= 1'b0;
+      coef_saturated <= 1'b0;
+      cov_saturated <= 1'b0;
+    end else begin
+      pi_saturated <= chain_valid1 && chain_kind1 == KIND_PI && pi_sat1;
+      coef_saturated <= (coef_valid0 && coef_sat0) || (coef_valid1 && coef_sat1);
+      cov_saturated <= !suppress && ((write_valid0 && write_sat0) || (write_valid1 && write_sat1));
+    end
+  end
+
   always_comb begin
     flags_next = update_flags;
-    if (chain_valid1 && chain_kind1 == KIND_PI && pi_sat1) begin
+    if (pi_saturated) begin
       flags_next[FLAG_PI_SAT] = 1'b1;
     end
-    if ((coef_valid0 && coef_sat0) || (coef_valid1 && coef_sat1)) begin
+    if (coef_saturated) begin
       flags_next[FLAG_W_SAT] = 1'b1;
     end
-    if (!suppress && ((write_valid0 && write_sat0) || (write_valid1 && write_sat1))) begin
+    if (cov_saturated) begin
       flags_next[FLAG_COV_SAT] = 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pass_q <= 1'b0;
+      take_q <= 1'b0;
+      commit_q <= 1'b0;
+      reload_q <= 1'b0;
       busy <= 1'b0;
       ended <= 1'b0;
+      ended_pulse <= 1'b0;
       reinit_pending <= 1'b0;
       since_snapshot <= '0;
       exponent <= '0;
       update_k <= 4'd8;
       update_flags <= '0;
-      timer <= '0;
+      stamp <= '0;
       last_write <= '0;
-      head <= '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+      head <= OP_END;
+      ahead <= OP_END;
+      third <= OP_END;
+      fourth <= OP_END;
+      head_op <= '0;
+      ahead_op <= '0;
       pi_ready <= '0;
       gain_ready <= '0;
       recip_ready <= 1'b0;
@@ -731,6 +903,8 @@ module pimc_seq #(
       exponent_ready <= 1'b0;
       suppress <= 1'b0;
       diag_count <= '0;
+      lead <= '0;
+      positive <= 1'b0;
       entry_shift <= '0;
       coef_shift <= '0;
       divide <= 1'b0;
@@ -741,20 +915,26 @@ module pimc_seq #(
       coef_keep <= 1'b0;
       recip_setup <= 1'b0;
       eng_commit <= 1'b0;
-      eng_flags <= '0;
       eng_overrun <= 1'b0;
       eng_update_cycles <= '0;
-      eng_update_count <= '0;
       eng_exponent <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= 1'b0;
     end else begin
-      init_pulse <= 1'b0;
+      pass_q <= pass_start;
+      take_q <= take;
+      commit_q <= commit;
+      reload_q <= reload;
+      init_pulse <= reload;
       coef_keep <= 1'b0;
-      recip_setup <= take;
-      if (pass_start && clear_pending) begin
+      recip_setup <= take_q;
+      eng_commit <= commit;
+      eng_overrun <= pass_start && overrun_ready;
+      ended_pulse <= 1'b0;
+      if (pass_q && clear_pending) begin
         clear_pending <= 1'b0;
       end
-      eng_commit <= 1'b0;
-      eng_overrun <= 1'b0;
 
       if (cfg_reinit) begin
         reinit_pending <= 1'b1;
@@ -762,14 +942,17 @@ module pimc_seq #(
 
       // progress of the update in flight
       head <= head_next;
+      ahead <= ahead_next;
+      third <= third_next;
+      fourth <= fourth_next;
+      head_op <= head_op_next;
+      ahead_op <= ahead_op_next;
       pi_ready <= pi_ready_now;
       gain_ready <= gain_ready_now;
       update_flags <= flags_next;
-      if (timer != 16'hffff) begin
-        timer <= timer + 16'd1;
-      end
+      stamp <= stamp_next;
       if (file_written || coef_written) begin
-        last_write <= timer + 16'd1;
+        last_write <= stamp;
       end
       if (busy && recip_next) begin
         recip_ready <= !recip_floor;
@@ -780,7 +963,7 @@ module pimc_seq #(
           init_pulse <= 1'b1;
           coef_keep <= 1'b1;
           exponent <= cfg_init_e;
-          last_write <= timer + 16'd2;
+          last_write <= stamp_next;
         end else if (!divide) begin
           update_flags[FLAG_DIV_SKIP] <= 1'b1;
         end
@@ -794,53 +977,50 @@ module pimc_seq #(
       if (inject0_next || inject1_next) begin
         inject_count <= inject_count + 4'd1;
       end
-      diag_count <= diag_count + 4'(diag_valid0) + 4'(diag_valid1);
+      diag_count <= diag_count + 4'(diag_seen[0]) + 4'(diag_seen[1]);
+      lead <= lead_next;
+      positive <= positive || diag_positive != 2'd0;
       if (exponent_now) begin
         exponent_ready <= 1'b1;
-        if (peak <= 49'sd0) begin
+        if (!positive) begin
           update_flags[FLAG_COV_INDEF] <= 1'b1;
           suppress <= 1'b1;
           init_pulse <= 1'b1;
           exponent <= cfg_init_e;
-          last_write <= timer + 16'd2;
+          last_write <= stamp_next;
         end else begin
           exponent <= new_exponent;
           round_shift <= 7'(7'sd20 + 7'(new_exponent) - 7'(exponent));
         end
       end
-      if (busy && !ended && head.phase == PHASE_END && !in_flight && !inject_flight
-          && (inject_count == 4'(N) || suppress || update_flags[FLAG_GAMMA_FLOOR])) begin
+      if (ended_now) begin
         ended <= 1'b1;
-        if (last_write > eng_update_cycles) begin
-          eng_update_cycles <= last_write;
-        end
+        ended_pulse <= 1'b1;
+      end
+      if (ended_pulse && last_write > eng_update_cycles) begin
+        eng_update_cycles <= last_write;
       end
 
-      // pass boundary: commit, snapshot, overrun
-      if (pass_start && cfg_run) begin
-        if (!take || busy) begin
-          since_snapshot <= (since_snapshot == 6'h3f) ? since_snapshot : since_snapshot + 6'd1;
-        end
-        if (due && !ended) begin
-          eng_overrun <= 1'b1;
-        end
+      // pass boundary, a cycle after the pass start
+      if (pass_q && pass_run && !take_q) begin
+        since_snapshot <= (since_snapshot == 6'h3f) ? since_snapshot : since_snapshot + 6'd1;
       end
-      if (commit) begin
+      if (count_carry) begin
+        count_high <= count_high + 16'd1;
+        count_carry <= 1'b0;
+      end
+      if (commit_q) begin
         busy <= 1'b0;
-        eng_commit <= 1'b1;
-        eng_flags <= update_flags;
-        eng_update_count <= eng_update_count + 32'd1;
+        {count_carry, count_low} <= {1'b0, count_low} + 17'd1;
         eng_exponent <= exponent;
       end
-      if (reload) begin
+      if (reload_q) begin
         reinit_pending <= 1'b0;
-        init_pulse <= 1'b1;
         exponent <= cfg_init_e;
       end
-      if (take) begin
+      if (take_q) begin
         busy <= 1'b1;
         ended <= 1'b0;
-        head <= '{phase: PHASE_PI, i: 4'd0, j: 4'd0};
         pi_ready <= '0;
         gain_ready <= '0;
         since_snapshot <= '0;
@@ -848,7 +1028,7 @@ module pimc_seq #(
         divide <= start_exponent < cfg_ceil;
         divide_step <= (cfg_k < 4'd4) ? 4'd0 : cfg_k - 4'd4;
         update_flags <= '0;
-        timer <= 16'd1;
+        stamp <= 16'd3;
         last_write <= '0;
         recip_ready <= 1'b0;
         diag_issued <= 1'b0;
@@ -857,13 +1037,18 @@ module pimc_seq #(
         exponent_ready <= 1'b0;
         suppress <= 1'b0;
         diag_count <= '0;
-        end
+        lead <= '0;
+        positive <= 1'b0;
+      end
 
       // run edges
       if (abort) begin
         busy <= 1'b0;
         ended <= 1'b0;
-        head <= '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+        head <= OP_END;
+        ahead <= OP_END;
+        third <= OP_END;
+        fourth <= OP_END;
         recip_ready <= 1'b0;
         exponent_ready <= 1'b0;
         diag_count <= '0;
@@ -874,8 +1059,10 @@ module pimc_seq #(
         clear_pending <= 1'b1;
         exponent <= cfg_init_e;
         eng_exponent <= cfg_init_e;
-        eng_update_count <= '0;
         eng_update_cycles <= '0;
+        count_low <= '0;
+        count_high <= '0;
+        count_carry <= 1'b0;
       end
     end
   end
