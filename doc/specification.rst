@@ -260,14 +260,26 @@ while the filter keeps its priority on ``u_mac0`` at full stream rate. The
 RTL schedule is the longest update measured by the testbench in the workload at
 each size. N = 7 and 9 have not been simulated.
 
+The sequencer decides the snapshot and the commit from registers and loads the
+update state in the cycle after the snapshot pass starts, and the first pi
+operation issues in that cycle. ``u_mac0`` takes an update operation only in a
+cycle where no pass can start, so that the issue never waits for the uplink.
+At full stream rate this costs nothing, because the cycles that the filter
+leaves free come before the next pass may start. Once the stream stops, the
+last update runs on ``u_mac1`` alone, and at N = 6 it is the longest in the
+workload (93 cycles against 87 at full rate). The covariance entries issue at
+least three cycles after the last diagonal operation, which covers the
+leading-one and maximum stages of the exponent decision and the copies of the
+write-back shift held beside each MAC unit.
+
 ==== ====== ======================== ============ ============
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
-6    75     86                       12           96
+6    75     93                       12           96
 7    98     not measured             16           128
-8    124    141                      20           160
+8    124    142                      20           160
 9    153    not measured             27           216
-10   185    264                      35           280
+10   185    265                      35           280
 ==== ====== ======================== ============ ============
 
 The workload prints the longest update as ``FIGURE update_cycles``. It is read
@@ -327,7 +339,8 @@ file read and write of one entry, one cycle  the read returns the old value
 file read port claimed twice                 cannot happen, because every MAC owns its two
                                              read ports and its write port
 filter and update on ``u_mac0``              the filter wins, and the update issues single
-                                             operations only in idle cycles
+                                             operations only in cycles where the filter is
+                                             idle and no pass can start
 configuration word and an update in flight   a register write takes effect at its word.
                                              K, freeze and reinit wait for the next snapshot,
                                              run-locked registers are refused while ``run`` is
@@ -362,7 +375,9 @@ Latency
 The latency is counted from the cycle an uplink sample word transfers into the
 block to the cycle its cancelled sample transfers out, when the output is not
 held by backpressure. The limit is 16 cycles. ``u_mac0`` issues at most eight
-filter taps, and the taps above eight run on ``u_mac1`` in the same cycles.
+filter taps from the first cycle of the pass. The taps above eight run on
+``u_mac1`` one cycle later, in the second accumulator, which is read at the
+error stage.
 
 ============================================ ==================
 Step                                         Cycles
