@@ -628,8 +628,10 @@ module pimc #(
   logic               inject_valid1;
   logic [5:0]         inject_tag;
   logic [3:0]         inject_index;
-  logic signed [6:0]  entry_shift;
-  logic signed [6:0]  coef_shift;
+  logic signed [6:0]  entry_shift0;
+  logic signed [6:0]  entry_shift1;
+  logic signed [6:0]  coef_shift0;
+  logic signed [6:0]  coef_shift1;
   logic               divide0;
   logic               divide1;
   logic [3:0]         divide_step0;
@@ -771,8 +773,10 @@ module pimc #(
     .inject_valid1(inject_valid1),
     .inject_tag(inject_tag),
     .inject_index(inject_index),
-    .entry_shift(entry_shift),
-    .coef_shift(coef_shift),
+    .entry_shift0(entry_shift0),
+    .entry_shift1(entry_shift1),
+    .coef_shift0(coef_shift0),
+    .coef_shift1(coef_shift1),
     .divide0(divide0),
     .divide1(divide1),
     .divide_step0(divide_step0),
@@ -923,8 +927,8 @@ module pimc #(
     .inject_valid(inject_valid0),
     .inject_tag(inject_tag),
     .inject_value(inject_value0),
-    .entry_shift(entry_shift),
-    .coef_shift(coef_shift),
+    .entry_shift(entry_shift0),
+    .coef_shift(coef_shift0),
     .divide(divide0),
     .divide_step(divide_step0),
     .round_shift(round_shift0),
@@ -975,8 +979,8 @@ module pimc #(
     .inject_valid(inject_valid1),
     .inject_tag(inject_tag),
     .inject_value(inject_value1),
-    .entry_shift(entry_shift),
-    .coef_shift(coef_shift),
+    .entry_shift(entry_shift1),
+    .coef_shift(coef_shift1),
     .divide(divide1),
     .divide_step(divide_step1),
     .round_shift(round_shift1),

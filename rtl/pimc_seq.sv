@@ -70,8 +70,10 @@ module pimc_seq #(
   output logic               inject_valid1,
   output logic [5:0]         inject_tag,
   output logic [3:0]         inject_index,
-  output logic signed [6:0]  entry_shift,
-  output logic signed [6:0]  coef_shift,
+  output logic signed [6:0]  entry_shift0,
+  output logic signed [6:0]  entry_shift1,
+  output logic signed [6:0]  coef_shift0,
+  output logic signed [6:0]  coef_shift1,
   output logic               divide0,
   output logic               divide1,
   output logic [3:0]         divide_step0,
@@ -396,6 +398,8 @@ module pimc_seq #(
   logic        divide;
   logic [3:0]  divide_step;
   logic signed [6:0] round_shift;
+  logic signed [6:0] entry_shift;
+  logic signed [6:0] coef_shift;
   logic [15:0] count_low;
   logic [15:0] count_high;
   logic        count_carry;
@@ -725,14 +729,18 @@ module pimc_seq #(
     end
   end
 
-  // each unit gets its own copy of the write-back and division controls, one cycle behind, so that the copy can
+  // each unit gets its own copy of the scale, write-back and division controls, one cycle behind, so that the copy can
   // sit beside the unit. The keep attribute stops synthesis from merging the two copies.
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      entry_shift0 <= '0;
+      coef_shift0 <= '0;
       round_shift0 <= '0;
       divide0 <= 1'b0;
       divide_step0 <= '0;
     end else begin
+      entry_shift0 <= entry_shift;
+      coef_shift0 <= coef_shift;
       round_shift0 <= round_shift;
       divide0 <= divide;
       divide_step0 <= divide_step;
@@ -741,10 +749,14 @@ module pimc_seq #(
 
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      entry_shift1 <= '0;
+      coef_shift1 <= '0;
       round_shift1 <= '0;
       divide1 <= 1'b0;
       divide_step1 <= '0;
     end else begin
+      entry_shift1 <= entry_shift;
+      coef_shift1 <= coef_shift;
       round_shift1 <= round_shift;
       divide1 <= divide;
       divide_step1 <= divide_step;
