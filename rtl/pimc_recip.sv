@@ -32,40 +32,71 @@ module pimc_recip (
     base = 27'((64'd1 << 34) - product + 2);
   endfunction
 
-  function automatic logic [55:0] compress(input logic [27:0] first, input logic [27:0] second, input logic [27:0] third);
-    logic [27:0] carry;
-    carry = (first & second) | (first & third) | (second & third);
-    compress = {first ^ second ^ third, carry[26:0], 1'b0};
+  // carry-save reduction of the first count rows to two, three rows at a time
+  function automatic logic [103:0] reduce(input logic [51:0] rows_in [20], input int count_in);
+    logic [51:0] rows [20];
+    logic [51:0] next [20];
+    int          count;
+    int          kept;
+    rows = rows_in;
+    next = rows_in;
+    count = count_in;
+    for (int level = 0; level < 8; level++) begin
+      if (count > 2) begin
+        kept = 0;
+        for (int g = 0; g < 6; g++) begin
+          if (3 * g + 2 < count) begin
+            next[kept] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+            next[kept + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2]) | (rows[3 * g + 1] & rows[3 * g + 2])) << 1;
+            kept = kept + 2;
+          end
+        end
+        for (int r = 0; r < 20; r++) begin
+          if (r >= 3 * (count / 3) && r < count) begin
+            next[kept] = rows[r];
+            kept = kept + 1;
+          end
+        end
+        rows = next;
+        count = kept;
+      end
+    end
+    return {rows[1], rows[0]};
   endfunction
 
-  // base - fraction * y0, with the product kept in carry-save form
-  function automatic logic [27:0] delta(input logic [26:0] offset, input logic [10:0] fraction, input logic [16:0] multiplicand);
-    logic [27:0] row [11];
-    logic [27:0] level1 [8];
-    logic [27:0] level2 [6];
-    logic [27:0] level3 [4];
-    logic [27:0] level4 [3];
-    logic [27:0] rows [2];
-    logic [27:0] last [2];
-    for (int k = 0; k < 11; k++) begin
-      row[k] = fraction[k] ? 28'(multiplicand) << k : 28'd0;
+  // base - fraction * y0 as two rows, with the product rows inverted and the two carries in the base
+  function automatic logic [55:0] delta_rows(input logic [26:0] offset, input logic [10:0] fraction, input logic [16:0] multiplicand);
+    logic [51:0]  row [20];
+    logic [103:0] product;
+    logic [51:0]  last [20];
+    logic [103:0] result;
+    for (int k = 0; k < 20; k++) begin
+      row[k] = 52'd0;
+      last[k] = 52'd0;
     end
-    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
-    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
-    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
-    level1[6] = row[9];
-    level1[7] = row[10];
-    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
-    level2[4] = level1[6];
-    level2[5] = level1[7];
-    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
-    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    {rows[0], rows[1]} = compress(level4[0], level4[1], level4[2]);
-    {last[0], last[1]} = compress(28'(offset), ~rows[0], ~rows[1]);
-    delta = last[0] + last[1];
+    for (int k = 0; k < 11; k++) begin
+      row[k] = fraction[k] ? 52'(multiplicand) << k : 52'd0;
+    end
+    product = reduce(row, 11);
+    last[0] = 52'(offset);
+    last[1] = ~product[51:0];
+    last[2] = ~product[103:52];
+    result = reduce(last, 3);
+    delta_rows = {result[79:52], result[27:0]};
+  endfunction
+
+  // y0 * 2^34 + y0 * delta + 2^33 as two rows
+  function automatic logic [103:0] newton_rows(input logic [16:0] multiplier, input logic signed [27:0] multiplicand);
+    logic [51:0] row [20];
+    for (int k = 0; k < 20; k++) begin
+      row[k] = 52'd0;
+    end
+    for (int k = 0; k < 17; k++) begin
+      row[k] = multiplier[k] ? 52'(multiplicand) << k : 52'd0;
+    end
+    row[17] = 52'(multiplier) << 34;
+    row[18] = 52'd1 << 33;
+    newton_rows = reduce(row, 19);
   endfunction
 
   logic [78:0] lambda_term;
@@ -100,6 +131,22 @@ module pimc_recip (
     floor_limit <= 6'd63 - exponent;
   end
 
+  // stage 0: hold q, because the accumulator sits across the die
+  logic               r0_valid;
+  logic signed [39:0] r0_q;
+  logic               r0_clk;
+
+  pimc_clock_gate u_gate_r0 (
+    .clk(clk),
+    .en(start),
+    .test_en(scan_en),
+    .gclk(r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    r0_q <= q;
+  end
+
   // stage 1: G = q * 2^16 + lambda term
   logic               r1_valid;
   logic signed [80:0] r1_g;
@@ -107,13 +154,13 @@ module pimc_recip (
 
   pimc_clock_gate u_gate_r1 (
     .clk(clk),
-    .en(start),
+    .en(r0_valid),
     .test_en(scan_en),
     .gclk(r1_clk)
   );
 
   always_ff @(posedge r1_clk) begin
-    r1_g <= (81'(q) <<< 16) + 81'(lambda_term);
+    r1_g <= (81'(r0_q) <<< 16) + 81'(lambda_term);
   end
 
   // stage 2: leading one
@@ -146,20 +193,17 @@ module pimc_recip (
     r2_z <= lead;
   end
 
-  // stage 3: normalize, floor test and seed
+  // stage 3: normalize and floor test
   logic               r3_valid;
   logic               r3_floor;
   logic [6:0]         r3_z;
-  logic [16:0]        r3_seed;
-  logic [26:0]        r3_base;
+  logic [5:0]         r3_index;
   logic [10:0]        r3_fraction;
   logic               r3_clk;
   logic [79:0]        normal;
-  logic [5:0]         table_index;
 
   // gm = floor(G * 2^(17 - z)) sits in bits 79:62 after the shift
   assign normal = r2_g << (7'd79 - r2_z);
-  assign table_index = normal[78:73];
 
   pimc_clock_gate u_gate_r3 (
     .clk(clk),
@@ -172,22 +216,31 @@ module pimc_recip (
   always_ff @(posedge r3_clk) begin
     r3_floor <= r2_nonpositive || r2_z < 7'd12 || (r2_z - 7'd12) < 7'(floor_limit);
     r3_z <= r2_z;
+    r3_index <= normal[78:73];
     r3_fraction <= normal[72:62];
-    for (int t = 0; t < 64; t++) begin
-      if (table_index == 6'(t)) begin
-        r3_seed <= seed(t);
-        r3_base <= base(t);
-      end
-    end
   end
 
-  // stage 4: delta = 2^34 - gm * y0
+  // stage 4: seed and delta = 2^34 - gm * y0 in carry-save form
   logic               r4_valid;
   logic               r4_floor;
   logic [6:0]         r4_z;
   logic [16:0]        r4_seed;
-  logic signed [27:0] r4_delta;
+  logic [27:0]        r4_delta_sum;
+  logic [27:0]        r4_delta_carry;
   logic               r4_clk;
+  logic [16:0]        table_seed;
+  logic [26:0]        table_base;
+
+  always_comb begin
+    table_seed = 17'd0;
+    table_base = 27'd0;
+    for (int t = 0; t < 64; t++) begin
+      if (r3_index == 6'(t)) begin
+        table_seed = seed(t);
+        table_base = base(t);
+      end
+    end
+  end
 
   pimc_clock_gate u_gate_r4 (
     .clk(clk),
@@ -199,16 +252,16 @@ module pimc_recip (
   always_ff @(posedge r4_clk) begin
     r4_floor <= r3_floor;
     r4_z <= r3_z;
-    r4_seed <= r3_seed;
-    r4_delta <= delta(r3_base, r3_fraction, r3_seed);
+    r4_seed <= table_seed;
+    {r4_delta_carry, r4_delta_sum} <= delta_rows(table_base, r3_fraction, table_seed);
   end
 
-  // stage 5: y0 * delta in four slices of 7 bits
+  // stage 5: delta
   logic               r5_valid;
   logic               r5_floor;
   logic [6:0]         r5_z;
   logic [16:0]        r5_seed;
-  logic signed [24:0] r5_slice [4];
+  logic signed [27:0] r5_delta;
   logic               r5_clk;
 
   pimc_clock_gate u_gate_r5 (
@@ -222,61 +275,78 @@ module pimc_recip (
     r5_floor <= r4_floor;
     r5_z <= r4_z;
     r5_seed <= r4_seed;
-    r5_slice[3] <= 25'($signed({1'b0, r4_seed}) * $signed(r4_delta[27:21]));
-    r5_slice[2] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[20:14]}));
-    r5_slice[1] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[13:7]}));
-    r5_slice[0] <= 25'($signed({1'b0, r4_seed}) * $signed({1'b0, r4_delta[6:0]}));
+    r5_delta <= r4_delta_sum + r4_delta_carry;
   end
 
-  // stage 6: y = R(y0 * 2^34 + y0 * delta, 34, 18), never saturates
-  logic signed [45:0] product;
-  logic signed [11:0] product_high;
-  logic               half;
-  logic               sticky;
-  logic [17:0]        sum;
+  // stage 6: y0 * 2^34 + y0 * delta + 2^33 in carry-save form
+  logic               r6_valid;
+  logic               r6_floor;
+  logic [6:0]         r6_z;
+  logic [51:0]        r6_sum;
+  logic [51:0]        r6_carry;
+  logic               r6_clk;
+
+  pimc_clock_gate u_gate_r6 (
+    .clk(clk),
+    .en(r5_valid),
+    .test_en(scan_en),
+    .gclk(r6_clk)
+  );
+
+  always_ff @(posedge r6_clk) begin
+    r6_floor <= r5_floor;
+    r6_z <= r5_z;
+    {r6_carry, r6_sum} <= newton_rows(r5_seed, r5_delta);
+  end
+
+  // stage 7: y = R(y0 * 2^34 + y0 * delta, 34, 18), never saturates; a tie
+  // leaves the low 34 bits of the biased sum at zero and is rounded to even
+  logic [51:0]        biased;
   logic               y_clk;
 
-  assign product = (46'(r5_slice[3]) <<< 21) + (46'(r5_slice[2]) <<< 14) + (46'(r5_slice[1]) <<< 7) + 46'(r5_slice[0]);
-  assign product_high = product[45:34];
-  assign half = product[33];
-  assign sticky = |product[32:0];
-  assign sum = 18'(r5_seed) + 18'(product_high);
+  assign biased = r6_sum + r6_carry;
 
   pimc_clock_gate u_gate_y (
     .clk(clk),
-    .en(r5_valid),
+    .en(r6_valid),
     .test_en(scan_en),
     .gclk(y_clk)
   );
 
   always_ff @(posedge y_clk) begin
-    y <= sum + 18'(half && (sticky || sum[0]));
+    y <= {biased[51:35], biased[34] & (|biased[33:0])};
   end
 
-  assign result_next = r5_valid;
-  assign result_floor = r5_floor;
-  assign result_z = r5_z;
+  assign result_next = r6_valid;
+  assign result_floor = r6_floor;
+  assign result_z = r6_z;
 
   // valid chain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      r0_valid <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
+      r6_valid <= 1'b0;
     end else if (flush) begin
+      r0_valid <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
+      r6_valid <= 1'b0;
     end else begin
-      r1_valid <= start;
+      r0_valid <= start;
+      r1_valid <= r0_valid;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
       r4_valid <= r3_valid;
       r5_valid <= r4_valid;
+      r6_valid <= r5_valid;
     end
   end
 
