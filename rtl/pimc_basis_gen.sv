@@ -20,12 +20,19 @@ module pimc_basis_gen (
   output logic        done5
 );
 
-  // round half to even, then saturate to width bits; bit 18 of the result flags saturation
+  // round half to even, then saturate to width bits; bit 18 of the result flags saturation.
+  // The range test looks at the quotient alone, so that it runs beside the increment
   function automatic logic [18:0] round_sat(input logic signed [51:0] value, input int shift, input int width);
     logic signed [51:0] quotient;
-    logic signed [51:0] top;
     logic               half;
     logic               sticky;
+    logic               increment;
+    logic               above;
+    logic               at_top;
+    logic               below;
+    logic               under_bottom;
+    logic [17:0]        rounded;
+    logic [17:0]        top;
     quotient = value >>> shift;
     half = 1'b0;
     sticky = 1'b0;
@@ -35,17 +42,36 @@ module pimc_basis_gen (
         sticky = sticky | value[i];
       end
     end
-    if (half & (sticky | quotient[0])) begin
-      quotient = quotient + 52'sd1;
+    increment = half & (sticky | quotient[0]);
+    above = 1'b0;
+    below = 1'b0;
+    for (int i = width - 1; i < 51; i++) begin
+      above = above | quotient[i];
+      below = below | ~quotient[i];
     end
-    top = (52'sd1 <<< (width - 1)) - 52'sd1;
-    if (quotient > top) begin
-      return {1'b1, top[17:0]};
+    above = above & ~quotient[51];
+    below = below & quotient[51];
+    at_top = ~quotient[51] & ~above;
+    for (int i = 0; i < width - 1; i++) begin
+      at_top = at_top & quotient[i];
     end
-    if (quotient < -top - 52'sd1) begin
-      return {1'b1, 18'(-top - 52'sd1)};
+    under_bottom = quotient[51] & ~quotient[width - 1];
+    for (int i = 0; i < 51; i++) begin
+      if (i != width - 1) begin
+        under_bottom = under_bottom & quotient[i];
+      end
     end
-    return {1'b0, quotient[17:0]};
+    for (int i = 0; i < 18; i++) begin
+      rounded[i] = quotient[i] ^ (increment & (&(quotient[17:0] | ~((18'd1 << i) - 18'd1))));
+    end
+    top = 18'((18'd1 << (width - 1)) - 18'd1);
+    if (above | (at_top & increment)) begin
+      return {1'b1, top};
+    end
+    if (below & ~(under_bottom & increment)) begin
+      return {1'b1, ~top};
+    end
+    return {1'b0, rounded};
   endfunction
 
   // round(32767 sin((pi/2)(i + 0.5)/128)), half away from zero
@@ -185,6 +211,82 @@ module pimc_basis_gen (
     return value;
   endfunction
 
+  // carry-save reduction of the first count rows to two, three rows at a time
+  function automatic logic [75:0] reduce(input logic [37:0] rows_in [18], input int count_in);
+    logic [37:0] rows [18];
+    logic [37:0] next [18];
+    int          count;
+    int          kept;
+    rows = rows_in;
+    next = rows_in;
+    count = count_in;
+    for (int level = 0; level < 8; level++) begin
+      if (count > 2) begin
+        kept = 0;
+        for (int g = 0; g < 6; g++) begin
+          if (3 * g + 2 < count) begin
+            next[kept] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+            next[kept + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2]) | (rows[3 * g + 1] & rows[3 * g + 2])) << 1;
+            kept = kept + 2;
+          end
+        end
+        for (int r = 0; r < 18; r++) begin
+          if (r >= 3 * (count / 3) && r < count) begin
+            next[kept] = rows[r];
+            kept = kept + 1;
+          end
+        end
+        rows = next;
+        count = kept;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  // signed 18 x 18 product as two rows whose sum modulo 2^38 is the product
+  function automatic logic [75:0] product_rows(input logic signed [17:0] multiplicand, input logic signed [17:0] multiplier);
+    logic [37:0] rows [18];
+    for (int i = 0; i < 17; i++) begin
+      rows[i] = multiplier[i] ? 38'(multiplicand) << i : 38'd0;
+    end
+    rows[17] = multiplier[17] ? ~(38'(multiplicand) << 17) : 38'd0;
+    rows[1][0] = multiplier[17];
+    return reduce(rows, 18);
+  endfunction
+
+  // Kogge-Stone carries, because the mapped default adder is slow behind a carry-save tree
+  function automatic logic [37:0] prefix_add(input logic [37:0] first, input logic [37:0] second);
+    logic [37:0] generate_bits;
+    logic [37:0] propagate_bits;
+    logic [37:0] half_sum;
+    half_sum = first ^ second;
+    generate_bits = first & second;
+    propagate_bits = half_sum;
+    for (int distance = 1; distance < 38; distance = distance * 2) begin
+      for (int i = 37; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[36:0], 1'b0};
+  endfunction
+
+  function automatic logic [37:0] add_rows(input logic [37:0] first, input logic [37:0] second, input logic [37:0] third,
+                                           input logic [37:0] fourth, input logic [37:0] fifth);
+    logic [37:0] rows [18];
+    logic [75:0] pair;
+    for (int r = 0; r < 18; r++) begin
+      rows[r] = 38'd0;
+    end
+    rows[0] = first;
+    rows[1] = second;
+    rows[2] = third;
+    rows[3] = fourth;
+    rows[4] = fifth;
+    pair = reduce(rows, 5);
+    return prefix_add(pair[37:0], pair[75:38]);
+  endfunction
+
   // schedule position: step[i] is set in cycle k(i - 1), with k0 the first multiplier cycle
   logic [15:0] step;
 
@@ -210,31 +312,49 @@ module pimc_basis_gen (
   assign a1 = 18'(signed'(x1[15:0]));
   assign q1 = 18'(signed'(x1[31:16]));
 
-  // rotators and their shared table, read in k1 for b3 and k4 for b5
+  // shared quarter-wave table, indexed in k0 for b3 and k3 for b5, and read one cycle later
   logic [6:0]         index3;
   logic [6:0]         index5;
   logic [6:0]         table_index;
   logic [14:0]        table_low;
   logic [14:0]        table_high;
+  logic               table_clk;
   logic signed [15:0] sine3;
   logic signed [15:0] cosine3;
   logic signed [15:0] sine5;
   logic signed [15:0] cosine5;
+  logic signed [15:0] sine3_negated;
+  logic signed [15:0] sine5_negated;
 
-  assign table_index = step[2] ? index3 : index5;
-  assign table_low = quarter_wave(table_index);
-  assign table_high = quarter_wave(~table_index);
+  pimc_clock_gate u_table_gate (
+    .clk(clk),
+    .en(step[1] | step[2] | step[4] | step[5]),
+    .test_en(scan_en),
+    .gclk(table_clk)
+  );
 
+  always_ff @(posedge table_clk) begin
+    if (step[1] | step[4]) begin
+      table_index <= step[1] ? index3 : index5;
+    end
+    if (step[2] | step[5]) begin
+      table_low <= quarter_wave(table_index);
+      table_high <= quarter_wave(~table_index);
+    end
+  end
+
+  // each rotator steps its phase in the cycle after its table read
   pimc_rotator u_rotator3 (
     .clk(clk),
     .scan_en(scan_en),
     .restart(restart),
     .freq(freq3),
-    .lookup(step[2]),
+    .lookup(step[3]),
     .index(index3),
     .table_low(table_low),
     .table_high(table_high),
     .sine(sine3),
+    .sine_negated(sine3_negated),
     .cosine(cosine3)
   );
 
@@ -243,11 +363,12 @@ module pimc_basis_gen (
     .scan_en(scan_en),
     .restart(restart),
     .freq(freq5),
-    .lookup(step[5]),
+    .lookup(step[6]),
     .index(index5),
     .table_low(table_low),
     .table_high(table_high),
     .sine(sine5),
+    .sine_negated(sine5_negated),
     .cosine(cosine5)
   );
 
@@ -268,7 +389,8 @@ module pimc_basis_gen (
   assign narrow_now = narrow_next[17:0];
 
   // operand selection, one cycle ahead of each issue; every multiplier
-  // is used at most once in each residue of the cycle number modulo 8
+  // is used at most once in each residue of the cycle number modulo 8.
+  // The subtracted products take a negated operand, so that every sum only adds
   logic signed [17:0] m0_a_next;
   logic signed [17:0] m0_b_next;
   logic signed [17:0] m1_a_next;
@@ -305,13 +427,13 @@ module pimc_basis_gen (
     end
     if (step[4]) begin
       m0_a_next = square_re;
-      m0_b_next = q1;
+      m0_b_next = -q1;
     end
     if (step[6] | step[7]) begin
       m0_a_next = narrow_now;
       m0_b_next = power;
       m1_a_next = narrow_now;
-      m1_b_next = 18'(step[6] ? cosine3 : sine3);
+      m1_b_next = 18'(step[6] ? cosine3 : sine3_negated);
       m2_a_next = narrow_now;
       m2_b_next = 18'(step[6] ? sine3 : cosine3);
     end
@@ -323,7 +445,7 @@ module pimc_basis_gen (
     end
     if (step[12]) begin
       m1_a_next = fifth_im;
-      m1_b_next = 18'(sine5);
+      m1_b_next = 18'(sine5_negated);
       m2_a_next = fifth_im;
       m2_b_next = 18'(cosine5);
     end
@@ -390,17 +512,16 @@ module pimc_basis_gen (
     m2_b <= m2_b_next;
   end
 
-  // each product is kept as two halves, split at bit 9 of the second operand,
-  // and the halves are added in the sum stage to keep the multiplier in one cycle
-  logic signed [26:0] p0_high;
-  logic signed [27:0] p0_low;
-  logic signed [26:0] p1_high;
-  logic signed [27:0] p1_low;
-  logic signed [26:0] p2_high;
-  logic signed [27:0] p2_low;
-  logic               p0_clk;
-  logic               p1_clk;
-  logic               p2_clk;
+  // each product is kept in carry-save form, and the sum stage adds the rows
+  logic [37:0] p0_sum;
+  logic [37:0] p0_carry;
+  logic [37:0] p1_sum;
+  logic [37:0] p1_carry;
+  logic [37:0] p2_sum;
+  logic [37:0] p2_carry;
+  logic        p0_clk;
+  logic        p1_clk;
+  logic        p2_clk;
 
   pimc_clock_gate u_p0_gate (
     .clk(clk),
@@ -424,89 +545,69 @@ module pimc_basis_gen (
   );
 
   always_ff @(posedge p0_clk) begin
-    p0_high <= m0_a * signed'(m0_b[17:9]);
-    p0_low <= m0_a * signed'({1'b0, m0_b[8:0]});
+    {p0_carry, p0_sum} <= product_rows(m0_a, m0_b);
   end
 
   always_ff @(posedge p1_clk) begin
-    p1_high <= m1_a * signed'(m1_b[17:9]);
-    p1_low <= m1_a * signed'({1'b0, m1_b[8:0]});
+    {p1_carry, p1_sum} <= product_rows(m1_a, m1_b);
   end
 
   always_ff @(posedge p2_clk) begin
-    p2_high <= m2_a * signed'(m2_b[17:9]);
-    p2_low <= m2_a * signed'({1'b0, m2_b[8:0]});
+    {p2_carry, p2_sum} <= product_rows(m2_a, m2_b);
   end
-
-  // the halves enter every sum as separate terms, so that each sum is one carry-save tree
-  logic signed [37:0] p0_top;
-  logic signed [37:0] p0_bottom;
-  logic signed [37:0] p1_top;
-  logic signed [37:0] p1_bottom;
-  logic signed [37:0] p2_top;
-  logic signed [37:0] p2_bottom;
-
-  assign p0_top = 38'(p0_high) <<< 9;
-  assign p0_bottom = 38'(p0_low);
-  assign p1_top = 38'(p1_high) <<< 9;
-  assign p1_bottom = 38'(p1_low);
-  assign p2_top = 38'(p2_high) <<< 9;
-  assign p2_bottom = 38'(p2_low);
 
   // sum stage
   logic signed [37:0] sum_square_re;
   logic signed [37:0] sum_square_im;
-  logic signed [37:0] power_part;
-  logic signed [37:0] third_part;
+  logic signed [37:0] addend;
   logic signed [37:0] narrow_sum;
-  logic signed [37:0] part3_re;
-  logic signed [37:0] part3_im;
-  logic signed [37:0] part5_re;
-  logic signed [37:0] part5_im;
+  logic signed [37:0] part_re;
+  logic signed [37:0] part_im;
   logic signed [37:0] rotated_re;
   logic signed [37:0] rotated_im;
   logic               sum_clk;
 
   pimc_clock_gate u_sum_gate (
     .clk(clk),
-    .en(step[2] | step[3] | step[5] | step[6] | step[8] | step[9] | step[12] | step[14]),
+    .en(step[2] | step[3] | step[4] | step[5] | step[6] | step[7] | step[8] | step[9] | step[12] | step[14]),
     .test_en(scan_en),
     .gclk(sum_clk)
   );
 
+  // the addend holds a0^2 + q0^2 for k2, sq_im * a1 for k5 and zero for the
+  // other narrow sums; part holds the first half of each rotation
+  logic select_pair;
+
+  always_ff @(posedge clk) begin
+    select_pair <= step[2] | step[4];
+  end
+
   always_ff @(posedge sum_clk) begin
     if (step[2]) begin
-      sum_square_re <= p0_top + p0_bottom - p1_top - p1_bottom;
-      sum_square_im <= p2_top + p2_bottom;
-      power_part <= p0_top + p0_bottom + p1_top + p1_bottom;
+      sum_square_re <= add_rows(p0_sum, p0_carry, ~p1_sum, ~p1_carry, 38'd2);
+      sum_square_im <= add_rows(p2_sum, p2_carry, 38'd0, 38'd0, 38'd0);
+      addend <= add_rows(p0_sum, p0_carry, p1_sum, p1_carry, 38'd0);
     end
-    if (step[3]) begin
-      narrow_sum <= power_part + p0_top + p0_bottom + p1_top + p1_bottom;
+    if (step[4] | step[7]) begin
+      addend <= 38'd0;
     end
     if (step[5]) begin
-      narrow_sum <= p0_top + p0_bottom + p1_top + p1_bottom;
-      third_part <= p2_top + p2_bottom;
+      addend <= add_rows(p2_sum, p2_carry, 38'd0, 38'd0, 38'd0);
     end
-    if (step[6]) begin
-      narrow_sum <= third_part - p0_top - p0_bottom;
+    if (step[3] | step[5] | step[6] | step[8] | step[9]) begin
+      narrow_sum <= add_rows(addend, p0_sum, p0_carry, p1_sum & {38{select_pair}}, p1_carry & {38{select_pair}});
     end
     if (step[8]) begin
-      narrow_sum <= p0_top + p0_bottom;
-      part3_re <= p1_top + p1_bottom;
-      part3_im <= p2_top + p2_bottom;
-    end
-    if (step[9]) begin
-      narrow_sum <= p0_top + p0_bottom;
-      rotated_re <= part3_re - p1_top - p1_bottom;
-      rotated_im <= part3_im + p2_top + p2_bottom;
+      part_re <= add_rows(p1_sum, p1_carry, 38'd0, 38'd0, 38'd0);
+      part_im <= add_rows(p2_sum, p2_carry, 38'd0, 38'd0, 38'd0);
     end
     if (step[12]) begin
-      part5_re <= p0_top + p0_bottom;
-      part5_im <= p1_top + p1_bottom;
+      part_re <= add_rows(p0_sum, p0_carry, 38'd0, 38'd0, 38'd0);
+      part_im <= add_rows(p1_sum, p1_carry, 38'd0, 38'd0, 38'd0);
     end
-    if (step[14]) begin
-      rotated_re <= part5_re - p1_top - p1_bottom;
-      rotated_im <= part5_im + p2_top + p2_bottom;
+    if (step[9] | step[14]) begin
+      rotated_re <= add_rows(part_re, p1_sum, p1_carry, 38'd0, 38'd0);
+      rotated_im <= add_rows(part_im, p2_sum, p2_carry, 38'd0, 38'd0);
     end
   end
 
@@ -522,7 +623,11 @@ module pimc_basis_gen (
   assign narrow_next = round_sat(52'(narrow_sum), 15, 18);
 
   // the rotated product is shifted up by the basis shift, then rounded at a fixed point
-  assign shift = step[15] ? shift5 : shift3;
+  // the shift is selected a cycle ahead, so that done5 stays off the rounding path
+  always_ff @(posedge clk) begin
+    shift <= step[14] ? shift5 : shift3;
+  end
+
   assign scaled_re = 52'(rotated_re) <<< shift;
   assign scaled_im = 52'(rotated_im) <<< shift;
   assign basis_re_next = round_sat(scaled_re, 16, 16);
