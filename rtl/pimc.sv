@@ -182,7 +182,6 @@ module pimc #(
   assign ul_head_ready = ul_config ? cfg_in_ready : ul_smp_ready & ~cfg_busy;
 
   // run changes and the sample counts behind them
-  logic       run_seen;
   logic       restart;
   logic [3:0] slot;
   logic [3:0] slot_next;
@@ -198,14 +197,12 @@ module pimc #(
   logic [2:0] grid;
   logic [2:0] grid_next;
 
-  assign restart = cfg_run ^ run_seen;
   assign grid_next = grid + 3'd1;
   assign run_pass = pass_start & cfg_run;
   assign slot_next = pass_start ? 4'd1 : slot + 4'(slot != 4'd8);
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      run_seen <= 1'b0;
       grid <= 3'd0;
       slot <= 4'd8;
       started <= 1'b0;
@@ -214,7 +211,6 @@ module pimc #(
       since_start <= 4'd0;
       ul_popped <= 4'd0;
     end else begin
-      run_seen <= cfg_run;
       grid <= grid_next;
       slot <= slot_next;
       if (pass_start) begin
@@ -292,7 +288,8 @@ module pimc #(
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
-    .slot_next(slot_next),
+    .slot(slot),
+    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -329,7 +326,8 @@ module pimc #(
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
-    .slot_next(slot_next),
+    .slot(slot),
+    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -366,7 +364,8 @@ module pimc #(
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
-    .slot_next(slot_next),
+    .slot(slot),
+    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -403,7 +402,8 @@ module pimc #(
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .restart(restart),
-    .slot_next(slot_next),
+    .slot(slot),
+    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -536,6 +536,7 @@ module pimc #(
     .eng_exponent(eng_exponent),
     .coef_active(coef_active),
     .cfg_run(cfg_run),
+    .run_change(restart),
     .cfg_freeze(cfg_freeze),
     .cfg_k(cfg_k),
     .cfg_reinit(cfg_reinit),

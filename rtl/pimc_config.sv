@@ -22,6 +22,7 @@ module pimc_config #(
   input  logic [36*N-1:0] coef_active,
 
   output logic            cfg_run,
+  output logic            run_change,
   output logic            cfg_freeze,
   output logic [3:0]      cfg_k,
   output logic            cfg_reinit,
@@ -166,11 +167,13 @@ module pimc_config #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run <= 1'b0;
+      run_change <= 1'b0;
       cfg_freeze <= 1'b0;
       cfg_k <= 4'd8;
       cfg_reinit <= 1'b0;
     end else begin
       cfg_reinit <= write_ctrl & data[2];
+      run_change <= write_ctrl & (data[0] != cfg_run);
       if (write_ctrl) begin
         cfg_run <= data[0];
         cfg_freeze <= data[1];
@@ -300,8 +303,8 @@ module pimc_config #(
   logic [7:0]  reply_count;
   logic [7:0]  reply_index;
   logic [7:0]  reply_addr;
-  logic [7:0]  reply_start;
-  logic [7:0]  reply_spare;
+  logic [7:0]  reply_ahead;
+  logic [7:0]  lookup_addr;
   logic        reply_clk;
   logic [31:0] reply_value;
 
@@ -314,8 +317,6 @@ module pimc_config #(
 
   always_ff @(posedge reply_clk) begin
     reply_count <= word_count;
-    reply_start <= word_start;
-    reply_spare <= word[15:8];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,6 +324,7 @@ module pimc_config #(
       rb_valid <= 1'b0;
       reply_index <= 8'd0;
       reply_addr <= 8'd0;
+      reply_ahead <= 8'd0;
     end else begin
       if (read_accept) begin
         rb_valid <= 1'b1;
@@ -333,6 +335,7 @@ module pimc_config #(
           rb_valid <= 1'b0;
         end
         reply_index <= reply_index + 8'd1;
+        reply_ahead <= lookup_addr + 8'd1;
         if (reply_index != 8'd0) begin
           reply_addr <= reply_addr + 8'd1;
         end
@@ -340,9 +343,13 @@ module pimc_config #(
     end
   end
 
+  // the word after each transfer is looked up a cycle early and held in rb_data,
+  // so that the output register sees a flop rather than the register select
+  assign lookup_addr = (reply_index == 8'd0) ? reply_addr : reply_ahead;
+
   always_comb begin
     reply_value = 32'd0;
-    case (reply_addr)
+    case (lookup_addr)
       ADDR_ID: reply_value = 32'h504D4300 | 32'(N);
       ADDR_CTRL: reply_value = {24'd0, snap_k, 2'b00, snap_freeze, snap_run};
       ADDR_STATUS: reply_value = {20'd0, snap_status};
@@ -361,13 +368,20 @@ module pimc_config #(
       default: ;
     endcase
     for (int i = 0; i < 2 * N; i++) begin
-      if (reply_addr == ADDR_COEF + 8'(i)) begin
+      if (lookup_addr == ADDR_COEF + 8'(i)) begin
         reply_value = 32'(signed'(snap_coef[36 * (i / 2) + 18 * (i % 2) +: 18]));
       end
     end
   end
 
-  assign rb_data = (reply_index == 8'd0) ? {OP_READ, reply_count, reply_spare, reply_start} : reply_value;
+  always_ff @(posedge clk) begin
+    if (read_accept) begin
+      rb_data <= {OP_READ, word_count, word[15:8], word_start};
+    end else if (rb_valid & rb_ready) begin
+      rb_data <= reply_value;
+    end
+  end
+
   assign rb_user = (reply_index == 8'd0) ? 2'b11 : 2'b01;
   assign rb_last = reply_index == reply_count;
 

@@ -10,7 +10,8 @@ module pimc_delay_line #(
   input  logic        scan_en,
 
   input  logic        restart,
-  input  logic [3:0]  slot_next,
+  input  logic [3:0]  slot,
+  input  logic        pass_start,
   input  logic [2:0]  grid_next,
   input  logic [8:0]  pass_index,
   input  logic        pass_full,
@@ -57,6 +58,20 @@ module pimc_delay_line #(
     end
   end
 
+  // the delay is run-locked, so its read offset is registered here, away from the configuration
+  logic signed [10:0] read_offset;
+
+  always_ff @(posedge clk) begin
+    read_offset <= 11'(OFFSET) - signed'({2'b00, delay_clamped});
+  end
+
+  // the slot of the next cycle, from the registered slot; a pass start in this cycle makes it slot 1
+  logic read_slot_next;
+  logic after_read_slot_next;
+
+  assign read_slot_next = ~pass_start & (slot == 4'(READ_SLOT - 1));
+  assign after_read_slot_next = ~pass_start & (slot == 4'(READ_SLOT));
+
   // read index and fill mask
   logic signed [10:0] read_index;
   logic               read_negative;
@@ -65,7 +80,7 @@ module pimc_delay_line #(
   logic [8:0]         read_addr;
   logic               read_zero;
 
-  assign read_index = signed'({2'b00, pass_index}) + 11'(OFFSET) - signed'({2'b00, delay_clamped});
+  assign read_index = signed'({2'b00, pass_index}) + read_offset;
   assign read_negative = ~pass_full & read_index[10];
   assign reading = sram_men & sram_ren;
 
@@ -93,7 +108,7 @@ module pimc_delay_line #(
     logic        launch_now;
 
     // reads wait for cycle 0 of the free-running grid, so that basis samples start a multiple of 8 cycles apart
-    assign launch_now = launch & (slot_next == 4'(READ_SLOT));
+    assign launch_now = launch & read_slot_next;
     assign read_request = (read_pending | launch_now) & (grid_next == 3'd0);
     assign read_addr = launch_now ? 9'(read_index) : pending_addr;
     assign read_zero = launch_now ? read_negative : pending_zero;
@@ -155,10 +170,10 @@ module pimc_delay_line #(
     assign sram_din = pending_data;
   end else begin : g_basis
     assign in_ready = 1'b0;
-    assign read_request = launch & (slot_next == 4'(READ_SLOT)) & ~reading;
+    assign read_request = launch & read_slot_next & ~reading;
     assign read_addr = 9'(read_index);
     assign read_zero = read_negative;
-    assign allowed = ~reading & (slot_next != 4'(READ_SLOT)) & (slot_next != 4'(READ_SLOT + 1));
+    assign allowed = ~reading & ~read_slot_next & ~after_read_slot_next;
     assign write_request = write_pending & allowed;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -255,7 +270,7 @@ module pimc_delay_line #(
   // saturation flags travel beside the basis history
   if (FLAG) begin : g_flag
     logic [511:0] flag_store;
-    logic [2:0]   flag_pipe;
+    logic [2:1]   flag_pipe;
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < 512; i++) begin
@@ -265,8 +280,10 @@ module pimc_delay_line #(
       end
     end
 
+    // the flag is read a cycle after the request from the registered address, which
+    // gives the same value, because a write never shares a cycle with a read
     always_ff @(posedge clk) begin
-      flag_pipe <= {flag_pipe[1:0], flag_store[read_addr] & ~read_zero};
+      flag_pipe <= {flag_pipe[1], flag_store[sram_addr] & ~zero_pipe[0]};
     end
 
     always_ff @(posedge capture_clk) begin
