@@ -74,6 +74,48 @@ module pimc_basis_gen (
     return {1'b0, rounded};
   endfunction
 
+  // basis rounding at the decoded position; the quotient fits in 16 bits when every
+  // bit from its own bit 15 up to the sign agrees with the sign
+  function automatic logic [18:0] round_basis(input logic signed [37:0] value, input logic [15:0] position,
+                                              input logic [14:0] sticky_bits, input logic [36:16] fit_bits,
+                                              input logic [36:16] ones_bits);
+    logic [15:0] quotient;
+    logic        half;
+    logic        sticky;
+    logic        increment;
+    logic        fits;
+    logic        upper_ones;
+    logic        low_ones;
+    logic        high;
+    logic        low;
+    logic [15:0] rounded;
+    quotient = 16'd0;
+    half = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      half = half | (position[j] & value[j]);
+      for (int i = 0; i < 16; i++) begin
+        quotient[i] = quotient[i] | (position[j] & value[i + j + 1]);
+      end
+    end
+    sticky = |(value[14:0] & sticky_bits);
+    increment = half & (sticky | quotient[0]);
+    fits = ~|((value[36:16] ^ {21{value[37]}}) & fit_bits);
+    upper_ones = &(value[36:16] | ~ones_bits);
+    low_ones = &quotient[14:0];
+    high = (~fits & ~value[37]) | (fits & ~quotient[15] & low_ones & increment);
+    low = ~fits & value[37] & ~(upper_ones & ~quotient[15] & low_ones & increment);
+    for (int i = 0; i < 16; i++) begin
+      rounded[i] = quotient[i] ^ (increment & (&(quotient | ~((16'd1 << i) - 16'd1))));
+    end
+    if (high) begin
+      return {1'b1, 18'h07FFF};
+    end
+    if (low) begin
+      return {1'b1, 18'h38000};
+    end
+    return {1'b0, 2'b00, rounded};
+  endfunction
+
   // round(32767 sin((pi/2)(i + 0.5)/128)), half away from zero
   function automatic logic [14:0] quarter_wave(input logic [6:0] index);
     logic [14:0] value;
@@ -212,9 +254,9 @@ module pimc_basis_gen (
   endfunction
 
   // carry-save reduction of the first count rows to two, three rows at a time
-  function automatic logic [75:0] reduce(input logic [37:0] rows_in [18], input int count_in);
-    logic [37:0] rows [18];
-    logic [37:0] next [18];
+  function automatic logic [75:0] reduce(input logic [37:0] rows_in [36], input int count_in);
+    logic [37:0] rows [36];
+    logic [37:0] next [36];
     int          count;
     int          kept;
     rows = rows_in;
@@ -223,14 +265,14 @@ module pimc_basis_gen (
     for (int level = 0; level < 8; level++) begin
       if (count > 2) begin
         kept = 0;
-        for (int g = 0; g < 6; g++) begin
+        for (int g = 0; g < 12; g++) begin
           if (3 * g + 2 < count) begin
             next[kept] = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
             next[kept + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2]) | (rows[3 * g + 1] & rows[3 * g + 2])) << 1;
             kept = kept + 2;
           end
         end
-        for (int r = 0; r < 18; r++) begin
+        for (int r = 0; r < 36; r++) begin
           if (r >= 3 * (count / 3) && r < count) begin
             next[kept] = rows[r];
             kept = kept + 1;
@@ -243,15 +285,45 @@ module pimc_basis_gen (
     return {rows[1], rows[0]};
   endfunction
 
-  // signed 18 x 18 product as two rows whose sum modulo 2^38 is the product
-  function automatic logic [75:0] product_rows(input logic signed [17:0] multiplicand, input logic signed [17:0] multiplier);
+  // signed 18 x 18 products as partial product rows whose sum modulo 2^38 is the product
+  function automatic logic [18*38-1:0] partial_rows(input logic signed [17:0] multiplicand, input logic signed [17:0] multiplier);
     logic [37:0] rows [18];
     for (int i = 0; i < 17; i++) begin
       rows[i] = multiplier[i] ? 38'(multiplicand) << i : 38'd0;
     end
     rows[17] = multiplier[17] ? ~(38'(multiplicand) << 17) : 38'd0;
     rows[1][0] = multiplier[17];
+    for (int i = 0; i < 18; i++) begin
+      partial_rows[38 * i +: 38] = rows[i];
+    end
+  endfunction
+
+  function automatic logic [75:0] product_rows(input logic signed [17:0] multiplicand, input logic signed [17:0] multiplier);
+    logic [37:0]      rows [36];
+    logic [18*38-1:0] single;
+    single = partial_rows(multiplicand, multiplier);
+    for (int i = 0; i < 36; i++) begin
+      rows[i] = 38'd0;
+    end
+    for (int i = 0; i < 18; i++) begin
+      rows[i] = single[38 * i +: 38];
+    end
     return reduce(rows, 18);
+  endfunction
+
+  // sum of two products in one tree
+  function automatic logic [75:0] pair_rows(input logic signed [17:0] first_a, input logic signed [17:0] first_b,
+                                            input logic signed [17:0] second_a, input logic signed [17:0] second_b);
+    logic [37:0]      rows [36];
+    logic [18*38-1:0] first;
+    logic [18*38-1:0] second;
+    first = partial_rows(first_a, first_b);
+    second = partial_rows(second_a, second_b);
+    for (int i = 0; i < 18; i++) begin
+      rows[i] = first[38 * i +: 38];
+      rows[18 + i] = second[38 * i +: 38];
+    end
+    return reduce(rows, 36);
   endfunction
 
   // Kogge-Stone carries, because the mapped default adder is slow behind a carry-save tree
@@ -273,9 +345,9 @@ module pimc_basis_gen (
 
   function automatic logic [37:0] add_rows(input logic [37:0] first, input logic [37:0] second, input logic [37:0] third,
                                            input logic [37:0] fourth, input logic [37:0] fifth);
-    logic [37:0] rows [18];
+    logic [37:0] rows [36];
     logic [75:0] pair;
-    for (int r = 0; r < 18; r++) begin
+    for (int r = 0; r < 36; r++) begin
       rows[r] = 38'd0;
     end
     rows[0] = first;
@@ -408,9 +480,9 @@ module pimc_basis_gen (
     m1_b_next = q0;
     m2_a_next = a0;
     m2_b_next = q0;
-    m0_load = step[0] | step[1] | step[3] | step[4] | step[6] | step[7] | step[10];
+    m0_load = step[0] | step[1] | step[3] | step[4] | step[6] | step[7];
     m1_load = step[0] | step[1] | step[3] | step[6] | step[7] | step[10] | step[12];
-    m2_load = step[0] | step[3] | step[6] | step[7] | step[12];
+    m2_load = step[0] | step[3] | step[6] | step[7] | step[10] | step[12];
     if (step[1]) begin
       m0_a_next = a1;
       m0_b_next = a1;
@@ -438,10 +510,10 @@ module pimc_basis_gen (
       m2_b_next = 18'(step[6] ? sine3 : cosine3);
     end
     if (step[10]) begin
-      m0_a_next = fifth_re;
-      m0_b_next = 18'(cosine5);
       m1_a_next = fifth_re;
-      m1_b_next = 18'(sine5);
+      m1_b_next = 18'(cosine5);
+      m2_a_next = fifth_re;
+      m2_b_next = 18'(sine5);
     end
     if (step[12]) begin
       m1_a_next = fifth_im;
@@ -544,8 +616,19 @@ module pimc_basis_gen (
     .gclk(p2_clk)
   );
 
+  // the products issued in k1 and k3 reach the sum stage only as a1^2 + q1^2 and
+  // the unrounded t3_re, so the first multiplier adds the second one's rows into its tree
+  logic               pair_issue;
+  logic signed [17:0] pair_a;
+
+  always_ff @(posedge clk) begin
+    pair_issue <= step[1] | step[3];
+  end
+
+  assign pair_a = pair_issue ? m1_a : 18'sd0;
+
   always_ff @(posedge p0_clk) begin
-    {p0_carry, p0_sum} <= product_rows(m0_a, m0_b);
+    {p0_carry, p0_sum} <= pair_rows(m0_a, m0_b, pair_a, m1_b);
   end
 
   always_ff @(posedge p1_clk) begin
@@ -576,11 +659,6 @@ module pimc_basis_gen (
 
   // the addend holds a0^2 + q0^2 for k2, sq_im * a1 for k5 and zero for the
   // other narrow sums; part holds the first half of each rotation
-  logic select_pair;
-
-  always_ff @(posedge clk) begin
-    select_pair <= step[2] | step[4];
-  end
 
   always_ff @(posedge sum_clk) begin
     if (step[2]) begin
@@ -595,15 +673,11 @@ module pimc_basis_gen (
       addend <= add_rows(p2_sum, p2_carry, 38'd0, 38'd0, 38'd0);
     end
     if (step[3] | step[5] | step[6] | step[8] | step[9]) begin
-      narrow_sum <= add_rows(addend, p0_sum, p0_carry, p1_sum & {38{select_pair}}, p1_carry & {38{select_pair}});
+      narrow_sum <= add_rows(addend, p0_sum, p0_carry, 38'd0, 38'd0);
     end
-    if (step[8]) begin
+    if (step[8] | step[12]) begin
       part_re <= add_rows(p1_sum, p1_carry, 38'd0, 38'd0, 38'd0);
       part_im <= add_rows(p2_sum, p2_carry, 38'd0, 38'd0, 38'd0);
-    end
-    if (step[12]) begin
-      part_re <= add_rows(p0_sum, p0_carry, 38'd0, 38'd0, 38'd0);
-      part_im <= add_rows(p1_sum, p1_carry, 38'd0, 38'd0, 38'd0);
     end
     if (step[9] | step[14]) begin
       rotated_re <= add_rows(part_re, p1_sum, p1_carry, 38'd0, 38'd0);
@@ -612,9 +686,6 @@ module pimc_basis_gen (
   end
 
   // rounding stage, where every shared register is read in its own residue modulo 8
-  logic [3:0]         shift;
-  logic signed [51:0] scaled_re;
-  logic signed [51:0] scaled_im;
   logic [18:0]        basis_re_next;
   logic [18:0]        basis_im_next;
 
@@ -622,16 +693,31 @@ module pimc_basis_gen (
   assign square_im_next = round_sat(52'(sum_square_im), 13, 18);
   assign narrow_next = round_sat(52'(narrow_sum), 15, 18);
 
-  // the rotated product is shifted up by the basis shift, then rounded at a fixed point
-  // the shift is selected a cycle ahead, so that done5 stays off the rounding path
+  // R(r * 2^s, 16, 16) is r rounded at bit 16 - s. The shift is decoded a cycle
+  // ahead into a one-hot position and masks, so that the rounding needs no shifter
+  logic [3:0]  shift_next;
+  logic [15:0] round_position;
+  logic [14:0] sticky_mask;
+  logic [36:16] fit_mask;
+  logic [36:16] ones_mask;
+
+  assign shift_next = step[14] ? shift5 : shift3;
+
   always_ff @(posedge clk) begin
-    shift <= step[14] ? shift5 : shift3;
+    for (int j = 0; j < 16; j++) begin
+      round_position[j] <= j == 15 - int'(shift_next);
+    end
+    for (int j = 0; j < 15; j++) begin
+      sticky_mask[j] <= j + int'(shift_next) < 15;
+    end
+    for (int j = 16; j < 37; j++) begin
+      fit_mask[j] <= j + int'(shift_next) >= 31;
+      ones_mask[j] <= j + int'(shift_next) >= 32;
+    end
   end
 
-  assign scaled_re = 52'(rotated_re) <<< shift;
-  assign scaled_im = 52'(rotated_im) <<< shift;
-  assign basis_re_next = round_sat(scaled_re, 16, 16);
-  assign basis_im_next = round_sat(scaled_im, 16, 16);
+  assign basis_re_next = round_basis(rotated_re, round_position, sticky_mask, fit_mask, ones_mask);
+  assign basis_im_next = round_basis(rotated_im, round_position, sticky_mask, fit_mask, ones_mask);
 
   logic round_clk;
   logic sat_early;
