@@ -236,6 +236,9 @@ module pimc #(
     end
   end
 
+  // the delay lines take the slot after the registered one as slot + 1
+  pass_in_last_slot: assert property (@(posedge clk) disable iff (!rst_sync_n) pass_start |-> slot == 4'd8);
+
   assign carrier_launch = cfg_run & started & ((pass_index != 9'd0) | pass_full);
   assign basis_launch = cfg_run & started;
 
@@ -289,7 +292,6 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot(slot),
-    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -327,7 +329,6 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot(slot),
-    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -365,7 +366,6 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot(slot),
-    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),
@@ -403,7 +403,6 @@ module pimc #(
     .scan_en(scan_en),
     .restart(restart),
     .slot(slot),
-    .pass_start(pass_start),
     .grid_next(grid_next),
     .pass_index(pass_index),
     .pass_full(pass_full),

@@ -11,7 +11,6 @@ module pimc_delay_line #(
 
   input  logic        restart,
   input  logic [3:0]  slot,
-  input  logic        pass_start,
   input  logic [2:0]  grid_next,
   input  logic [8:0]  pass_index,
   input  logic        pass_full,
@@ -65,12 +64,13 @@ module pimc_delay_line #(
     read_offset <= 11'(OFFSET) - signed'({2'b00, delay_clamped});
   end
 
-  // the slot of the next cycle, from the registered slot; a pass start in this cycle makes it slot 1
+  // the slot of the next cycle is the registered slot plus one, because a pass
+  // starts only in slot 8, so the uplink handshake stays off the macro pins
   logic read_slot_next;
   logic after_read_slot_next;
 
-  assign read_slot_next = ~pass_start & (slot == 4'(READ_SLOT - 1));
-  assign after_read_slot_next = ~pass_start & (slot == 4'(READ_SLOT));
+  assign read_slot_next = slot == 4'(READ_SLOT - 1);
+  assign after_read_slot_next = slot == 4'(READ_SLOT);
 
   // read index and fill mask
   logic signed [10:0] read_index;
