@@ -254,6 +254,11 @@ Phase                 Operations
 5, coefficients       N
 ===================== ==========================
 
+The reciprocal is a pipeline of 8 cycles. It starts in the cycle that the
+gamma sum is complete in the accumulator of ``u_mac1`` and holds y from the
+eighth cycle on. The gain operations issue from the seventh cycle, because
+their operands are read one cycle after issue.
+
 M is the least interval whose 8M cycles hold the update, counted from the
 first cycle of the snapshot pass to the last covariance or coefficient write,
 while the filter keeps its priority on ``u_mac0`` at full stream rate. The
@@ -263,11 +268,11 @@ each size. N = 7 and 9 have not been simulated.
 ==== ====== ======================== ============ ============
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
-6    75     86                       12           96
+6    75     88                       12           96
 7    98     not measured             16           128
-8    124    141                      20           160
+8    124    144                      20           160
 9    153    not measured             27           216
-10   185    264                      35           280
+10   185    268                      35           280
 ==== ====== ======================== ============ ============
 
 The workload prints the longest update as ``FIGURE update_cycles``. It is read
