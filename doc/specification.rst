@@ -254,6 +254,11 @@ Phase                 Operations
 5, coefficients       N
 ===================== ==========================
 
+The reciprocal is a pipeline of 8 cycles. It starts in the cycle that the
+gamma sum is complete in the accumulator of ``u_mac1`` and holds y from the
+eighth cycle on. The gain operations issue from the seventh cycle, because
+their operands are read one cycle after issue.
+
 M is the least interval whose 8M cycles hold the update, counted from the
 first cycle of the snapshot pass to the last covariance or coefficient write,
 while the filter keeps its priority on ``u_mac0`` at full stream rate. The
@@ -267,7 +272,7 @@ cycle where no pass can start, so that the issue never waits for the uplink.
 At full stream rate this costs nothing, because the cycles that the filter
 leaves free come before the next pass may start. Once the stream stops, the
 last update runs on ``u_mac1`` alone, and at N = 6 it is the longest in the
-workload (93 cycles against 87 at full rate). The covariance entries issue at
+workload (95 cycles, with the reciprocal's 8 stages). The covariance entries issue at
 least three cycles after the last diagonal operation, which covers the
 leading-one and maximum stages of the exponent decision and the copies of the
 write-back shift held beside each MAC unit.
@@ -275,11 +280,11 @@ write-back shift held beside each MAC unit.
 ==== ====== ======================== ============ ============
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
-6    75     93                       12           96
+6    75     95                       12           96
 7    98     not measured             16           128
-8    124    142                      20           160
+8    124    144                      20           160
 9    153    not measured             27           216
-10   185    265                      35           280
+10   185    269                      35           280
 ==== ====== ======================== ============ ============
 
 The workload prints the longest update as ``FIGURE update_cycles``. It is read
