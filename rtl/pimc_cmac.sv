@@ -71,29 +71,24 @@ module pimc_cmac #(
   localparam logic signed [47:0] WIDE_MAX = {1'b0, {47{1'b1}}};
   localparam logic signed [47:0] WIDE_MIN = {1'b1, {47{1'b0}}};
 
-  // R(value, shift, 18) with ties to even for a fixed shift, saturation in [18]
+  // R(value, shift, 18) for a value that already holds the half LSB (2^(shift-1)), ties to even,
+  // saturation in [18]
   function automatic logic [18:0] round18(input logic signed [63:0] value, input int shift);
     logic signed [63:0] quot;
-    logic               half;
-    logic               sticky;
-    logic               up;
+    logic               tie;
     logic               fits;
-    logic [19:0]        top;
     quot = value >>> shift;
-    half = value[shift-1];
-    sticky = 1'b0;
+    tie = 1'b1;
     for (int b = 0; b < 62; b++) begin
-      if (b < shift - 1) begin
-        sticky = sticky | value[b];
+      if (b < shift) begin
+        tie = tie & !value[b];
       end
     end
-    up = half & (sticky | quot[0]);
-    fits = quot[63:18] == {46{quot[18]}};
-    top = {quot[18], quot[18:0]} + {19'd0, up};
-    if (!fits || top[19:17] != {3{top[17]}}) begin
+    fits = quot[63:17] == {47{quot[17]}};
+    if (!fits) begin
       round18 = quot[63] ? {1'b1, 18'h20000} : {1'b1, 18'h1ffff};
     end else begin
-      round18 = {1'b0, top[17:0]};
+      round18 = {1'b0, quot[17:1], quot[0] & !tie};
     end
   endfunction
 
@@ -118,17 +113,27 @@ module pimc_cmac #(
     end
   endfunction
 
-  // shifts by amount (-28..40) and saturates to 48 bits, flooring on a right shift
+  // value * 2^amount, floored and saturated to 48 bits, for amount -64..40; above 40 the result is the
+  // sign, as the earlier 77-bit right shift by 40 - amount wrapped there
   function automatic logic signed [47:0] align(input logic signed [36:0] value, input logic signed [6:0] amount);
-    logic signed [76:0] wide;
-    logic [6:0]         right;
-    wide = {value, 40'd0};
-    right = 7'(7'sd40 - amount);
-    wide = wide >>> right;
-    if (wide[76:47] != {30{wide[47]}}) begin
-      align = wide[76] ? WIDE_MIN : WIDE_MAX;
+    logic signed [163:0] wide;
+    logic signed [76:0]  whole;
+    logic                beyond;
+    // bit 6 weighs -64, so it selects a start 64 places lower and the rest shift left
+    if (amount[6]) begin
+      wide = 164'(value);
     end else begin
-      align = wide[47:0];
+      wide = 164'(value) <<< 64;
+    end
+    wide = wide <<< amount[5:0];
+    whole = wide[140:64];
+    beyond = !amount[6] && (amount[5:4] == 2'b11 || (amount[5] && amount[3] && amount[2:0] != 3'b000));
+    if (beyond) begin
+      align = {48{value[36]}};
+    end else if (whole[76:47] != {30{whole[47]}}) begin
+      align = whole[76] ? WIDE_MIN : WIDE_MAX;
+    end else begin
+      align = whole[47:0];
     end
   endfunction
 
@@ -140,23 +145,19 @@ module pimc_cmac #(
     end
   endfunction
 
-  // radix-4 Booth rows of a * b, or of -(a * b) when negate, reduced to two rows exact modulo 2^37
-  function automatic logic [73:0] product_rows(input logic signed [17:0] a, input logic signed [17:0] b,
-                                               input logic negate);
-    logic [36:0] row [10];
+  // radix-4 Booth rows of a * b, or of -(a * b) when negate, as nine rows and the last row's +1 in [333];
+  // the +1 of every other negated row rides in the free low bits of the next row
+  function automatic logic [333:0] booth_rows(input logic signed [17:0] a, input logic signed [17:0] b,
+                                              input logic negate);
+    logic [36:0] row [9];
+    logic [8:0]  plus;
     logic [36:0] single;
     logic [36:0] double;
     logic [19:0] digits;
     logic [2:0]  digit;
-    logic        minus;
-    logic [36:0] level1 [7];
-    logic [36:0] level2 [5];
-    logic [36:0] level3 [4];
-    logic [36:0] level4 [3];
     single = 37'(a);
     double = 37'(a) << 1;
     digits = {b[17], b, 1'b0};
-    row[9] = '0;
     for (int k = 0; k < 9; k++) begin
       digit = digits[2*k +: 3];
       case (digit)
@@ -164,26 +165,35 @@ module pimc_cmac #(
         3'b011, 3'b100: row[k] = double << (2 * k);
         default: row[k] = '0;
       endcase
-      minus = digit[2] ^ negate;
-      // a negated row is inverted from bit 2k up, and its +1 is collected in the last row
-      if (minus && digit != 3'b000 && digit != 3'b111) begin
+      plus[k] = (digit[2] ^ negate) && digit != 3'b000 && digit != 3'b111;
+      if (plus[k]) begin
         row[k] = ~row[k] & ({37{1'b1}} << (2 * k));
-        row[9][2*k] = 1'b1;
       end
     end
-    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
-    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
-    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
-    level1[6] = row[9];
-    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
-    level2[4] = level1[6];
-    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    level3[3] = level2[4];
-    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    product_rows = compress(level4[0], level4[1], level4[2]);
+    for (int k = 1; k < 9; k++) begin
+      row[k][2*k-2] = plus[k-1];
+    end
+    booth_rows = {plus[8], row[8], row[7], row[6], row[5], row[4], row[3], row[2], row[1], row[0]};
+  endfunction
+
+  // Kogge-Stone sum of two words and a carry in, modulo 2^64; narrower sums take the low bits
+  function automatic logic [63:0] prefix_add(input logic [63:0] x, input logic [63:0] y, input logic carry_in);
+    logic [63:0] carry_propagate;
+    logic [63:0] carry_generate;
+    logic [63:0] group_propagate;
+    logic [63:0] group_generate;
+    carry_propagate = x ^ y;
+    carry_generate = x & y;
+    group_propagate = carry_propagate;
+    group_generate = carry_generate;
+    group_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 63; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    prefix_add = carry_propagate ^ {group_generate[62:0], carry_in};
   endfunction
 
   // carry-save adder, sum in [73:37] and carry in [36:0]
@@ -191,6 +201,35 @@ module pimc_cmac #(
     logic [36:0] carry;
     carry = (x & y) | (x & z) | (y & z);
     compress = {x ^ y ^ z, carry[35:0], 1'b0};
+  endfunction
+
+  // two products' rows and one short row reduced to two rows, exact modulo 2^37
+  function automatic logic [73:0] reduce_rows(input logic [333:0] first, input logic [333:0] second,
+                                              input logic [36:0] last);
+    logic [36:0] row [18];
+    logic [36:0] level1 [12];
+    logic [36:0] level2 [8];
+    logic [36:0] level3 [6];
+    logic [36:0] level4 [4];
+    logic [36:0] level5 [3];
+    for (int k = 0; k < 9; k++) begin
+      row[k] = first[37*k +: 37];
+      row[9+k] = second[37*k +: 37];
+    end
+    for (int g = 0; g < 6; g++) begin
+      {level1[2*g], level1[2*g+1]} = compress(row[3*g], row[3*g+1], row[3*g+2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {level2[2*g], level2[2*g+1]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
+    {level3[4], level3[5]} = compress(level2[6], level2[7], last);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    {level4[2], level4[3]} = compress(level3[3], level3[4], level3[5]);
+    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    reduce_rows = compress(level5[0], level5[1], level5[2]);
   endfunction
 
   // W + floor(W/2^K) + floor(W/2^2K) + floor(W/2^3K) as two rows, with step = K - 4
@@ -212,18 +251,27 @@ module pimc_cmac #(
     compress49 = {x ^ y ^ z, carry[47:0], 1'b0};
   endfunction
 
-  // operand stage
+  // operand stage, one copy for each half of the complex product
   logic              s0_valid;
   logic [2:0]        s0_kind;
   logic              s0_first;
   logic              s0_last;
-  logic              s0_conj;
   logic [5:0]        s0_tag;
-  logic signed [17:0] s0_a_re;
-  logic signed [17:0] s0_a_im;
-  logic signed [17:0] s0_b_re;
-  logic signed [17:0] s0_b_im;
   logic              s0_clk;
+  logic              s0_im_clk;
+
+  logic signed [17:0] s0_re_a_re;
+  logic signed [17:0] s0_re_a_im;
+  logic signed [17:0] s0_re_b_re;
+  logic signed [17:0] s0_re_b_im;
+  logic               s0_re_negate;
+  logic               s0_re_half;
+  logic signed [17:0] s0_im_a_re;
+  logic signed [17:0] s0_im_a_im;
+  logic signed [17:0] s0_im_b_re;
+  logic signed [17:0] s0_im_b_im;
+  logic               s0_im_negate;
+  logic               s0_im_half;
 
   logic [35:0] b_select;
 
@@ -236,29 +284,65 @@ module pimc_cmac #(
     .gclk(s0_clk)
   );
 
+  // the imaginary half keeps its own copy of the operands, so that neither copy fans out across both trees
+  pimc_clock_gate u_gate_s0_im (
+    .clk(clk),
+    .en(issue_valid),
+    .test_en(scan_en),
+    .gclk(s0_im_clk)
+  );
+
+  // a gain carries the half LSB of its rounding from here
   always_ff @(posedge s0_clk) begin
     s0_kind <= issue_kind;
     s0_first <= issue_first;
     s0_last <= issue_last;
-    s0_conj <= issue_conj;
     s0_tag <= issue_tag;
-    s0_a_re <= a_operand[17:0];
-    s0_a_im <= a_operand[35:18];
-    s0_b_re <= b_select[17:0];
-    s0_b_im <= b_select[35:18];
+    s0_re_a_re <= a_operand[17:0];
+    s0_re_a_im <= a_operand[35:18];
+    s0_re_b_re <= b_select[17:0];
+    s0_re_b_im <= b_select[35:18];
+    s0_re_negate <= !issue_conj;
+    s0_re_half <= issue_kind == KIND_GAIN;
   end
 
-  // product rows in carry-save form
+  always_ff @(posedge s0_im_clk) begin
+    s0_im_a_re <= a_operand[17:0];
+    s0_im_a_im <= a_operand[35:18];
+    s0_im_b_re <= b_select[17:0];
+    s0_im_b_im <= b_select[35:18];
+    s0_im_negate <= issue_conj;
+    s0_im_half <= issue_kind == KIND_GAIN;
+  end
+
+  // products and combine in carry-save form
   logic              s1_valid;
   logic [2:0]        s1_kind;
   logic              s1_first;
   logic              s1_last;
   logic [5:0]        s1_tag;
-  logic [73:0]       s1_rr;
-  logic [73:0]       s1_ii;
-  logic [73:0]       s1_ri;
-  logic [73:0]       s1_ir;
+  logic [73:0]       s1_re;
+  logic [73:0]       s1_im;
   logic              s1_clk;
+
+  logic [333:0] rows_rr;
+  logic [333:0] rows_ii;
+  logic [333:0] rows_ir;
+  logic [333:0] rows_ri;
+  logic [36:0]  last_re;
+  logic [36:0]  last_im;
+
+  // re = a_re b_re -+ a_im b_im and im = a_im b_re +- a_re b_im, the signs already in the rows
+  assign rows_rr = booth_rows(s0_re_a_re, s0_re_b_re, 1'b0);
+  assign rows_ii = booth_rows(s0_re_a_im, s0_re_b_im, s0_re_negate);
+  assign rows_ir = booth_rows(s0_im_a_im, s0_im_b_re, 1'b0);
+  assign rows_ri = booth_rows(s0_im_a_re, s0_im_b_im, s0_im_negate);
+
+  // the last rows' +1 and the half LSB all weigh 2^16
+  assign last_re = {19'd0, (rows_rr[333] & rows_ii[333]) | (rows_rr[333] & s0_re_half) | (rows_ii[333] & s0_re_half),
+                    rows_rr[333] ^ rows_ii[333] ^ s0_re_half, 16'd0};
+  assign last_im = {19'd0, (rows_ir[333] & rows_ri[333]) | (rows_ir[333] & s0_im_half) | (rows_ri[333] & s0_im_half),
+                    rows_ir[333] ^ rows_ri[333] ^ s0_im_half, 16'd0};
 
   pimc_clock_gate u_gate_s1 (
     .clk(clk),
@@ -272,13 +356,11 @@ module pimc_cmac #(
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_tag <= s0_tag;
-    s1_rr <= product_rows(s0_a_re, s0_b_re, 1'b0);
-    s1_ii <= product_rows(s0_a_im, s0_b_im, !s0_conj);
-    s1_ri <= product_rows(s0_a_re, s0_b_im, s0_conj);
-    s1_ir <= product_rows(s0_a_im, s0_b_re, 1'b0);
+    s1_re <= reduce_rows(rows_rr, rows_ii, last_re);
+    s1_im <= reduce_rows(rows_ir, rows_ri, last_im);
   end
 
-  // complex combine
+  // complex sum, with the kind decoded for the stages after it
   logic              s2_valid;
   logic [2:0]        s2_kind;
   logic              s2_first;
@@ -287,17 +369,13 @@ module pimc_cmac #(
   logic signed [36:0] s2_re;
   logic signed [36:0] s2_im;
   logic              s2_clk;
-
-  logic signed [36:0] combine_re;
-  logic signed [36:0] combine_im;
-  logic [73:0]        rows_re;
-  logic [73:0]        rows_im;
-
-  // the signs are already in the product rows
-  assign rows_re = compress(s1_rr[73:37], s1_rr[36:0], s1_ii[73:37]);
-  assign rows_im = compress(s1_ir[73:37], s1_ir[36:0], s1_ri[73:37]);
-  assign combine_re = 37'(rows_re[73:37] + rows_re[36:0] + s1_ii[36:0]);
-  assign combine_im = 37'(rows_im[73:37] + rows_im[36:0] + s1_ri[36:0]);
+  logic              s2_is_chain;
+  logic              s2_is_filter2;
+  logic              s2_is_single;
+  logic              s2_is_gain;
+  logic              s2_is_coef;
+  logic              s2_is_diag;
+  logic signed [39:0] s2_bias;
 
   pimc_clock_gate u_gate_s2 (
     .clk(clk),
@@ -306,32 +384,56 @@ module pimc_cmac #(
     .gclk(s2_clk)
   );
 
+  // a pi chain starts from the half LSB of its rounding, and a filter chain from minus the half LSB of the
+  // error rounding, since the error subtracts the sum
   always_ff @(posedge s2_clk) begin
     s2_kind <= s1_kind;
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_tag <= s1_tag;
-    s2_re <= combine_re;
-    s2_im <= combine_im;
+    s2_re <= 37'(prefix_add(64'(s1_re[73:37]), 64'(s1_re[36:0]), 1'b0));
+    s2_im <= 37'(prefix_add(64'(s1_im[73:37]), 64'(s1_im[36:0]), 1'b0));
+    s2_is_filter2 <= SECOND_ACC && s1_kind == KIND_FILTER;
+    s2_is_chain <= !(SECOND_ACC && s1_kind == KIND_FILTER)
+                   && (s1_kind == KIND_FILTER || s1_kind == KIND_PI || s1_kind == KIND_GAMMA);
+    s2_is_single <= s1_kind == KIND_DIAG || s1_kind == KIND_ENTRY || s1_kind == KIND_COEF;
+    s2_is_gain <= s1_kind == KIND_GAIN;
+    s2_is_coef <= s1_kind == KIND_COEF;
+    s2_is_diag <= s1_kind == KIND_DIAG;
+    if (s1_kind == KIND_PI) begin
+      s2_bias <= 40'sd8192;
+    end else if (s1_kind == KIND_FILTER && !SECOND_ACC) begin
+      s2_bias <= -40'sd32768;
+    end else begin
+      s2_bias <= '0;
+    end
   end
 
   // accumulate, or align a single op
   logic        s2_chain;
-  logic        s2_filter2;
   logic        s2_single;
   logic        s3_valid;
   logic [2:0]  s3_kind;
   logic [5:0]  s3_tag;
   logic signed [47:0] s3_re;
   logic signed [47:0] s3_im;
-  logic [35:0] s3_addend;
+  logic [17:0] s3_addend_re;
+  logic [17:0] s3_addend_im;
+  logic        s3_re_subtract;
+  logic        s3_im_subtract;
+  logic        s3_re_coef;
+  logic        s3_im_coef;
+  logic        s3_diag;
   logic        s3_clk;
+  logic        s3_im_clk;
   logic        acc_clk;
   logic        chain_done;
+  logic signed [39:0] acc_start_re;
+  logic signed [39:0] acc_start_im;
+  logic signed [6:0]  align_shift;
 
-  assign s2_filter2 = SECOND_ACC && s2_kind == KIND_FILTER;
-  assign s2_chain = s2_valid && !s2_filter2 && (s2_kind == KIND_FILTER || s2_kind == KIND_PI || s2_kind == KIND_GAMMA);
-  assign s2_single = s2_valid && (s2_kind == KIND_DIAG || s2_kind == KIND_ENTRY || s2_kind == KIND_COEF);
+  assign s2_chain = s2_valid && s2_is_chain;
+  assign s2_single = s2_valid && s2_is_single;
 
   pimc_clock_gate u_gate_acc (
     .clk(clk),
@@ -340,34 +442,32 @@ module pimc_cmac #(
     .gclk(acc_clk)
   );
 
+  assign acc_start_re = s2_first ? s2_bias : acc_re;
+  assign acc_start_im = s2_first ? s2_bias : acc_im;
+
   always_ff @(posedge acc_clk) begin
-    if (s2_first) begin
-      acc_re <= 40'(s2_re);
-      acc_im <= 40'(s2_im);
-    end else begin
-      acc_re <= acc_re + 40'(s2_re);
-      acc_im <= acc_im + 40'(s2_im);
-    end
+    acc_re <= 40'(prefix_add(64'(acc_start_re), 64'(s2_re), 1'b0));
+    acc_im <= 40'(prefix_add(64'(acc_start_im), 64'(s2_im), 1'b0));
   end
 
   if (SECOND_ACC) begin : g_acc2
     logic acc2_clk;
+    logic signed [39:0] acc2_start_re;
+    logic signed [39:0] acc2_start_im;
 
     pimc_clock_gate u_gate_acc2 (
       .clk(clk),
-      .en(s2_valid && s2_filter2),
+      .en(s2_valid && s2_is_filter2),
       .test_en(scan_en),
       .gclk(acc2_clk)
     );
 
+    assign acc2_start_re = s2_first ? '0 : acc2_re;
+    assign acc2_start_im = s2_first ? '0 : acc2_im;
+
     always_ff @(posedge acc2_clk) begin
-      if (s2_first) begin
-        acc2_re <= 40'(s2_re);
-        acc2_im <= 40'(s2_im);
-      end else begin
-        acc2_re <= acc2_re + 40'(s2_re);
-        acc2_im <= acc2_im + 40'(s2_im);
-      end
+      acc2_re <= 40'(prefix_add(64'(acc2_start_re), 64'(s2_re), 1'b0));
+      acc2_im <= 40'(prefix_add(64'(acc2_start_im), 64'(s2_im), 1'b0));
     end
   end else begin : g_no_acc2
     assign acc2_re = '0;
@@ -381,18 +481,39 @@ module pimc_cmac #(
     .gclk(s3_clk)
   );
 
+  // the imaginary half has its own gate, so that each half keeps its own subtract control
+  pimc_clock_gate u_gate_s3_im (
+    .clk(clk),
+    .en(s2_single),
+    .test_en(scan_en),
+    .gclk(s3_im_clk)
+  );
+
+  assign align_shift = s2_is_coef ? coef_shift : entry_shift;
+
   // the addend is read in this cycle, three cycles after issue
   always_ff @(posedge s3_clk) begin
     s3_kind <= s2_kind;
     s3_tag <= s2_tag;
-    if (s2_kind == KIND_COEF) begin
-      s3_re <= align(s2_re, coef_shift);
-      s3_im <= align(s2_im, coef_shift);
-      s3_addend <= addend_vector;
+    s3_re_subtract <= !s2_is_coef;
+    s3_re_coef <= s2_is_coef;
+    s3_re <= align(s2_re, align_shift);
+    if (s2_is_coef) begin
+      s3_addend_re <= addend_vector[17:0];
     end else begin
-      s3_re <= align(s2_re, entry_shift);
-      s3_im <= align(s2_im, entry_shift);
-      s3_addend <= {{2{addend_word[31]}}, addend_word[31:16], {2{addend_word[15]}}, addend_word[15:0]};
+      s3_addend_re <= {{2{addend_word[15]}}, addend_word[15:0]};
+    end
+  end
+
+  always_ff @(posedge s3_im_clk) begin
+    s3_im_subtract <= !s2_is_coef;
+    s3_im_coef <= s2_is_coef;
+    s3_diag <= s2_is_diag;
+    s3_im <= align(s2_im, align_shift);
+    if (s2_is_coef) begin
+      s3_addend_im <= addend_vector[35:18];
+    end else begin
+      s3_addend_im <= {{2{addend_word[31]}}, addend_word[31:16]};
     end
   end
 
@@ -409,7 +530,7 @@ module pimc_cmac #(
   assign pi_sat = pi_re_round[18] | pi_im_round[18];
 
   // gains leave straight from the combine register
-  assign gain_valid = s2_valid && s2_kind == KIND_GAIN;
+  assign gain_valid = s2_valid && s2_is_gain;
   assign gain_tag = s2_tag;
   assign gain_re_round = round18(64'(s2_re), 17);
   assign gain_im_round = round18(64'(s2_im), 17);
@@ -428,15 +549,11 @@ module pimc_cmac #(
   logic signed [49:0] sum_re;
   logic signed [49:0] sum_im;
 
-  assign base_re = 50'($signed(s3_addend[17:0])) <<< 20;
-  assign base_im = 50'($signed(s3_addend[35:18])) <<< 20;
-  logic        subtract;
-  logic [49:0] flip_wide;
-
-  assign subtract = s3_kind != KIND_COEF;
-  assign flip_wide = {50{subtract}};
-  assign sum_re = base_re + (50'(s3_re) ^ flip_wide) + {49'd0, subtract};
-  assign sum_im = base_im + (50'(s3_im) ^ flip_wide) + {49'd0, subtract};
+  // a coefficient takes the half LSB of its rounding in the free bit 19
+  assign base_re = {{12{s3_addend_re[17]}}, s3_addend_re, s3_re_coef, 19'd0};
+  assign base_im = {{12{s3_addend_im[17]}}, s3_addend_im, s3_im_coef, 19'd0};
+  assign sum_re = 50'(prefix_add(64'(base_re), 64'(50'(s3_re) ^ {50{s3_re_subtract}}), s3_re_subtract));
+  assign sum_im = 50'(prefix_add(64'(base_im), 64'(50'(s3_im) ^ {50{s3_im_subtract}}), s3_im_subtract));
 
   pimc_clock_gate u_gate_s4 (
     .clk(clk),
@@ -449,7 +566,7 @@ module pimc_cmac #(
     s4_kind <= s3_kind;
     s4_tag <= s3_tag;
     s4_re <= saturate48(sum_re);
-    if (s3_kind == KIND_DIAG) begin
+    if (s3_diag) begin
       s4_im <= '0;
     end else begin
       s4_im <= saturate48(sum_im);
@@ -521,8 +638,8 @@ module pimc_cmac #(
     end else begin
       s6_diag <= s5_diag;
       s6_tag <= s5_tag;
-      s6_re <= s5_re[97:49] + s5_re[48:0];
-      s6_im <= s5_im[97:49] + s5_im[48:0];
+      s6_re <= 49'(prefix_add(64'(s5_re[97:49]), 64'(s5_re[48:0]), 1'b0));
+      s6_im <= 49'(prefix_add(64'(s5_im[97:49]), 64'(s5_im[48:0]), 1'b0));
     end
   end
 

@@ -92,19 +92,16 @@ module pimc_vectors #(
     widen = {{2{word[31]}}, word[31:16], {2{word[15]}}, word[15:0]};
   endfunction
 
+  // the residual already holds the half LSB, so the rounding takes the quotient and clears its LSB on a tie
   function automatic logic [16:0] round16(input logic signed [41:0] value);
-    logic signed [41:0] quot;
-    logic signed [41:0] result;
-    logic               up;
-    quot = value >>> 16;
-    up = value[15] && (|value[14:0] || quot[0]);
-    result = quot + 42'(up);
-    if (result > 42'sd32767) begin
-      round16 = {1'b1, 16'h7fff};
-    end else if (result < -42'sd32768) begin
-      round16 = {1'b1, 16'h8000};
+    logic signed [25:0] quot;
+    logic               tie;
+    quot = value[41:16];
+    tie = value[15:0] == 16'd0;
+    if (quot[25:15] != {11{quot[15]}}) begin
+      round16 = quot[25] ? {1'b1, 16'h8000} : {1'b1, 16'h7fff};
     end else begin
-      round16 = {1'b0, result[15:0]};
+      round16 = {1'b0, quot[15:1], quot[0] & !tie};
     end
   endfunction
 
@@ -149,7 +146,7 @@ module pimc_vectors #(
     sample_error <= sample_hold;
   end
 
-  // error e = R(d * 2^16 - y, 16, 16)
+  // error e = R(d * 2^16 - y, 16, 16), where acc0 holds y less the half LSB
   logic signed [41:0] residual_re;
   logic signed [41:0] residual_im;
   logic [16:0]        error_re;
