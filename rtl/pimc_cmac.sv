@@ -114,8 +114,10 @@ module pimc_cmac #(
   endfunction
 
   // value * 2^amount, floored and saturated to 48 bits, for amount -64..40; above 40 the result is the
-  // sign, as the earlier 77-bit right shift by 40 - amount wrapped there
-  function automatic logic signed [47:0] align(input logic signed [36:0] value, input logic signed [6:0] amount);
+  // sign, as the earlier 77-bit right shift by 40 - amount wrapped there. With fill set the value is a ones'
+  // complement and shifts in ones, so the result is the complement of the aligned true value.
+  function automatic logic signed [47:0] align(input logic signed [36:0] value, input logic signed [6:0] amount,
+                                               input logic fill);
     logic signed [163:0] wide;
     logic signed [76:0]  whole;
     logic                beyond;
@@ -123,7 +125,7 @@ module pimc_cmac #(
     if (amount[6]) begin
       wide = 164'(value);
     end else begin
-      wide = 164'(value) <<< 64;
+      wide = {{63{value[36]}}, value, {64{fill}}};
     end
     wide = wide <<< amount[5:0];
     whole = wide[140:64];
@@ -264,19 +266,26 @@ module pimc_cmac #(
   logic signed [17:0] s0_re_a_im;
   logic signed [17:0] s0_re_b_re;
   logic signed [17:0] s0_re_b_im;
-  logic               s0_re_negate;
+  logic               s0_re_negate_rr;
+  logic               s0_re_negate_ii;
   logic               s0_re_half;
+  logic               s0_re_invert;
   logic signed [17:0] s0_im_a_re;
   logic signed [17:0] s0_im_a_im;
   logic signed [17:0] s0_im_b_re;
   logic signed [17:0] s0_im_b_im;
-  logic               s0_im_negate;
+  logic               s0_im_negate_ir;
+  logic               s0_im_negate_ri;
   logic               s0_im_half;
+  logic               s0_im_invert;
 
   logic [35:0] b_select;
+  logic        issue_entry;
 
   assign b_select = b_from_file ? {{2{file_word[31]}}, file_word[31:16], {2{file_word[15]}}, file_word[15:0]} : b_operand;
+  assign issue_entry = issue_kind == KIND_DIAG || issue_kind == KIND_ENTRY;
 
+  // each half has its own gate from here to the addend stage, so that no register fans out across both
   pimc_clock_gate u_gate_s0 (
     .clk(clk),
     .en(issue_valid),
@@ -284,7 +293,6 @@ module pimc_cmac #(
     .gclk(s0_clk)
   );
 
-  // the imaginary half keeps its own copy of the operands, so that neither copy fans out across both trees
   pimc_clock_gate u_gate_s0_im (
     .clk(clk),
     .en(issue_valid),
@@ -292,7 +300,8 @@ module pimc_cmac #(
     .gclk(s0_im_clk)
   );
 
-  // a gain carries the half LSB of its rounding from here
+  // a gain carries the half LSB of its rounding from here, and an entry becomes its ones' complement
+  // (both products negated, less one) for the later subtraction
   always_ff @(posedge s0_clk) begin
     s0_kind <= issue_kind;
     s0_first <= issue_first;
@@ -302,8 +311,10 @@ module pimc_cmac #(
     s0_re_a_im <= a_operand[35:18];
     s0_re_b_re <= b_select[17:0];
     s0_re_b_im <= b_select[35:18];
-    s0_re_negate <= !issue_conj;
+    s0_re_negate_rr <= issue_entry;
+    s0_re_negate_ii <= issue_conj == issue_entry;
     s0_re_half <= issue_kind == KIND_GAIN;
+    s0_re_invert <= issue_entry;
   end
 
   always_ff @(posedge s0_im_clk) begin
@@ -311,8 +322,10 @@ module pimc_cmac #(
     s0_im_a_im <= a_operand[35:18];
     s0_im_b_re <= b_select[17:0];
     s0_im_b_im <= b_select[35:18];
-    s0_im_negate <= issue_conj;
+    s0_im_negate_ir <= issue_entry;
+    s0_im_negate_ri <= issue_conj != issue_entry;
     s0_im_half <= issue_kind == KIND_GAIN;
+    s0_im_invert <= issue_entry;
   end
 
   // products and combine in carry-save form
@@ -323,7 +336,10 @@ module pimc_cmac #(
   logic [5:0]        s1_tag;
   logic [73:0]       s1_re;
   logic [73:0]       s1_im;
+  logic              s1_re_invert;
+  logic              s1_im_invert;
   logic              s1_clk;
+  logic              s1_im_clk;
 
   logic [333:0] rows_rr;
   logic [333:0] rows_ii;
@@ -333,16 +349,16 @@ module pimc_cmac #(
   logic [36:0]  last_im;
 
   // re = a_re b_re -+ a_im b_im and im = a_im b_re +- a_re b_im, the signs already in the rows
-  assign rows_rr = booth_rows(s0_re_a_re, s0_re_b_re, 1'b0);
-  assign rows_ii = booth_rows(s0_re_a_im, s0_re_b_im, s0_re_negate);
-  assign rows_ir = booth_rows(s0_im_a_im, s0_im_b_re, 1'b0);
-  assign rows_ri = booth_rows(s0_im_a_re, s0_im_b_im, s0_im_negate);
+  assign rows_rr = booth_rows(s0_re_a_re, s0_re_b_re, s0_re_negate_rr);
+  assign rows_ii = booth_rows(s0_re_a_im, s0_re_b_im, s0_re_negate_ii);
+  assign rows_ir = booth_rows(s0_im_a_im, s0_im_b_re, s0_im_negate_ir);
+  assign rows_ri = booth_rows(s0_im_a_re, s0_im_b_im, s0_im_negate_ri);
 
-  // the last rows' +1 and the half LSB all weigh 2^16
-  assign last_re = {19'd0, (rows_rr[333] & rows_ii[333]) | (rows_rr[333] & s0_re_half) | (rows_ii[333] & s0_re_half),
-                    rows_rr[333] ^ rows_ii[333] ^ s0_re_half, 16'd0};
-  assign last_im = {19'd0, (rows_ir[333] & rows_ri[333]) | (rows_ir[333] & s0_im_half) | (rows_ri[333] & s0_im_half),
-                    rows_ir[333] ^ rows_ri[333] ^ s0_im_half, 16'd0};
+  // the last rows' +1 and the half LSB all weigh 2^16, and the ones' complement takes one off
+  assign last_re = 37'({(rows_rr[333] & rows_ii[333]) | (rows_rr[333] & s0_re_half) | (rows_ii[333] & s0_re_half),
+                        rows_rr[333] ^ rows_ii[333] ^ s0_re_half, 16'd0}) - 37'(s0_re_invert);
+  assign last_im = 37'({(rows_ir[333] & rows_ri[333]) | (rows_ir[333] & s0_im_half) | (rows_ri[333] & s0_im_half),
+                        rows_ir[333] ^ rows_ri[333] ^ s0_im_half, 16'd0}) - 37'(s0_im_invert);
 
   pimc_clock_gate u_gate_s1 (
     .clk(clk),
@@ -351,31 +367,50 @@ module pimc_cmac #(
     .gclk(s1_clk)
   );
 
+  pimc_clock_gate u_gate_s1_im (
+    .clk(clk),
+    .en(s0_valid),
+    .test_en(scan_en),
+    .gclk(s1_im_clk)
+  );
+
   always_ff @(posedge s1_clk) begin
     s1_kind <= s0_kind;
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_tag <= s0_tag;
     s1_re <= reduce_rows(rows_rr, rows_ii, last_re);
+    s1_re_invert <= s0_re_invert;
+  end
+
+  always_ff @(posedge s1_im_clk) begin
     s1_im <= reduce_rows(rows_ir, rows_ri, last_im);
+    s1_im_invert <= s0_im_invert;
   end
 
   // complex sum, with the kind decoded for the stages after it
   logic              s2_valid;
   logic [2:0]        s2_kind;
-  logic              s2_first;
   logic              s2_last;
   logic [5:0]        s2_tag;
   logic signed [36:0] s2_re;
   logic signed [36:0] s2_im;
   logic              s2_clk;
+  logic              s2_im_clk;
   logic              s2_is_chain;
   logic              s2_is_filter2;
   logic              s2_is_single;
   logic              s2_is_gain;
-  logic              s2_is_coef;
-  logic              s2_is_diag;
-  logic signed [39:0] s2_bias;
+  logic              s2_re_first;
+  logic              s2_re_invert;
+  logic              s2_re_coef;
+  logic signed [39:0] s2_re_bias;
+  logic              s2_im_first;
+  logic              s2_im_invert;
+  logic              s2_im_coef;
+  logic              s2_im_diag;
+  logic signed [39:0] s2_im_bias;
+  logic signed [39:0] chain_bias;
 
   pimc_clock_gate u_gate_s2 (
     .clk(clk),
@@ -384,29 +419,48 @@ module pimc_cmac #(
     .gclk(s2_clk)
   );
 
+  pimc_clock_gate u_gate_s2_im (
+    .clk(clk),
+    .en(s1_valid),
+    .test_en(scan_en),
+    .gclk(s2_im_clk)
+  );
+
   // a pi chain starts from the half LSB of its rounding, and a filter chain from minus the half LSB of the
   // error rounding, since the error subtracts the sum
+  always_comb begin
+    if (s1_kind == KIND_PI) begin
+      chain_bias = 40'sd8192;
+    end else if (s1_kind == KIND_FILTER && !SECOND_ACC) begin
+      chain_bias = -40'sd32768;
+    end else begin
+      chain_bias = '0;
+    end
+  end
+
   always_ff @(posedge s2_clk) begin
     s2_kind <= s1_kind;
-    s2_first <= s1_first;
     s2_last <= s1_last;
     s2_tag <= s1_tag;
     s2_re <= 37'(prefix_add(64'(s1_re[73:37]), 64'(s1_re[36:0]), 1'b0));
-    s2_im <= 37'(prefix_add(64'(s1_im[73:37]), 64'(s1_im[36:0]), 1'b0));
     s2_is_filter2 <= SECOND_ACC && s1_kind == KIND_FILTER;
     s2_is_chain <= !(SECOND_ACC && s1_kind == KIND_FILTER)
                    && (s1_kind == KIND_FILTER || s1_kind == KIND_PI || s1_kind == KIND_GAMMA);
     s2_is_single <= s1_kind == KIND_DIAG || s1_kind == KIND_ENTRY || s1_kind == KIND_COEF;
     s2_is_gain <= s1_kind == KIND_GAIN;
-    s2_is_coef <= s1_kind == KIND_COEF;
-    s2_is_diag <= s1_kind == KIND_DIAG;
-    if (s1_kind == KIND_PI) begin
-      s2_bias <= 40'sd8192;
-    end else if (s1_kind == KIND_FILTER && !SECOND_ACC) begin
-      s2_bias <= -40'sd32768;
-    end else begin
-      s2_bias <= '0;
-    end
+    s2_re_first <= s1_first;
+    s2_re_invert <= s1_re_invert;
+    s2_re_coef <= s1_kind == KIND_COEF;
+    s2_re_bias <= chain_bias;
+  end
+
+  always_ff @(posedge s2_im_clk) begin
+    s2_im <= 37'(prefix_add(64'(s1_im[73:37]), 64'(s1_im[36:0]), 1'b0));
+    s2_im_first <= s1_first;
+    s2_im_invert <= s1_im_invert;
+    s2_im_coef <= s1_kind == KIND_COEF;
+    s2_im_diag <= s1_kind == KIND_DIAG;
+    s2_im_bias <= chain_bias;
   end
 
   // accumulate, or align a single op
@@ -430,7 +484,8 @@ module pimc_cmac #(
   logic        chain_done;
   logic signed [39:0] acc_start_re;
   logic signed [39:0] acc_start_im;
-  logic signed [6:0]  align_shift;
+  logic signed [6:0]  align_shift_re;
+  logic signed [6:0]  align_shift_im;
 
   assign s2_chain = s2_valid && s2_is_chain;
   assign s2_single = s2_valid && s2_is_single;
@@ -442,8 +497,8 @@ module pimc_cmac #(
     .gclk(acc_clk)
   );
 
-  assign acc_start_re = s2_first ? s2_bias : acc_re;
-  assign acc_start_im = s2_first ? s2_bias : acc_im;
+  assign acc_start_re = s2_re_first ? s2_re_bias : acc_re;
+  assign acc_start_im = s2_im_first ? s2_im_bias : acc_im;
 
   always_ff @(posedge acc_clk) begin
     acc_re <= 40'(prefix_add(64'(acc_start_re), 64'(s2_re), 1'b0));
@@ -462,8 +517,8 @@ module pimc_cmac #(
       .gclk(acc2_clk)
     );
 
-    assign acc2_start_re = s2_first ? '0 : acc2_re;
-    assign acc2_start_im = s2_first ? '0 : acc2_im;
+    assign acc2_start_re = s2_re_first ? '0 : acc2_re;
+    assign acc2_start_im = s2_im_first ? '0 : acc2_im;
 
     always_ff @(posedge acc2_clk) begin
       acc2_re <= 40'(prefix_add(64'(acc2_start_re), 64'(s2_re), 1'b0));
@@ -481,7 +536,6 @@ module pimc_cmac #(
     .gclk(s3_clk)
   );
 
-  // the imaginary half has its own gate, so that each half keeps its own subtract control
   pimc_clock_gate u_gate_s3_im (
     .clk(clk),
     .en(s2_single),
@@ -489,16 +543,18 @@ module pimc_cmac #(
     .gclk(s3_im_clk)
   );
 
-  assign align_shift = s2_is_coef ? coef_shift : entry_shift;
+  assign align_shift_re = s2_re_coef ? coef_shift : entry_shift;
+  assign align_shift_im = s2_im_coef ? coef_shift : entry_shift;
 
-  // the addend is read in this cycle, three cycles after issue
+  // the addend is read in this cycle, three cycles after issue; an inverted entry stays inverted through the
+  // shift, so the subtraction needs only the carry in
   always_ff @(posedge s3_clk) begin
     s3_kind <= s2_kind;
     s3_tag <= s2_tag;
-    s3_re_subtract <= !s2_is_coef;
-    s3_re_coef <= s2_is_coef;
-    s3_re <= align(s2_re, align_shift);
-    if (s2_is_coef) begin
+    s3_re_subtract <= s2_re_invert;
+    s3_re_coef <= s2_re_coef;
+    s3_re <= align(s2_re, align_shift_re, s2_re_invert);
+    if (s2_re_coef) begin
       s3_addend_re <= addend_vector[17:0];
     end else begin
       s3_addend_re <= {{2{addend_word[15]}}, addend_word[15:0]};
@@ -506,11 +562,11 @@ module pimc_cmac #(
   end
 
   always_ff @(posedge s3_im_clk) begin
-    s3_im_subtract <= !s2_is_coef;
-    s3_im_coef <= s2_is_coef;
-    s3_diag <= s2_is_diag;
-    s3_im <= align(s2_im, align_shift);
-    if (s2_is_coef) begin
+    s3_im_subtract <= s2_im_invert;
+    s3_im_coef <= s2_im_coef;
+    s3_diag <= s2_im_diag;
+    s3_im <= align(s2_im, align_shift_im, s2_im_invert);
+    if (s2_im_coef) begin
       s3_addend_im <= addend_vector[35:18];
     end else begin
       s3_addend_im <= {{2{addend_word[31]}}, addend_word[31:16]};
@@ -552,8 +608,8 @@ module pimc_cmac #(
   // a coefficient takes the half LSB of its rounding in the free bit 19
   assign base_re = {{12{s3_addend_re[17]}}, s3_addend_re, s3_re_coef, 19'd0};
   assign base_im = {{12{s3_addend_im[17]}}, s3_addend_im, s3_im_coef, 19'd0};
-  assign sum_re = 50'(prefix_add(64'(base_re), 64'(50'(s3_re) ^ {50{s3_re_subtract}}), s3_re_subtract));
-  assign sum_im = 50'(prefix_add(64'(base_im), 64'(50'(s3_im) ^ {50{s3_im_subtract}}), s3_im_subtract));
+  assign sum_re = 50'(prefix_add(64'(base_re), 64'(s3_re), s3_re_subtract));
+  assign sum_im = 50'(prefix_add(64'(base_im), 64'(s3_im), s3_im_subtract));
 
   pimc_clock_gate u_gate_s4 (
     .clk(clk),
