@@ -643,6 +643,7 @@ module pimc #(
   logic [35:0]        addend_vector1;
   logic signed [48:0] inject_value1;
 
+  logic [31:0]        held_sample;
   logic signed [39:0] acc0_re;
   logic signed [39:0] acc0_im;
   logic signed [39:0] acc1_re;
@@ -820,6 +821,7 @@ module pimc #(
     .acc0_im(acc0_im),
     .acc1_re(acc2_re),
     .acc1_im(acc2_im),
+    .held_sample(held_sample),
     .out_smp_valid(out_smp_valid),
     .out_smp_data(out_smp_data),
     .coef_clear(coef_clear),
@@ -913,6 +915,7 @@ module pimc #(
     .b_from_file(b_from_file0),
     .file_word(read_data0),
     .addend_word(read_data1),
+    .filter_sample(held_sample),
     .addend_vector(addend_vector0),
     .inject_valid(inject_valid0),
     .inject_tag(inject_tag),
@@ -965,6 +968,7 @@ module pimc #(
     .b_from_file(b_from_file1),
     .file_word(read_data2),
     .addend_word(read_data3),
+    .filter_sample(32'd0),
     .addend_vector(addend_vector1),
     .inject_valid(inject_valid1),
     .inject_tag(inject_tag),

@@ -18,6 +18,7 @@ module pimc_cmac #(
   input  logic [31:0]        file_word,
 
   input  logic [31:0]        addend_word,
+  input  logic [31:0]        filter_sample,
   input  logic [35:0]        addend_vector,
 
   input  logic               inject_valid,
@@ -281,9 +282,11 @@ module pimc_cmac #(
 
   logic [35:0] b_select;
   logic        issue_entry;
+  logic        issue_negate;
 
   assign b_select = b_from_file ? {{2{file_word[31]}}, file_word[31:16], {2{file_word[15]}}, file_word[15:0]} : b_operand;
   assign issue_entry = issue_kind == KIND_DIAG || issue_kind == KIND_ENTRY;
+  assign issue_negate = issue_entry || (issue_kind == KIND_FILTER && !SECOND_ACC);
 
   // each half has its own gate from here to the addend stage, so that no register fans out across both
   pimc_clock_gate u_gate_s0 (
@@ -300,8 +303,8 @@ module pimc_cmac #(
     .gclk(s0_im_clk)
   );
 
-  // a gain carries the half LSB of its rounding from here, and an entry becomes its ones' complement
-  // (both products negated, less one) for the later subtraction
+  // a gain carries the half LSB of its rounding from here, a filter op is negated so that the accumulator
+  // forms the residual, and an entry becomes its ones' complement (negated, less one) for the later subtraction
   always_ff @(posedge s0_clk) begin
     s0_kind <= issue_kind;
     s0_first <= issue_first;
@@ -311,8 +314,8 @@ module pimc_cmac #(
     s0_re_a_im <= a_operand[35:18];
     s0_re_b_re <= b_select[17:0];
     s0_re_b_im <= b_select[35:18];
-    s0_re_negate_rr <= issue_entry;
-    s0_re_negate_ii <= issue_conj == issue_entry;
+    s0_re_negate_rr <= issue_negate;
+    s0_re_negate_ii <= issue_conj == issue_negate;
     s0_re_half <= issue_kind == KIND_GAIN;
     s0_re_invert <= issue_entry;
   end
@@ -322,8 +325,8 @@ module pimc_cmac #(
     s0_im_a_im <= a_operand[35:18];
     s0_im_b_re <= b_select[17:0];
     s0_im_b_im <= b_select[35:18];
-    s0_im_negate_ir <= issue_entry;
-    s0_im_negate_ri <= issue_conj != issue_entry;
+    s0_im_negate_ir <= issue_negate;
+    s0_im_negate_ri <= issue_conj != issue_negate;
     s0_im_half <= issue_kind == KIND_GAIN;
     s0_im_invert <= issue_entry;
   end
@@ -410,7 +413,8 @@ module pimc_cmac #(
   logic              s2_im_coef;
   logic              s2_im_diag;
   logic signed [39:0] s2_im_bias;
-  logic signed [39:0] chain_bias;
+  logic signed [39:0] chain_bias_re;
+  logic signed [39:0] chain_bias_im;
 
   pimc_clock_gate u_gate_s2 (
     .clk(clk),
@@ -426,15 +430,18 @@ module pimc_cmac #(
     .gclk(s2_im_clk)
   );
 
-  // a pi chain starts from the half LSB of its rounding, and a filter chain from minus the half LSB of the
-  // error rounding, since the error subtracts the sum
+  // a pi chain starts from the half LSB of its rounding, and a filter chain from d * 2^16 and the half LSB
+  // of the error rounding; the uplink sample stays in place from the pass start until the next one
   always_comb begin
     if (s1_kind == KIND_PI) begin
-      chain_bias = 40'sd8192;
+      chain_bias_re = 40'sd8192;
+      chain_bias_im = 40'sd8192;
     end else if (s1_kind == KIND_FILTER && !SECOND_ACC) begin
-      chain_bias = -40'sd32768;
+      chain_bias_re = {{8{filter_sample[15]}}, filter_sample[15:0], 1'b1, 15'd0};
+      chain_bias_im = {{8{filter_sample[31]}}, filter_sample[31:16], 1'b1, 15'd0};
     end else begin
-      chain_bias = '0;
+      chain_bias_re = '0;
+      chain_bias_im = '0;
     end
   end
 
@@ -451,7 +458,7 @@ module pimc_cmac #(
     s2_re_first <= s1_first;
     s2_re_invert <= s1_re_invert;
     s2_re_coef <= s1_kind == KIND_COEF;
-    s2_re_bias <= chain_bias;
+    s2_re_bias <= chain_bias_re;
   end
 
   always_ff @(posedge s2_im_clk) begin
@@ -460,7 +467,7 @@ module pimc_cmac #(
     s2_im_invert <= s1_im_invert;
     s2_im_coef <= s1_kind == KIND_COEF;
     s2_im_diag <= s1_kind == KIND_DIAG;
-    s2_im_bias <= chain_bias;
+    s2_im_bias <= chain_bias_im;
   end
 
   // accumulate, or align a single op

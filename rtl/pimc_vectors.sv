@@ -18,6 +18,7 @@ module pimc_vectors #(
   input  logic signed [39:0] acc0_im,
   input  logic signed [39:0] acc1_re,
   input  logic signed [39:0] acc1_im,
+  output logic [31:0]        held_sample,
   output logic               out_smp_valid,
   output logic [31:0]        out_smp_data,
 
@@ -135,6 +136,8 @@ module pimc_vectors #(
     sample_hold <= ul_smp_data;
   end
 
+  assign held_sample = sample_hold;
+
   pimc_clock_gate u_gate_advance (
     .clk(clk),
     .en(sample_advance),
@@ -146,7 +149,7 @@ module pimc_vectors #(
     sample_error <= sample_hold;
   end
 
-  // error e = R(d * 2^16 - y, 16, 16), where acc0 holds y less the half LSB
+  // error e = R(d * 2^16 - y, 16, 16), where acc0 holds d * 2^16 - y and the half LSB
   logic signed [41:0] residual_re;
   logic signed [41:0] residual_im;
   logic [16:0]        error_re;
@@ -157,8 +160,8 @@ module pimc_vectors #(
   logic               kept_clk;
 
   always_comb begin
-    residual_re = (42'($signed(sample_error[15:0])) <<< 16) - 42'(acc0_re);
-    residual_im = (42'($signed(sample_error[31:16])) <<< 16) - 42'(acc0_im);
+    residual_re = 42'(acc0_re);
+    residual_im = 42'(acc0_im);
     if (N > 8) begin
       residual_re = residual_re - 42'(acc1_re);
       residual_im = residual_im - 42'(acc1_im);
