@@ -644,6 +644,12 @@ module pimc #(
   logic signed [48:0] inject_value1;
 
   logic [31:0]        held_sample;
+  logic [N-1:0]       pi_select0;
+  logic [N-1:0]       pi_select1;
+  logic [N-1:0]       gain_select0;
+  logic [N-1:0]       gain_select1;
+  logic [N-1:0]       coef_select0;
+  logic [N-1:0]       coef_select1;
   logic signed [39:0] acc0_re;
   logic signed [39:0] acc0_im;
   logic signed [39:0] acc1_re;
@@ -672,11 +678,9 @@ module pimc #(
   logic [35:0]        gain_value1;
 
   logic               coef_valid0;
-  logic [5:0]         coef_tag0;
   logic [35:0]        coef_value0;
   logic               coef_sat0;
   logic               coef_valid1;
-  logic [5:0]         coef_tag1;
   logic [35:0]        coef_value1;
   logic               coef_sat1;
 
@@ -828,20 +832,15 @@ module pimc #(
     .coef_hidden(coef_hidden),
     .coef_commit(coef_commit),
     .coef_keep(coef_keep),
-    .coef_write0(coef_valid0),
-    .coef_index0(coef_tag0),
+    .coef_select0(coef_select0),
     .coef_value0(coef_value0),
-    .coef_write1(coef_valid1),
-    .coef_index1(coef_tag1),
+    .coef_select1(coef_select1),
     .coef_value1(coef_value1),
-    .pi_write(chain_valid1 && chain_kind1 == 3'd1),
-    .pi_index(chain_tag1),
+    .pi_select(pi_select1),
     .pi_value(pi_value1),
-    .gain_write0(gain_valid0),
-    .gain_index0(gain_tag0),
+    .gain_select0(gain_select0),
     .gain_value0(gain_value0),
-    .gain_write1(gain_valid1),
-    .gain_index1(gain_tag1),
+    .gain_select1(gain_select1),
     .gain_value1(gain_value1),
     .hold_write0(diag_valid0),
     .hold_index0(diag_tag0),
@@ -898,6 +897,7 @@ module pimc #(
   );
 
   pimc_cmac #(
+    .N(N),
     .SECOND_ACC(1'b0)
   ) u_mac0 (
     .clk(clk),
@@ -934,13 +934,15 @@ module pimc #(
     .chain_tag(chain_tag0),
     .pi_value(pi_value0),
     .pi_sat(pi_sat0),
+    .pi_select(pi_select0),
     .gain_valid(gain_valid0),
     .gain_tag(gain_tag0),
     .gain_value(gain_value0),
+    .gain_select(gain_select0),
     .coef_valid(coef_valid0),
-    .coef_tag(coef_tag0),
     .coef_value(coef_value0),
     .coef_sat(coef_sat0),
+    .coef_select(coef_select0),
     .diag_valid(diag_valid0),
     .diag_tag(diag_tag0),
     .diag_value(diag_value0),
@@ -951,6 +953,7 @@ module pimc #(
   );
 
   pimc_cmac #(
+    .N(N),
     .SECOND_ACC(N > 8)
   ) u_mac1 (
     .clk(clk),
@@ -987,13 +990,15 @@ module pimc #(
     .chain_tag(chain_tag1),
     .pi_value(pi_value1),
     .pi_sat(pi_sat1),
+    .pi_select(pi_select1),
     .gain_valid(gain_valid1),
     .gain_tag(gain_tag1),
     .gain_value(gain_value1),
+    .gain_select(gain_select1),
     .coef_valid(coef_valid1),
-    .coef_tag(coef_tag1),
     .coef_value(coef_value1),
     .coef_sat(coef_sat1),
+    .coef_select(coef_select1),
     .diag_valid(diag_valid1),
     .diag_tag(diag_tag1),
     .diag_value(diag_value1),

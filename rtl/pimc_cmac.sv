@@ -1,4 +1,5 @@
 module pimc_cmac #(
+  parameter int N = 8,
   parameter bit SECOND_ACC = 1'b0
 ) (
   input  logic               clk,
@@ -41,15 +42,17 @@ module pimc_cmac #(
   output logic [5:0]         chain_tag,
   output logic [35:0]        pi_value,
   output logic               pi_sat,
+  output logic [N-1:0]       pi_select,
 
   output logic               gain_valid,
   output logic [5:0]         gain_tag,
   output logic [35:0]        gain_value,
+  output logic [N-1:0]       gain_select,
 
   output logic               coef_valid,
-  output logic [5:0]         coef_tag,
   output logic [35:0]        coef_value,
   output logic               coef_sat,
+  output logic [N-1:0]       coef_select,
 
   output logic               diag_valid,
   output logic [5:0]         diag_tag,
@@ -641,7 +644,6 @@ module pimc_cmac #(
   logic [18:0] coef_im_round;
 
   assign coef_valid = s4_valid && s4_kind == KIND_COEF;
-  assign coef_tag = s4_tag;
   assign coef_re_round = round18(64'(s4_re), 20);
   assign coef_im_round = round18(64'(s4_im), 20);
   assign coef_value = {coef_im_round[17:0], coef_re_round[17:0]};
@@ -723,7 +725,7 @@ module pimc_cmac #(
   assign write_data = {write_im_round[15:0], write_re_round[15:0]};
   assign write_sat = write_re_round[16] | write_im_round[16];
 
-  // valid and chain tracking, a flush keeps the filter ops
+  // valid and chain tracking, a flush keeps the filter ops; the vector writes are decoded a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
@@ -736,6 +738,9 @@ module pimc_cmac #(
       chain_done <= 1'b0;
       chain_kind <= KIND_FILTER;
       chain_tag <= '0;
+      pi_select <= '0;
+      gain_select <= '0;
+      coef_select <= '0;
     end else begin
       s0_valid <= issue_valid && !(flush && issue_kind != KIND_FILTER);
       s1_valid <= s0_valid && !(flush && s0_kind != KIND_FILTER);
@@ -748,6 +753,11 @@ module pimc_cmac #(
       if (s2_chain && s2_last) begin
         chain_kind <= s2_kind;
         chain_tag <= s2_tag;
+      end
+      for (int i = 0; i < N; i++) begin
+        pi_select[i] <= s2_chain && s2_last && s2_kind == KIND_PI && s2_tag == 6'(i) && !flush;
+        gain_select[i] <= s1_valid && s1_kind == KIND_GAIN && s1_tag == 6'(i) && !flush;
+        coef_select[i] <= s3_valid && s3_kind == KIND_COEF && s3_tag == 6'(i) && !flush;
       end
     end
   end

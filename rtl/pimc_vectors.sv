@@ -26,22 +26,17 @@ module pimc_vectors #(
   input  logic               coef_hidden,
   input  logic               coef_commit,
   input  logic               coef_keep,
-  input  logic               coef_write0,
-  input  logic [5:0]         coef_index0,
+  input  logic [N-1:0]       coef_select0,
   input  logic [35:0]        coef_value0,
-  input  logic               coef_write1,
-  input  logic [5:0]         coef_index1,
+  input  logic [N-1:0]       coef_select1,
   input  logic [35:0]        coef_value1,
 
-  input  logic               pi_write,
-  input  logic [5:0]         pi_index,
+  input  logic [N-1:0]       pi_select,
   input  logic [35:0]        pi_value,
 
-  input  logic               gain_write0,
-  input  logic [5:0]         gain_index0,
+  input  logic [N-1:0]       gain_select0,
   input  logic [35:0]        gain_value0,
-  input  logic               gain_write1,
-  input  logic [5:0]         gain_index1,
+  input  logic [N-1:0]       gain_select1,
   input  logic [35:0]        gain_value1,
 
   input  logic               hold_write0,
@@ -249,8 +244,8 @@ module pimc_vectors #(
     logic [35:0]        gain_entry;
     logic signed [48:0] hold_entry;
 
-    assign staged_hit0 = coef_write0 && coef_index0 == 6'(i);
-    assign staged_hit1 = coef_write1 && coef_index1 == 6'(i);
+    assign staged_hit0 = coef_select0[i];
+    assign staged_hit1 = coef_select1[i];
 
     pimc_clock_gate u_gate_staged (
       .clk(clk),
@@ -275,7 +270,7 @@ module pimc_vectors #(
 
     pimc_clock_gate u_gate_pi (
       .clk(clk),
-      .en(pi_write && pi_index == 6'(i)),
+      .en(pi_select[i]),
       .test_en(scan_en),
       .gclk(pi_clk)
     );
@@ -286,8 +281,8 @@ module pimc_vectors #(
 
     assign pi[i] = pi_entry;
 
-    assign gain_hit0 = gain_write0 && gain_index0 == 6'(i);
-    assign gain_hit1 = gain_write1 && gain_index1 == 6'(i);
+    assign gain_hit0 = gain_select0[i];
+    assign gain_hit1 = gain_select1[i];
 
     pimc_clock_gate u_gate_gain (
       .clk(clk),
