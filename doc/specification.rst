@@ -412,10 +412,12 @@ Clocking and test
 ``clk`` comes from the chip's sample-clock PLL. Registers are gated in groups
 through ``pimc_clock_gate``, one gate for each file entry, each vector
 register, each tap window, each pipeline stage and the configuration registers.
-The gates take their test enable from ``scan_en``. The SRAM read data is
-captured two cycles after the read (a multicycle path of 2), and no access
-follows a read in the next cycle, because ``A_DOUT`` holds only until the next
-read.
+The MAC stages from the operand registers to the addend registers have two
+gates, one for the real and one for the imaginary half, because each half keeps
+its own copy of the operands and controls. The gates take their test enable
+from ``scan_en``. The SRAM read data is captured two cycles after the read (a
+multicycle path of 2), and no access follows a read in the next cycle, because
+``A_DOUT`` holds only until the next read.
 
 Full scan uses eight chains of about 600 flops each, stitched by placement.
 Shift runs at 25 MHz. The synchronizer flops stay out of the chains, and
