@@ -648,6 +648,13 @@ module pimc #(
   logic [35:0]        addend_vector1;
   logic signed [48:0] inject_value1;
 
+  logic [31:0]        held_sample;
+  logic [N-1:0]       pi_select0;
+  logic [N-1:0]       pi_select1;
+  logic [N-1:0]       gain_select0;
+  logic [N-1:0]       gain_select1;
+  logic [N-1:0]       coef_select0;
+  logic [N-1:0]       coef_select1;
   logic signed [39:0] acc0_re;
   logic signed [39:0] acc0_im;
   logic signed [39:0] acc1_re;
@@ -676,11 +683,9 @@ module pimc #(
   logic [35:0]        gain_value1;
 
   logic               coef_valid0;
-  logic [5:0]         coef_tag0;
   logic [35:0]        coef_value0;
   logic               coef_sat0;
   logic               coef_valid1;
-  logic [5:0]         coef_tag1;
   logic [35:0]        coef_value1;
   logic               coef_sat1;
 
@@ -830,26 +835,22 @@ module pimc #(
     .acc0_im(acc0_im),
     .acc1_re(acc2_re),
     .acc1_im(acc2_im),
+    .held_sample(held_sample),
     .out_smp_valid(out_smp_valid),
     .out_smp_data(out_smp_data),
     .coef_clear(coef_clear),
     .coef_hidden(coef_hidden),
     .coef_commit(coef_commit),
     .coef_keep(coef_keep),
-    .coef_write0(coef_valid0),
-    .coef_index0(coef_tag0),
+    .coef_select0(coef_select0),
     .coef_value0(coef_value0),
-    .coef_write1(coef_valid1),
-    .coef_index1(coef_tag1),
+    .coef_select1(coef_select1),
     .coef_value1(coef_value1),
-    .pi_write(chain_valid1 && chain_kind1 == 3'd1),
-    .pi_index(chain_tag1),
+    .pi_select(pi_select1),
     .pi_value(pi_value1),
-    .gain_write0(gain_valid0),
-    .gain_index0(gain_tag0),
+    .gain_select0(gain_select0),
     .gain_value0(gain_value0),
-    .gain_write1(gain_valid1),
-    .gain_index1(gain_tag1),
+    .gain_select1(gain_select1),
     .gain_value1(gain_value1),
     .hold_write0(diag_valid0),
     .hold_index0(diag_tag0),
@@ -906,6 +907,7 @@ module pimc #(
   );
 
   pimc_cmac #(
+    .N(N),
     .SECOND_ACC(1'b0)
   ) u_mac0 (
     .clk(clk),
@@ -923,6 +925,7 @@ module pimc #(
     .b_from_file(b_from_file0),
     .file_word(read_data0),
     .addend_word(read_data1),
+    .filter_sample(held_sample),
     .addend_vector(addend_vector0),
     .inject_valid(inject_valid0),
     .inject_tag(inject_tag),
@@ -941,13 +944,15 @@ module pimc #(
     .chain_tag(chain_tag0),
     .pi_value(pi_value0),
     .pi_sat(pi_sat0),
+    .pi_select(pi_select0),
     .gain_valid(gain_valid0),
     .gain_tag(gain_tag0),
     .gain_value(gain_value0),
+    .gain_select(gain_select0),
     .coef_valid(coef_valid0),
-    .coef_tag(coef_tag0),
     .coef_value(coef_value0),
     .coef_sat(coef_sat0),
+    .coef_select(coef_select0),
     .diag_valid(diag_valid0),
     .diag_tag(diag_tag0),
     .diag_value(diag_value0),
@@ -958,6 +963,7 @@ module pimc #(
   );
 
   pimc_cmac #(
+    .N(N),
     .SECOND_ACC(N > 8)
   ) u_mac1 (
     .clk(clk),
@@ -975,6 +981,7 @@ module pimc #(
     .b_from_file(b_from_file1),
     .file_word(read_data2),
     .addend_word(read_data3),
+    .filter_sample(32'd0),
     .addend_vector(addend_vector1),
     .inject_valid(inject_valid1),
     .inject_tag(inject_tag),
@@ -993,13 +1000,15 @@ module pimc #(
     .chain_tag(chain_tag1),
     .pi_value(pi_value1),
     .pi_sat(pi_sat1),
+    .pi_select(pi_select1),
     .gain_valid(gain_valid1),
     .gain_tag(gain_tag1),
     .gain_value(gain_value1),
+    .gain_select(gain_select1),
     .coef_valid(coef_valid1),
-    .coef_tag(coef_tag1),
     .coef_value(coef_value1),
     .coef_sat(coef_sat1),
+    .coef_select(coef_select1),
     .diag_valid(diag_valid1),
     .diag_tag(diag_tag1),
     .diag_value(diag_value1),

@@ -18,6 +18,7 @@ module pimc_vectors #(
   input  logic signed [39:0] acc0_im,
   input  logic signed [39:0] acc1_re,
   input  logic signed [39:0] acc1_im,
+  output logic [31:0]        held_sample,
   output logic               out_smp_valid,
   output logic [31:0]        out_smp_data,
 
@@ -25,22 +26,17 @@ module pimc_vectors #(
   input  logic               coef_hidden,
   input  logic               coef_commit,
   input  logic               coef_keep,
-  input  logic               coef_write0,
-  input  logic [5:0]         coef_index0,
+  input  logic [N-1:0]       coef_select0,
   input  logic [35:0]        coef_value0,
-  input  logic               coef_write1,
-  input  logic [5:0]         coef_index1,
+  input  logic [N-1:0]       coef_select1,
   input  logic [35:0]        coef_value1,
 
-  input  logic               pi_write,
-  input  logic [5:0]         pi_index,
+  input  logic [N-1:0]       pi_select,
   input  logic [35:0]        pi_value,
 
-  input  logic               gain_write0,
-  input  logic [5:0]         gain_index0,
+  input  logic [N-1:0]       gain_select0,
   input  logic [35:0]        gain_value0,
-  input  logic               gain_write1,
-  input  logic [5:0]         gain_index1,
+  input  logic [N-1:0]       gain_select1,
   input  logic [35:0]        gain_value1,
 
   input  logic               hold_write0,
@@ -92,19 +88,16 @@ module pimc_vectors #(
     widen = {{2{word[31]}}, word[31:16], {2{word[15]}}, word[15:0]};
   endfunction
 
+  // the residual already holds the half LSB, so the rounding takes the quotient and clears its LSB on a tie
   function automatic logic [16:0] round16(input logic signed [41:0] value);
-    logic signed [41:0] quot;
-    logic signed [41:0] result;
-    logic               up;
-    quot = value >>> 16;
-    up = value[15] && (|value[14:0] || quot[0]);
-    result = quot + 42'(up);
-    if (result > 42'sd32767) begin
-      round16 = {1'b1, 16'h7fff};
-    end else if (result < -42'sd32768) begin
-      round16 = {1'b1, 16'h8000};
+    logic signed [25:0] quot;
+    logic               tie;
+    quot = value[41:16];
+    tie = value[15:0] == 16'd0;
+    if (quot[25:15] != {11{quot[15]}}) begin
+      round16 = quot[25] ? {1'b1, 16'h8000} : {1'b1, 16'h7fff};
     end else begin
-      round16 = {1'b0, result[15:0]};
+      round16 = {1'b0, quot[15:1], quot[0] & !tie};
     end
   endfunction
 
@@ -138,6 +131,8 @@ module pimc_vectors #(
     sample_hold <= ul_smp_data;
   end
 
+  assign held_sample = sample_hold;
+
   pimc_clock_gate u_gate_advance (
     .clk(clk),
     .en(sample_advance),
@@ -149,7 +144,7 @@ module pimc_vectors #(
     sample_error <= sample_hold;
   end
 
-  // error e = R(d * 2^16 - y, 16, 16)
+  // error e = R(d * 2^16 - y, 16, 16), where acc0 holds d * 2^16 - y and the half LSB
   logic signed [41:0] residual_re;
   logic signed [41:0] residual_im;
   logic [16:0]        error_re;
@@ -160,8 +155,8 @@ module pimc_vectors #(
   logic               kept_clk;
 
   always_comb begin
-    residual_re = (42'($signed(sample_error[15:0])) <<< 16) - 42'(acc0_re);
-    residual_im = (42'($signed(sample_error[31:16])) <<< 16) - 42'(acc0_im);
+    residual_re = 42'(acc0_re);
+    residual_im = 42'(acc0_im);
     if (N > 8) begin
       residual_re = residual_re - 42'(acc1_re);
       residual_im = residual_im - 42'(acc1_im);
@@ -249,8 +244,8 @@ module pimc_vectors #(
     logic [35:0]        gain_entry;
     logic signed [48:0] hold_entry;
 
-    assign staged_hit0 = coef_write0 && coef_index0 == 6'(i);
-    assign staged_hit1 = coef_write1 && coef_index1 == 6'(i);
+    assign staged_hit0 = coef_select0[i];
+    assign staged_hit1 = coef_select1[i];
 
     pimc_clock_gate u_gate_staged (
       .clk(clk),
@@ -275,7 +270,7 @@ module pimc_vectors #(
 
     pimc_clock_gate u_gate_pi (
       .clk(clk),
-      .en(pi_write && pi_index == 6'(i)),
+      .en(pi_select[i]),
       .test_en(scan_en),
       .gclk(pi_clk)
     );
@@ -286,8 +281,8 @@ module pimc_vectors #(
 
     assign pi[i] = pi_entry;
 
-    assign gain_hit0 = gain_write0 && gain_index0 == 6'(i);
-    assign gain_hit1 = gain_write1 && gain_index1 == 6'(i);
+    assign gain_hit0 = gain_select0[i];
+    assign gain_hit1 = gain_select1[i];
 
     pimc_clock_gate u_gate_gain (
       .clk(clk),
