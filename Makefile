@@ -81,7 +81,7 @@ FINAL := $(RESULTS)/6_final.odb
 checks:
 	status=0; \
 	scripts/scan_shift.sh $(FINAL) || status=1; \
-	scripts/xprop.sh || status=1; \
+	scripts/xprop.sh $(RESULTS)/1_2_yosys.v || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_slow CORNERS=slow || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_fast CORNERS=fast || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

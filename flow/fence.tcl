@@ -1,4 +1,4 @@
-# Repair and clock buffers that land inside the engine fence belong to no group, and the detailed placer then finds
+# Repair and clock buffers and antenna diodes that land inside the engine fence belong to no group, and the detailed placer then finds
 # no legal site for them (DPL-0036 on 936 cells after the first placement). They join the fence where they stand,
 # together with any engine cell that lost its group.
 proc pimc_join_fence {} {
@@ -7,7 +7,7 @@ proc pimc_join_fence {} {
   set fence [lindex [[$block findRegion engine] getBoundaries] 0]
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    if {[$inst getGroup] ne "NULL" || ![string match CORE* [[$inst getMaster] getType]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -21,15 +21,16 @@ proc pimc_join_fence {} {
   puts "engine fence: $joined cells joined"
 }
 
-# The flow's clock-tree and routing steps legalize their new buffers with no hook in between, so every
-# detailed_placement of the session first lets such buffers join the fence.
+# The flow's clock-tree and routing steps legalize their new buffers, and check the antenna diodes that they
+# insert, with no hook in between, so every detailed_placement and check_placement of the session first lets such
+# cells join the fence.
 proc pimc_fence_before_legalizing {} {
-  if {[info commands pimc_detailed_placement] ne ""} {
-    return
-  }
-  rename detailed_placement pimc_detailed_placement
-  proc detailed_placement {args} {
-    pimc_join_fence
-    pimc_detailed_placement {*}$args
+  foreach command {detailed_placement check_placement} {
+    if {[info commands pimc_$command] ne ""} {
+      continue
+    }
+    rename $command pimc_$command
+    proc $command {args} "pimc_join_fence
+      pimc_$command {*}\$args"
   }
 }
