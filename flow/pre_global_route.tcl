@@ -1,2 +1,13 @@
-source [file join [file dirname [info script]] fence.tcl]
-pimc_fence_before_legalizing
+# The engine fence has done its work once the tree is legal. Antenna repair legalizes its diodes inside the router
+# with no hook, and a diode that lands in the fence fails (DPL-0036 on 22 diodes in run s3c), so the fence is lifted
+# here. The file and MAC cells stay where they were placed.
+set block [ord::get_db_block]
+set group [$block findGroup engine]
+if {$group ne "NULL"} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion engine]
+  puts "engine fence lifted"
+}

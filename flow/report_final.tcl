@@ -45,11 +45,26 @@ puts [format "utilization: %.1f%% (%d cells, %.0f um2 over %.0f um2; core %.2f x
   [expr {100.0 * $cell_area / ($core_x * $core_y - $blocked)}] $cells $cell_area [expr {$core_x * $core_y - $blocked}] \
   $core_x $core_y $die_x $die_y]
 
-# the engine region's share of the core
-set fence [lindex [[$block findRegion engine] getBoundaries] 0]
-set fence_area [expr {double([$fence xMax] - [$fence xMin]) * ([$fence yMax] - [$fence yMin]) / $units / $units}]
-puts [format "engine region: %.1f%% of the core (%.0f um2), %d cells" [expr {100.0 * $fence_area / ($core_x * $core_y)}] \
-  $fence_area [llength [[$block findGroup engine] getInsts]]]
+# the share of the core that the file and both MACs span (the fence itself is lifted before global routing)
+set x0 [$core xMax]
+set y0 [$core yMax]
+set x1 [$core xMin]
+set y1 [$core yMin]
+set engine 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_cov_file|u_mac0|u_mac1)[./]} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]
+  set y0 [expr {min($y0, [$box yMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]
+  set y1 [expr {max($y1, [$box yMax])}]
+  incr engine
+}
+set span [expr {double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
+puts [format "engine span: %.1f%% of the core (%.0f um2, %d cells of u_cov_file, u_mac0 and u_mac1)" \
+  [expr {100.0 * $span / ($core_x * $core_y)}] $span $engine]
 
 # clock insertion delay and skew over every register and SRAM clock pin
 report_clock_latency -clock clk -digits 3
