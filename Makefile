@@ -62,7 +62,7 @@ ci-flow: place
 ci:
 	mkdir -p build && rm -f build/mutants.rc
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/pimc.toml --only lock,design,bench -j 4 --out build/signoff-ci
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j 4 --out build/signoff-ci
 	signoff run signoff/pimc.toml --only mutants -j 4 --out build/signoff-mutants > build/mutants.log 2>&1; echo $$? > build/mutants.rc &
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=8
 	while [ ! -s build/mutants.rc ]; do sleep 10; done

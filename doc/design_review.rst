@@ -213,3 +213,48 @@ Second review
      - readback, with a status request directly behind a coefficient
        request. No reply to it is expected, and READ_DROPPED itself is masked
        as cycle-dependent.
+
+Implementation findings
+-----------------------
+
+These faults were found by the bench, the reports and the flow after the RTL
+was written. They were not part of a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IF-1
+     - Uplink samples 2 or 3 cycles apart. The carriers' TREADY stays low
+       until the pass of the uplink sample ahead has started, so a carrier
+       word offered in time transfers 8 or 9 cycles after its uplink sample,
+       outside the carrier window.
+     - serious
+     - None in the RTL. The integration notes require at least 4 cycles
+       between uplink samples.
+     - workload with random backpressure, in bursts 4 cycles apart. A run
+       with bursts 2 cycles apart fails its carrier-window check and is not
+       in the bench.
+   * - IF-2
+     - Read port R0 feeds only the file operand of ``u_mac0``, which only pi
+       operations select, and the sequencer issues those to ``u_mac1`` alone.
+       The port's 36-to-1 multiplexer therefore serves no operation.
+     - minor
+     - None yet. Issuing pi operations to ``u_mac0`` in the cycles that the
+       filter leaves free would use the port and shorten the update.
+     - no test. Found by reading the sequencer, which sets the file operand
+       only for pi operations. The port is still timed, and its slack is
+       reported with the other three.
+   * - IF-3
+     - The clock gates' own clock pins lie early in the clock tree, up to
+       1.9 ns before the registers that launch their enables, so an enable
+       path has that much less than a period.
+     - serious
+     - None yet. Gates cloned next to their registers, or a tree built to a
+       latency target at the gates, would recover it.
+     - clock tree of run s3c (runs/s3/clock_latency.txt)

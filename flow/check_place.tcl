@@ -22,7 +22,8 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 
 # A copy of the global placement is legalized here, so that macros, rows, blockages and the fence are judged as the
 # detailed placer will find them. The database itself stays as global placement left it.
-source $::env(PRE_DETAIL_PLACE_TCL)
+source [file join [file dirname [info script]] fence.tcl]
+pimc_join_fence
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 write_def $::env(RESULTS_DIR)/3_3_place_gp_legal.def

@@ -70,8 +70,7 @@ puts [format "engine span: %.1f%% of the core (%.0f um2, %d cells of u_cov_file,
 report_clock_latency -clock clk -digits 3
 
 # worst setup slack through each read port of the register file
-# In u_mac0 the file operand is selected only for pi ops, which the sequencer issues to u_mac1 alone, so port R0's
-# select there is a constant and its data reaches no timed endpoint.
+# A port whose data reaches no timed endpoint is reported as such rather than as a slack.
 foreach port {0 1 2 3} {
   set nets [get_nets -quiet "read_data${port}*"]
   if {[llength $nets] != 32} {

@@ -11,8 +11,7 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # worst slack through each read port of the register file
-# A port whose data reaches no timed endpoint is reported as such: in u_mac0 the file operand is selected only for
-# pi ops, which the sequencer issues to u_mac1 alone, so port R0's select there is a constant.
+# A port whose data reaches no timed endpoint is reported as such rather than as a slack.
 foreach port {0 1 2 3} {
   set nets [get_nets -quiet "read_data${port}*"]
   if {[llength $nets] != 32} {
