@@ -50,7 +50,7 @@
       "+case=readback +bp=long +seed=2",
       "+case=modes +phase=7",
       "+case=phases +phase=all",
-      "+case=restart +phase=5",
+      "+case=restart +phase=5 +space=random +seed=3",
       "+case=reset_packet +drop",
       "+case=reset_traffic +phase=1",
       "+case=limits +phase=6",

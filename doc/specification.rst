@@ -514,7 +514,9 @@ modes          6    freeze, unfreeze, reinit and K changes at every offset, rein
                     while frozen
 phases         6    a run start at D = D_MIN, replayed at carrier phases 0 to 7
 restart        6    run cleared, a delay written and run set, back to back, at
-                    every third offset of the interval
+                    every third offset of the interval, then eight restarts with
+                    new delays, rotator steps and every basis shift, at random
+                    uplink spacing
 reset_packet   6    reset between a write header and its data word
 reset_traffic  6    reset during an update, with a configuration packet as the first
                     word after release

@@ -362,6 +362,22 @@ def phases(taps=TAPS):
     return case
 
 
+# delays with their low bits in both states, rotator steps with every bit in
+# both states, and shifts 0 to 7 on b3 with 15 to 8 on b5
+SWEEP_TURNS = (
+    (6, 2, 9, 0xC8E3A5, 0x3C2D1E, 0),
+    (13, 6, 14, 0x371C5A, 0xC3D2E1, 1),
+    (2, 13, 8, 0xA5A5A5, 0x5A5A5A, 2),
+    (21, 22, 27, 0x5A5A5A, 0xA5A5A5, 3),
+    (4, 7, 10, 0xF0F0F0, 0x0F0F0F, 4),
+    (25, 10, 17, 0x0F0F0F, 0xF0F0F0, 5),
+    (11, 29, 12, 0x6DB6DB, 0x924924, 6),
+    (0, 3, 21, 0x924924, 0x6DB6DB, 7),
+)
+SWEEP_SAMPLES = 32
+SWEEP_SPREAD = 2.0
+
+
 def restart(taps=TAPS):
     case = CaseBuilder("restart", taps, seed=5)
     case.sample(6)
@@ -383,6 +399,27 @@ def restart(taps=TAPS):
         case.write(pm.ADDR_DELAY_TX1, [phase & 1])
         case.ctrl(run=1, k=8)
     case.sample(300)
+    case.read_results()
+
+    # every restart loads new delays, rotator steps and shifts, and the carrier
+    # level is held where each basis has samples just past full scale
+    levels = random.Random(51)
+    for delay0, delay1, delay_b, freq3, freq5, shift3 in SWEEP_TURNS:
+        shift5 = 15 - shift3
+        case.ctrl(run=0)
+        case.setup(delay0=delay0, delay1=delay1, delay_b=delay_b, freq3=freq3, freq5=freq5,
+                   shift3=shift3, shift5=shift5)
+        case.ctrl(run=1, k=8)
+        case.sample_until(delay_b + max(delay0, delay1) + 2 * interval)
+        for target in (min(0.0, -2.0 * shift3), -1.2 * shift5):
+            for _ in range(SWEEP_SAMPLES):
+                level = min(0.0, target + levels.uniform(-SWEEP_SPREAD, SWEEP_SPREAD))
+                case.carrier0.set_level(level)
+                case.carrier1.set_level(level)
+                case.sample()
+        case.carrier0.set_level(-12.0)
+        case.carrier1.set_level(-12.0)
+    case.sample(READ_SPACING)
     case.read_results()
     return case
 
