@@ -303,13 +303,26 @@ module pimc_seq #(
   endfunction
 
   // highest set bit of a diagonal value
+  // a halving search, so that the position takes six selections rather than a 48-stage priority chain
   function automatic logic [5:0] leading_one(input logic [47:0] value);
-    leading_one = 6'd0;
-    for (int b = 0; b < 48; b++) begin
-      if (value[b]) begin
-        leading_one = 6'(b);
-      end
-    end
+    logic [63:0] word;
+    logic [31:0] half;
+    logic [15:0] quarter;
+    logic [7:0]  eighth;
+    logic [3:0]  sixteenth;
+    logic [1:0]  pair;
+    word = {16'd0, value};
+    leading_one[5] = |word[63:32];
+    half = leading_one[5] ? word[63:32] : word[31:0];
+    leading_one[4] = |half[31:16];
+    quarter = leading_one[4] ? half[31:16] : half[15:0];
+    leading_one[3] = |quarter[15:8];
+    eighth = leading_one[3] ? quarter[15:8] : quarter[7:0];
+    leading_one[2] = |eighth[7:4];
+    sixteenth = leading_one[2] ? eighth[7:4] : eighth[3:0];
+    leading_one[1] = |sixteenth[3:2];
+    pair = leading_one[1] ? sixteenth[3:2] : sixteenth[1:0];
+    leading_one[0] = pair[1];
   endfunction
 
   localparam op_t    OP_END = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
