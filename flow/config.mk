@@ -77,9 +77,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-# The incremental repair inside global routing legalizes its new buffers without joining them to the engine fence,
-# so timing is repaired after the clock tree and by the ECO stage on the routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The engine fence is lifted before global routing (pre_global_route.tcl), so the repair there can legalize freely.
+# Without it, run f1 lost 1.4 ns between the tree and the routed database on long read-data wires from the file.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
