@@ -37,3 +37,8 @@ reason = "rst_n is held high by case analysis while the chains shift, and the sy
 
 [power]
 workload = "case=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_ul_tlast"]
+reason = "the packet parser counts words from the header's length field, so the uplink TLAST is part of the stream's interface but is not interpreted (interface description, uplink stream)"
