@@ -710,9 +710,14 @@ module pimc_basis_gen (
     for (int j = 0; j < 15; j++) begin
       sticky_mask[j] <= j + int'(shift_next) < 15;
     end
+  end
+
+  // j + s >= 31 and j + s >= 32 are complements of the sticky mask 16 and 17 places down, so neither mask takes
+  // registers of its own (synthesis would merge them into the sticky mask's)
+  always_comb begin
     for (int j = 16; j < 37; j++) begin
-      fit_mask[j] <= j + int'(shift_next) >= 31;
-      ones_mask[j] <= j + int'(shift_next) >= 32;
+      fit_mask[j] = (j >= 31) | ~sticky_mask[j < 31 ? j - 16 : 0];
+      ones_mask[j] = (j >= 32) | (j >= 17 && j < 32 && !sticky_mask[j >= 17 && j < 32 ? j - 17 : 0]);
     end
   end
 

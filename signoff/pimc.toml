@@ -29,12 +29,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held high by case analysis while the chains shift, and the synchronizer stays out of the chains"
-
 [power]
 workload = "case=workload"
 
