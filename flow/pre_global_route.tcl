@@ -11,3 +11,15 @@ if {$group ne "NULL"} {
   odb::dbRegion_destroy [$block findRegion engine]
   puts "engine fence lifted"
 }
+
+# The incremental global route after repair stopped with GRT-0183 (heap underflow during 3D maze routing) in run f2.
+# Taking the clock tree's non-default rules off its nets is the known way round it, so the tree routes at
+# default width and spacing.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "non-default rules taken off $ruled nets"
