@@ -14,10 +14,10 @@ all: place
 # Each stage restarts when the content of its inputs changes (scripts/stages.py), whatever the files' dates.
 STAGE_KEYS := python3 scripts/stages.py
 FLOW_VARIABLES ?=
+# The keys are saved after a failed step too, so that a rerun with unchanged inputs resumes where it stopped.
 define orfs_stage
 	$(STAGE_KEYS) sync $(RESULTS) $(FLOW_VARIABLES)
-	$(ORFS) $(FLOW_VARIABLES) $(1)
-	$(STAGE_KEYS) save $(RESULTS) $(FLOW_VARIABLES)
+	$(ORFS) $(FLOW_VARIABLES) $(1); status=$$?; $(STAGE_KEYS) save $(RESULTS) $(FLOW_VARIABLES); exit $$status
 endef
 
 synth:
