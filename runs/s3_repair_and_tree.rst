@@ -64,8 +64,8 @@ loses up to 1.9 ns. Adding -balance_levels to the tree command changed nothing
 (same latencies to the picosecond).
 
 After the tree's repair the slow corner read -2.62 ns (TNS -1,169 ns), against
--1.28 ns at placement, and hold at the fast corner +0.10 ns after 702 hold
-buffers.
+-1.28 ns at placement. The flow's hold repair, with both corners loaded,
+reached its 0.05 ns margin with 702 hold buffers.
 
 Global routing
 --------------

@@ -8,71 +8,81 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![placed layout](runs/r1/placed.png)
+![routed layout](runs/f1/routed.png)
 
-The picture is the placed database of run r1 (commit 8b6ffd2): cell outlines in
-grey, the register-file and MAC fence in red, Metal5 and TopMetal1 straps in
-blue, the SRAMs on the north and south edges and the keep-out in the north-east
-corner.
+The picture is the routed GDS of run f1 (commit 14e3e1a), Metal1 to TopMetal1
+in the kit's colours: the carrier SRAMs on the north edge, the basis SRAMs on
+the south edge, the empty keep-out in the north-east corner, and the
+TopMetal1 straps over the whole core.
 
 ## Targets and results
 
-Not signed off: the block has been placed but not yet routed, and no whole
-`signoff run` has been made. Figures name the run and commit that gave them.
+Not signed off. The RTL is frozen at commit 5d0195c (see RTL freeze below).
+Run f1 is the first whole `make signoff` from a clean checkout; it routed
+clean and passed most checks, but misses setup by 3.5 ns at the slow corner
+and several electrical limits. Figures name the run and commit that gave them;
+the runs table in runs/README.rst has every run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | bench workload run, commit 8b6ffd2 |
-| uplink-to-output latency | 16 cycles | 14 | bench workload run, commit 8b6ffd2 |
-| update interval at N = 6 | 12 samples (96 cycles) | 12 samples, 87 cycles | bench workload run, commit 8b6ffd2 |
-| update interval at N = 8 (locked goal) | 20 samples, 160 cycles | 20 samples, 142 cycles | scripts/run_taps.sh at N = 8, commit 8b6ffd2 |
-| update interval at N = 10 | 35 samples, 280 cycles | 35 samples, 264 cycles | scripts/run_taps.sh at N = 10, commit 8b6ffd2 |
-| bench against the model | every word | 12 of 12 runs pass | `signoff run --only lock,design,bench`, commit 8b6ffd2 |
-| mutants | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | `signoff run --only mutants`, commit 8b6ffd2 |
-| coverage (joins CI at RTL freeze) | 90% lines and branches | branches 79.6% | `signoff run --only coverage`, commit 8ae9339 |
-| planned size | about 32,000 cells | 86,015 logic cells at N = 6 | synthesis of run r1, commit 8b6ffd2 |
-| clock at the slow corner | 8.138 ns | WNS -11.56 ns, TNS -9,425 ns (placed, estimated parasitics) | run r1, commit 8b6ffd2 |
-| utilization at the start | 52% | 51.9% | run r1, floorplan check |
-| register file and MACs fence | at most 40% of the core | 36.4%, density 50.0% | run r1, floorplan check |
-| outline | about 1.3:1, wide | die 2032.80 x 1564.92 um | run r1, floorplan |
-| hold at the fast corner | 0 ns | -0.47 ns before hold repair | run r1, placement |
-| constraints (`signoff run --early`) | clean | lock, sdc, constrained, exceptions pass | run r1 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, routing, antennas | clean | not run | |
+| sample interval | 8 cycles | 8 | bench workload run, commit 5d0195c |
+| uplink-to-output latency | 16 cycles | 14 (16 at N = 8 and 10) | bench workload run and scripts/run_taps.sh, commit 5d0195c |
+| update at N = 6 | within 96 cycles (12 samples) | 95 cycles, 12 samples | bench workload run, commit 5d0195c |
+| update at N = 8 (locked goal) | 20 samples, 160 cycles | 20 samples, 144 cycles | scripts/run_taps.sh, commit 5d0195c |
+| update at N = 10 | 35 samples, 280 cycles | 35 samples, 269 cycles | scripts/run_taps.sh, commit 5d0195c |
+| bench against the model | every word | 12 of 12 runs pass | `signoff run --only lock,design,bench`, commit 5d0195c |
+| mutants | 85% all, 70% control | 90% (27 of 30), 100% (20 of 20) | `signoff run --only mutants`, commit 8638eb5 |
+| coverage | 90% lines and branches | 98.8% lines, 98.3% branches | `signoff run --only coverage`, commit 14e3e1a |
+| size (sign-off's own count) | within the locked limit | passes | run f1 |
+| logic cells at the first synthesis | about 32,000 (estimate) | 77,839 at N = 6 (8,733 flops) | run f1 synthesis |
+| outline at 52% utilization | about 1.3:1, wide | die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um, 51.9% | run f1 floorplan |
+| setup at the slow corner | 0 ns | -3.51 ns, 1,922 endpoints (sign-off, extracted) | run f1 |
+| hold at the fast corner | 0 ns | -0.022 ns on 3 SRAM data inputs | run f1 |
+| slew, capacitance, fanout | kit and locked limits | fail in every mode and corner | run f1 |
+| clock slew | 150 ps | 360 ps on one gated branch | run f1 |
+| routing, antennas | clean | 0 violations, 0 antenna faults | run f1 |
+| LVS | clean | passes (SRAMs as black boxes) | run f1 |
+| DRC | clean, no waiver | no violation in the decks that finished; two extra-rule decks still running when this was written | run f1 |
+| static IR drop | 3% per rail | passes | run f1 |
+| equivalence with the synthesized netlist | equal | passes | run f1 |
+| equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); fixed in commit 5d0195c | run f1 |
+| scan shift through every chain | 8 chains | 8 chains of 1,036 to 1,037 flops pass | scripts/scan_shift.sh, global placement of run s3 |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist |
+| keep-out, pins, macros, region | floorplan plan | floorplan check passes | run r1; runs f1 and later in `make checks` |
+
+## RTL freeze
+
+The RTL is frozen at commit 5d0195c, with the outline that 52% utilization
+gives for it (run f1: die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um).
+From here an RTL change needs a reason from a report, a review or a failing
+test, and coverage is part of CI.
 
 ## Open items
 
-- The design is 2.7 times the planned cell count at N = 6 (86,015 logic cells
-  against about 32,000). Each MAC unit alone takes about 17,400 cells, mostly
-  the variable alignment shifts, the 48-bit saturations and the
-  division-by-lambda series of the update write-back.
-- Placed setup misses by 11.56 ns at the slow corner (run r1, ABC area script,
-  ripple-carry counters on the worst paths) and by 10.32 ns in run r2 (ABC
-  delay script), where the worst path is the sequencer's pass-start and
-  snapshot control, about 40 gates from the uplink skid (runs/README.rst).
-  That control must be pipelined in the RTL.
-- The per-read-port slack of the register file is not measured yet: the report
-  script finds no timed path through the nets it selects and stops.
-- Branch coverage is 79.6% against 90%; it joins CI at RTL freeze.
-- Routing, clock tree, GDS and the whole sign-off run have not been made.
-- The locked interval goals (20 samples, 160 cycles) are stated for 8 taps.
-  The design is at N = 6, so the bench's own figures (12 samples, 87 cycles)
-  meet them trivially. The 8-tap figures come from the project script, which
-  signoff does not read. This is listed in signoff/pending.
-- The power grid has Metal1 rails, TopMetal1 straps and supply pins, and Metal5
-  straps only over the SRAMs. Metal5 straps across the whole core left VSS
-  rails unconnected in the grid generator (PDN-0179), so the plan's full Metal5
-  layer is not built yet. IR drop has not been analysed.
-- CI's flow part takes 22 minutes on a clean build, above the 20-minute aim;
-  `.ci/run` itself has not been run end to end.
+- Timing is not closed. After the RTL was pipelined, placement with setup
+  repair reads -1.56 ns (run f1) against the aim of -0.41 ns, and the routed
+  design -3.51 ns at sign-off, because run f1 skipped the repair after global
+  routing. Runs f2 and f3 repair there again; run f2 read -0.48 ns after the
+  tree. Clock gates sit up to 1.9 ns early in the tree (design review IF-3).
+- Electrical limits: slew and capacitance on long nets, the SRAM address pins
+  and one gated clock branch with fanout 16.
+- The design is 2.4 times the planned cell count at N = 6 (77,839 logic cells
+  against about 32,000), although sign-off's own size check passes. Each MAC
+  unit takes about 249,000 um2 of the 1.38 mm2 of cells.
+- The locked interval goals are stated for 8 taps; at N = 6 the bench's
+  figures meet them trivially, and the 8-tap figures come from the project
+  script, which signoff does not read.
+- The update at N = 6 takes 95 of its 96 cycles.
+- Uplink samples must be at least 4 cycles apart (integration notes), and read
+  port R0 serves no operation (design review IF-1 and IF-2).
 - `signoff/pending` lists every known miss with its figure.
 
 ## Figures
 
-Bench figures come from `signoff run signoff/pimc.toml --only lock,design,bench`
-on commit 8b6ffd2. Flow figures come from run r1 (RTL of commit 8b6ffd2, with
-the detailed-placement fence hook and report script of the commit that added
-this README). The RTL is not frozen yet.
+Bench, coverage and mutant figures come from `signoff run` on the commits
+named in the table. Flow and sign-off figures come from run f1, a clean
+checkout of commit 14e3e1a with two later hooks pulled in before their steps
+(runs/f1_first_signoff.rst).
 
 ## Building and testing
 
@@ -82,8 +92,10 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each saves its database under build/flow |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content |
+| `make signoff` | every stage to GDS, the hand-off views (`make views`: GDS, netlist, SDC, SPEF, LEF and a Liberty view a corner), the whole `signoff run`, and the project's own checks (`make checks`) |
+| `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (8 and 10) |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
