@@ -87,9 +87,9 @@ checks:
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# every stage to GDS, the whole sign-off run, then the project's own checks
+# every stage to GDS, the whole sign-off run with its figures recorded in runs/signoff.csv, then the project's own checks
 signoff: views
-	signoff run signoff/pimc.toml --out build/signoff/pimc -j $(NUM_CORES); \
+	signoff run signoff/pimc.toml --record --out build/signoff/pimc -j $(NUM_CORES); \
 	status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean-flow:
