@@ -7,17 +7,23 @@ derates and 0.25 ns setup uncertainty, from parasitics estimated at placement
 with an ideal clock. Hold is at the fast corner. Overflow and DRC count are
 empty until global and detailed routing have run.
 
-===== ======== ===================== ========== ========== ========== ======== ===== ============ ========================
-Run   Commit   Stage reached         WNS (ns)   TNS (ns)   hold (ns)  overflow DRC   cell area     notes
-===== ======== ===================== ========== ========== ========== ======== ===== ============ ========================
-n6    e1a511f  detailed placement    not timed  not timed  not timed  .        .     1,249,848     DPL-0036 on 936 cells
-r1    8b6ffd2  detailed placement    -11.560    -9,424.6   -0.471     .        .     1,293,636     ripple-carry counters
-r2    8b6ffd2  detailed placement    -10.323    not read   not read   .        .     1,342,738     ABC delay script
-s3    68fdff0  placement, repaired   -1.278     -1,998.7   not read   .        .     1,342,738     repair at placement
-s3c   68fdff0  global routing        -2.62      -1,168.6   not read   0        .     1,342,738     tree of s3, slow corner
-f1    14e3e1a  placement, repaired   -1.556     -841.4     -0.53      .        .     1,376,765     pipelined RTL
-f1    14e3e1a  clock tree, repaired  -1.182     -166.9     +0.050     .        .     1,376,765     both corners in the flow
-===== ======== ===================== ========== ========== ========== ======== ===== ============ ========================
+===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
+Run  Commit   Stage reached         WNS (ns)   TNS (ns)   hold (ns)  overflow      DRC        cell area  notes
+===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
+n6   e1a511f  detailed placement    not timed  not timed  not timed  .             .          1,249,848  DPL-0036 on 936 cells
+r1   8b6ffd2  detailed placement    -11.560    -9,424.6   -0.471     .             .          1,293,636  ripple-carry counters
+r2   8b6ffd2  detailed placement    -10.323    not read   not read   .             .          1,342,738  ABC delay script
+s3   68fdff0  placement, repaired   -1.278     -1,998.7   not read   .             .          1,342,738  repair at placement
+s3c  68fdff0  global routing        -2.62      -1,168.6   not read   0             .          1,342,738  tree of s3, slow corner
+f1   14e3e1a  placement, repaired   -1.556     -841.4     not read   .             .          1,376,765  pipelined RTL
+f1   14e3e1a  clock tree, repaired  -1.182     -166.9     +0.050     .             .          1,376,765  both corners in the flow
+f1   14e3e1a  routed, extracted     -2.598     -598.5     -0.003     0             0          1,376,765  flow's own extraction
+f1   14e3e1a  sign-off              -3.514     -1,258     -0.022     0             .          1,376,765  SIGNOFF FAIL
+f2   6f5dc9a  placement, repaired   -0.438     -0.7       not read   .             .          1,376,961  leading-one search
+f2   6f5dc9a  clock tree, repaired  -0.484     -33.7      +0.037     .             .          1,376,961  stopped in global routing
+f3   5d0195c  placement, repaired   -20.73     -19,329    not read   .             .          1,372,884  legalization moved the fence
+f3r  5d0195c  placement, repaired   -0.71      -29.4      -0.23      .             .          1,372,884  repair after legalization
+===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
@@ -37,6 +43,37 @@ sequencer's pass-start and snapshot control to its division, exponent and head
 registers, about 40 gates deep (runs/r2/worst_paths.txt). That is an RTL
 structure to pipeline, not a synthesis setting. Only the setup report was read
 for r2, so its TNS and hold are not given.
+
+Run f2 (a clean checkout of 6f5dc9a, the pipelined RTL with the sequencer's
+leading-one search as a halving search, and the repair after global routing)
+came within 0.03 ns of the placement aim and read -0.48 ns after the tree. Its
+global routing stopped in the incremental route after the repair::
+
+  [ERROR GRT-0183] Net u_mac0/net58445: heap underflow during 3D maze routing.
+
+The tree's non-default rules are now taken off before global routing, the
+known way round it. A restart then removed f2's results, because the stage
+keys had not been saved after the failed step; they now are.
+
+Run f3 (5d0195c, with the basis rounding masks without registers) reached
+-0.009 ns in the setup repair before legalization, but legalization then moved
+the file and MAC cells by 150 um on average (wirelength +204%), and the placed
+database read -20.73 ns with the slow corner loaded alone. The same step
+repeats it exactly. Legalizing the same database without the repair moved
+cells by 2.8 um (5% wirelength), so the repair on a placement that is not yet
+legal is the cause; run f3 was stopped after the tree.
+
+Run f3r repeated f3's detailed placement step from its resized database with
+the repair moved after the first legalization and a second legalization after
+it (flow/post_detail_place.tcl): the repair reached -0.315 ns, the second
+legalization moved cells by less than 0.1 um on average (wirelength +1%), and
+the placed database reads -0.71 ns (TNS -29.4 ns) with the slow corner alone.
+Its hold of -0.23 ns is at the fast corner before hold repair, which the flow
+makes after the tree. Each read port's worst slow-corner setup slack there is
+R0 +0.043, R1 +0.210, R2 +0.059 and R3 +0.310 ns. The flow now repairs in
+this order. Note that the placed figures of f1 and f2 in the table are the
+repair's own report before legalization for f2 (-0.438 ns), and after it for
+f1; f3r's is after legalization.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree

@@ -51,9 +51,11 @@ fence is now lifted before global routing, so the repair runs there again.
 Sign-off
 --------
 
-``signoff run`` on f1 gave SIGNOFF FAIL. It passed design, size, bench,
-placement, antenna, grid, equiv, macros, coverage, parasitics, corners,
-constrained, exceptions, sdc, gatesim, power, routing, ir and lvs. It failed:
+``signoff run`` on f1 gave SIGNOFF FAIL after 77 minutes, most of them in
+DRC. It passed 21 checks: design, size, bench, placement, antenna, grid,
+equiv, macros, coverage, parasitics, corners, constrained, exceptions, sdc,
+gatesim, power, routing, ir, lvs and drc (every deck clean, no waiver). It
+failed:
 
 - slack: setup -3.51 ns at the slow corner (1,922 of 17,654 endpoints, the
   same R2 read path), hold -0.022 ns at the fast corner on 3 SRAM data inputs
@@ -72,8 +74,30 @@ constrained, exceptions, sdc, gatesim, power, routing, ir and lvs. It failed:
   masks are now derived from the sticky mask without registers of their own
 - mutants: 23 of 30, from the bench before its last extension (27 of 30 on
   the current bench)
+- record: runs/signoff.csv did not exist, since the run was made without
+  --record. The signoff target now records
 
-The DRC result of f1 is given in the runs table once its deck finished.
+The project's own checks on f1 (``make checks``) all passed: the scan shift
+through 8 chains of 1,086 and 1,087 flops (2,238 shift cycles at 40 ns), no
+control output unknown after reset in the synthesized netlist, and the
+floorplan check. flow/report_final.tcl on the flow's extraction gave:
+
+================================== ======================= ==================
+Measure                            slow corner             fast corner
+================================== ======================= ==================
+utilization of the routed design   62.9% (102,421 cells)   .
+file and MAC span                  36.4% of the core       .
+clock latency, registers and SRAMs 2.48 to 3.36 ns         1.16 to 1.56 ns
+spread of clock latency            0.88 ns                 0.39 ns
+read port R0 worst setup slack     -2.140 ns               +3.852 ns
+read port R1 worst setup slack     -1.327 ns               +4.230 ns
+read port R2 worst setup slack     -2.598 ns               +3.576 ns
+read port R3 worst setup slack     -0.913 ns               +4.394 ns
+worst setup, worst hold            -2.598 ns, .            +2.572 ns, -0.003 ns
+================================== ======================= ==================
+
+The SRAM timing views are the kit's slow and fast Liberty; nothing here rests
+on a typical-only model.
 
 Changes for the next runs
 -------------------------

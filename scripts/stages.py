@@ -24,7 +24,7 @@ STAGES = [
     ("floorplan", "2_", ["flow/outline.tcl", "flow/floorplan.tcl", "flow/tracks.tcl", "flow/fastroute.tcl",
                          "flow/pdn.tcl"]),
     ("place", "3_", ["flow/pins.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/detail_place.tcl",
-                     "flow/fence.tcl"]),
+                     "flow/post_detail_place.tcl", "flow/fence.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/fence.tcl"]),
     ("route", "5_", ["flow/pre_global_route.tcl"]),
     ("finish", "6_", []),

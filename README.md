@@ -18,9 +18,10 @@ TopMetal1 straps over the whole core.
 ## Targets and results
 
 Not signed off. The RTL is frozen at commit 5d0195c (see RTL freeze below).
-Run f1 is the first whole `make signoff` from a clean checkout; it routed
-clean and passed most checks, but misses setup by 3.5 ns at the slow corner
-and several electrical limits. Figures name the run and commit that gave them;
+Run f1 is the first whole `make signoff` from a clean checkout: it routed
+clean and passed 21 of sign-off's checks, DRC and LVS among them, with
+SIGNOFF FAIL on setup (3.5 ns at the slow corner), electrical limits, clock
+slew, and four items fixed since (rtl, structure, crossings, mutants). Figures name the run and commit that gave them;
 the runs table in runs/README.rst has every run.
 
 | target | specification | measured | source |
@@ -36,19 +37,22 @@ the runs table in runs/README.rst has every run.
 | size (sign-off's own count) | within the locked limit | passes | run f1 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,839 at N = 6 (8,733 flops) | run f1 synthesis |
 | outline at 52% utilization | about 1.3:1, wide | die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um, 51.9% | run f1 floorplan |
-| setup at the slow corner | 0 ns | -3.51 ns, 1,922 endpoints (sign-off, extracted) | run f1 |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.71 ns after legalization (run f3r, frozen RTL); -0.438 ns in the repair's own report before legalization (run f2) | runs/README.rst |
+| setup at the slow corner, signed off | 0 ns | -3.51 ns, 1,922 endpoints (extracted) | run f1 |
+| worst slow-corner slack of each read port | recorded | R0 -2.140, R1 -1.327, R2 -2.598, R3 -0.913 ns (flow's extraction) | run f1, flow/report_final.tcl |
+| clock latency over registers and SRAMs | recorded | 2.48 to 3.36 ns slow, 1.16 to 1.56 ns fast | run f1, flow/report_final.tcl |
 | hold at the fast corner | 0 ns | -0.022 ns on 3 SRAM data inputs | run f1 |
 | slew, capacitance, fanout | kit and locked limits | fail in every mode and corner | run f1 |
 | clock slew | 150 ps | 360 ps on one gated branch | run f1 |
 | routing, antennas | clean | 0 violations, 0 antenna faults | run f1 |
 | LVS | clean | passes (SRAMs as black boxes) | run f1 |
-| DRC | clean, no waiver | no violation in the decks that finished; two extra-rule decks still running when this was written | run f1 |
+| DRC | clean, no waiver | clean in every deck | run f1 |
 | static IR drop | 3% per rail | passes | run f1 |
 | equivalence with the synthesized netlist | equal | passes | run f1 |
 | equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); fixed in commit 5d0195c | run f1 |
-| scan shift through every chain | 8 chains | 8 chains of 1,036 to 1,037 flops pass | scripts/scan_shift.sh, global placement of run s3 |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist |
-| keep-out, pins, macros, region | floorplan plan | floorplan check passes | run r1; runs f1 and later in `make checks` |
+| scan shift through every chain | 8 chains | 8 chains of 1,086 to 1,087 flops pass | scripts/scan_shift.sh on the routed database of run f1 |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist of run f1 |
+| keep-out, pins, macros, region | floorplan plan | floorplan check passes, region 36.4% of the core | run f1, `make checks` |
 
 ## RTL freeze
 
@@ -59,11 +63,16 @@ test, and coverage is part of CI.
 
 ## Open items
 
-- Timing is not closed. After the RTL was pipelined, placement with setup
-  repair reads -1.56 ns (run f1) against the aim of -0.41 ns, and the routed
-  design -3.51 ns at sign-off, because run f1 skipped the repair after global
-  routing. Runs f2 and f3 repair there again; run f2 read -0.48 ns after the
-  tree. Clock gates sit up to 1.9 ns early in the tree (design review IF-3).
+- Timing is not closed. The frozen RTL reads -0.71 ns after placement, repair
+  and legalization (run f3r) against the aim of -0.41 ns; run f2 read
+  -0.484 ns after the tree. The routed design of run f1 misses by 3.51 ns at
+  sign-off, because f1 skipped the repair after global routing, which the flow
+  now makes. Clock gates sit up to 1.9 ns early in the tree (design review
+  IF-3).
+- No whole run has been made at the frozen RTL and the current flow. Run f3
+  lost its placement in legalization after a repair on the unlegalized
+  placement; the flow now repairs after the first legalization (run f3r
+  repeated that step only).
 - Electrical limits: slew and capacitance on long nets, the SRAM address pins
   and one gated clock branch with fanout 16.
 - The design is 2.4 times the planned cell count at N = 6 (77,839 logic cells
@@ -80,9 +89,10 @@ test, and coverage is part of CI.
 ## Figures
 
 Bench, coverage and mutant figures come from `signoff run` on the commits
-named in the table. Flow and sign-off figures come from run f1, a clean
+named in the table. Sign-off and routed figures come from run f1, a clean
 checkout of commit 14e3e1a with two later hooks pulled in before their steps
-(runs/f1_first_signoff.rst).
+(runs/f1_first_signoff.rst); the placed figures of run f2 from a clean
+checkout of commit 6f5dc9a. runs/signoff.csv is not recorded yet (pending).
 
 ## Building and testing
 
