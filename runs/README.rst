@@ -75,6 +75,10 @@ this order. Note that the placed figures of f1 and f2 in the table are the
 repair's own report before legalization for f2 (-0.438 ns), and after it for
 f1; f3r's is after legalization.
 
+runs/signoff.csv is written by ``signoff run --record``. Its figures are those
+of run f1, from ``--only timing,layout`` on f1's database after the whole run,
+since the whole run itself was made without ``--record``.
+
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree
 <s3_repair_and_tree.rst>`_, `first whole run <f1_first_signoff.rst>`_.

@@ -48,6 +48,7 @@ the runs table in runs/README.rst has every run.
 | LVS | clean | passes (SRAMs as black boxes) | run f1 |
 | DRC | clean, no waiver | clean in every deck | run f1 |
 | static IR drop | 3% per rail | passes | run f1 |
+| power at the slow corner, workload activity | recorded | 89.9 mW | run f1, runs/signoff.csv |
 | equivalence with the synthesized netlist | equal | passes | run f1 |
 | equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); fixed in commit 5d0195c | run f1 |
 | scan shift through every chain | 8 chains | 8 chains of 1,086 to 1,087 flops pass | scripts/scan_shift.sh on the routed database of run f1 |
@@ -92,7 +93,9 @@ Bench, coverage and mutant figures come from `signoff run` on the commits
 named in the table. Sign-off and routed figures come from run f1, a clean
 checkout of commit 14e3e1a with two later hooks pulled in before their steps
 (runs/f1_first_signoff.rst); the placed figures of run f2 from a clean
-checkout of commit 6f5dc9a. runs/signoff.csv is not recorded yet (pending).
+checkout of commit 6f5dc9a. runs/signoff.csv holds sign-off's figures of run
+f1, written by `signoff run --record --only timing,layout` on f1's database
+after its whole run.
 
 ## Building and testing
 
