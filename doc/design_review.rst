@@ -138,17 +138,19 @@ First review
      - minor
      - The core is sized from 32,000 cells, and utilization leaves out the
        SRAM halos.
-     - Not yet covered. The first synthesis gives 83,754 logic cells at
-       N = 6, against the 32,000 cells the core is sized from. Placement
-       exists, and the floorplan check is being run.
+     - The outline is sized from the synthesized cell area instead (run f1:
+       77,839 logic cells at N = 6, die 2086.56 x 1606.50 um at 51.9%), and
+       the floorplan check passes on it (utilization, fence share 36.4%).
    * - DR-15
      - A one-stage 18 x 18 complex product is not shown to close at the slow
        corner.
      - minor
      - A trial synthesis of ``pimc_cmac`` fixes the stage count before the
        schedule. A second stage still leaves about 10 cycles at N = 8.
-     - Not yet covered. The first synthesis and placement exist, and the
-       placed timing is being run.
+     - Trial synthesis of the MAC (two product stages). Placed, the product
+       stage of run f1 is inside the slow-corner repair; the worst placed
+       paths of the frozen RTL (run f3r, -0.71 ns) lie elsewhere. Not closed
+       after routing (pending row placed_setup).
 
 Second review
 -------------
