@@ -147,10 +147,10 @@ First review
      - minor
      - A trial synthesis of ``pimc_cmac`` fixes the stage count before the
        schedule. A second stage still leaves about 10 cycles at N = 8.
-     - Trial synthesis of the MAC (two product stages). Placed, the product
-       stage of run f1 is inside the slow-corner repair; the worst placed
-       paths of the frozen RTL (run f3r, -0.71 ns) lie elsewhere. Not closed
-       after routing (pending row placed_setup).
+     - Trial synthesis of the MAC (two product stages). Placed at the frozen
+       RTL (run f3r), the product stage misses by at most 0.04 ns at the slow
+       corner; the worst placed paths (-0.71 ns) are the write-back rounding
+       into the file. Not closed after routing (pending row placed_setup).
 
 Second review
 -------------
