@@ -23,6 +23,8 @@ f2   6f5dc9a  placement, repaired   -0.438     -0.7       not read   .          
 f2   6f5dc9a  clock tree, repaired  -0.484     -33.7      +0.037     .             .          1,376,961  stopped in global routing
 f3   5d0195c  placement, repaired   -20.73     -19,329    not read   .             .          1,372,884  legalization moved the fence
 f3r  5d0195c  placement, repaired   -0.71      -29.4      -0.23      .             .          1,372,884  repair after legalization
+f3r  5d0195c  clock tree, repaired  0.000      0.0        +0.050     .             .          1,372,884  both corners in the flow
+f3r  5d0195c  global routing        -0.34      -7.64      +0.050     0             .          1,372,884  repaired, 0 antenna faults
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Cell area is the standard-cell area in um2 that the outline is sized from
@@ -74,6 +76,14 @@ R0 +0.043, R1 +0.210, R2 +0.059 and R3 +0.310 ns. The flow now repairs in
 this order. Note that the placed figures of f1 and f2 in the table are the
 repair's own report before legalization for f2 (-0.438 ns), and after it for
 f1; f3r's is after legalization.
+
+f3r then went through the tree and global routing with the flow at commit
+a9e545a. After the tree and its repair, setup met at the slow corner (0.000 ns,
+both corners loaded, placement parasitics) and hold met its 0.05 ns margin
+with 208 hold buffers. Global routing with the repair found no overflow (42.0%
+of the resources), antenna repair inserted 263 diodes and left no fault, and
+the global-route parasitics read -0.34 ns (TNS -7.64 ns) with hold met. It was
+not detailed-routed in this session.
 
 runs/signoff.csv is written by ``signoff run --record``. Its figures are those
 of run f1, from ``--only timing,layout`` on f1's database after the whole run,
