@@ -21,8 +21,9 @@ Not signed off. The RTL is frozen at commit 5d0195c (see RTL freeze below).
 Run f1 is the first whole `make signoff` from a clean checkout: it routed
 clean and passed 21 of sign-off's checks, DRC and LVS among them, with
 SIGNOFF FAIL on setup (3.5 ns at the slow corner), electrical limits, clock
-slew, and four items fixed since (rtl, structure, crossings, mutants). Figures name the run and commit that gave them;
-the runs table in runs/README.rst has every run.
+slew, and four items changed since (rtl, structure, crossings, mutants).
+Figures name the run and commit that gave them; the runs table in
+runs/README.rst has every run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -51,7 +52,7 @@ the runs table in runs/README.rst has every run.
 | static IR drop | 3% per rail | passes | run f1 |
 | power at the slow corner, workload activity | recorded | 89.9 mW | run f1, runs/signoff.csv |
 | equivalence with the synthesized netlist | equal | passes | run f1 |
-| equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); fixed in commit 5d0195c | run f1 |
+| equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); the RTL was changed in commit 5d0195c and has not been checked again | run f1 |
 | scan shift through every chain | 8 chains | 8 chains of 1,086 to 1,087 flops pass | scripts/scan_shift.sh on the routed database of run f1 |
 | control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist of run f1 |
 | keep-out, pins, macros, region | floorplan plan | floorplan check passes, region 36.4% of the core | run f1, `make checks` |
@@ -59,9 +60,9 @@ the runs table in runs/README.rst has every run.
 ## RTL freeze
 
 The RTL is frozen at commit 5d0195c, with the outline that 52% utilization
-gives for it (run f1: die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um).
-From here an RTL change needs a reason from a report, a review or a failing
-test, and coverage is part of CI.
+gives for it (run f3 floorplan: die 2084.16 x 1606.50 um, core
+2064.00 x 1583.82 um, 1,372,884 um2 of cells). From here an RTL change needs a
+reason from a report, a review or a failing test, and coverage is part of CI.
 
 ## Open items
 
