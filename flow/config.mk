@@ -57,6 +57,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 
+# repair_design fixes slew and capacitance with 20% to spare: in run f1 routed wires took 224 pins over the slew
+# limit and 86 over the capacitance limit (worst 4.84 ns and 413.5 fF at the slow corner) that the estimates had passed
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # global placement keeps none of its trial resizing, so that its database holds the netlist that the outline was sized for
 export GPL_KEEP_OVERFLOW = 0
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
