@@ -1,6 +1,9 @@
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(PIMC_SDC)
+# long and wide clock nets that the tree builder leaves (clock_fix.tcl)
+source [file join [file dirname [info script]] clock_fix.tcl]
+pimc_clock_fix
 estimate_parasitics -placement
 repair_timing_helper
 
