@@ -89,6 +89,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the last misses after detailed routing are repaired on the extracted database (eco.tcl), with the margins of
+# the earlier repairs, which the route stage's session does not keep
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export PIMC_SETUP_MARGIN = 0
+export PIMC_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

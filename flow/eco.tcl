@@ -1,0 +1,113 @@
+# ECO after detailed routing (POST_DETAIL_ROUTE_TCL), in the router's own session.
+#
+# The routed nets are extracted (OpenRCX, the platform's rules), and where setup, hold, slew or capacitance still
+# miss, repair_design and repair_timing work on the extracted database. Only new and resized cells are legalized
+# (every other cell is locked meanwhile), the global route is updated incrementally, and the signal nets are
+# routed again in detail. The database before the ECO is kept as 5_2_route_pre_eco.odb. Slack and electrical
+# misses are logged before and after.
+
+set ::clock_tree_built 1
+source $::env(PIMC_SDC)
+set_propagated_clock [all_clocks]
+
+proc pimc_eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc pimc_eco_report {tag} {
+  puts "ECO $tag: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns, hold [sta::format_time [sta::worst_slack_cmd min] 3] ns,\
+    setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc pimc_eco_needed {} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "ECO: $slew slew and $cap capacitance misses, setup [sta::format_time $setup 3] ns, hold [sta::format_time $hold 3] ns"
+  return [expr {$slew > 0 || $cap > 0 || $setup < 0 || $hold < 0}]
+}
+
+# each instance's master
+proc pimc_eco_masters {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [[$inst getMaster] getName]
+  }
+  return $insts
+}
+
+proc pimc_eco_lock {insts status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $insts [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+proc pimc_eco_run {} {
+  set block [ord::get_db_block]
+  pimc_eco_extract eco_before
+  pimc_eco_report before
+  if {![pimc_eco_needed]} {
+    puts "ECO: nothing to repair"
+    return
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+  set insts_before [pimc_eco_masters]
+
+  global_route -start_incremental
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  # the route stage's session has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN: config.mk passes them on
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup_margin $::env(PIMC_SETUP_MARGIN) -hold_margin $::env(PIMC_HOLD_MARGIN) -verbose
+
+  # only new and resized cells move
+  set unchanged [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name]
+        && [dict get $insts_before $name] eq [[$inst getMaster] getName]} {
+      dict set unchanged $name 1
+    }
+  }
+  pimc_eco_lock $unchanged LOCKED
+  detailed_placement
+  pimc_eco_lock $unchanged PLACED
+  check_placement -verbose
+  global_route -end_incremental
+
+  # A detailed route that kept the untouched wires stopped at once on a routed database of run f1 (DRT-1010,
+  # non-orthogonal wires at SRAM and port pins after the incremental global route), so every signal wire is
+  # removed and the nets are routed again along the updated guides.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: $destroyed signal wires removed for a new detailed route"
+
+  detailed_route {*}$::all_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
+  pimc_eco_extract eco_after
+  pimc_eco_report after
+}
+
+pimc_eco_run
