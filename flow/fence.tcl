@@ -4,6 +4,9 @@
 proc pimc_join_fence {} {
   set block [ord::get_db_block]
   set group [$block findGroup engine]
+  if {$group eq "NULL"} {
+    return
+  }
   set fence [lindex [[$block findRegion engine] getBoundaries] 0]
   set joined 0
   foreach inst [$block getInsts] {
@@ -33,4 +36,22 @@ proc pimc_fence_before_legalizing {} {
     proc $command {args} "pimc_join_fence
       pimc_$command {*}\$args"
   }
+}
+
+# Once the tree is built and the timing repair after it has placed its buffers, the fence has done its work: the
+# file and MAC cells stay where they are, and legalization is free to put new cells and the cells that they push
+# aside on either side of the fence's edge. Run f4 stopped in the legalization after the tree's repair (DPL-0017 on
+# a MAC register, after 978 hold buffers and 167 other new cells had joined the fence).
+proc pimc_lift_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup engine]
+  if {$group eq "NULL"} {
+    return
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion engine]
+  puts "engine fence lifted"
 }

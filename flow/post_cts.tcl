@@ -7,6 +7,7 @@ pimc_clock_fix
 estimate_parasitics -placement
 repair_timing_helper
 
-# new buffers join the engine fence inside detailed_placement (pre_cts.tcl)
+# the fence is lifted before the repair's buffers are legalized (fence.tcl)
+pimc_lift_fence
 detailed_placement
 check_placement -verbose

@@ -1,16 +1,9 @@
-# The engine fence has done its work once the tree is legal. Antenna repair legalizes its diodes inside the router
-# with no hook, and a diode that lands in the fence fails (DPL-0036 on 22 diodes in run s3c), so the fence is lifted
-# here. The file and MAC cells stay where they were placed.
+# The engine fence is lifted after the tree's repair (post_cts.tcl); a database from before that change still
+# has it, and antenna repair legalizes its diodes inside the router with no hook (DPL-0036 on 22 diodes in run
+# s3c), so it is lifted here too.
+source [file join [file dirname [info script]] fence.tcl]
+pimc_lift_fence
 set block [ord::get_db_block]
-set group [$block findGroup engine]
-if {$group ne "NULL"} {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy [$block findRegion engine]
-  puts "engine fence lifted"
-}
 
 # The incremental global route after repair stopped with GRT-0183 (heap underflow during 3D maze routing) in run f2.
 # Taking the clock tree's non-default rules off its nets is the known way round it, so the tree routes at

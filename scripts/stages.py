@@ -26,7 +26,7 @@ STAGES = [
     ("place", "3_", ["flow/pins.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/detail_place.tcl",
                      "flow/post_detail_place.tcl", "flow/fence.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_fix.tcl", "flow/fence.tcl"]),
-    ("route", "5_", ["flow/pre_global_route.tcl", "flow/eco.tcl"]),
+    ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "flow/eco.tcl"]),
     ("finish", "6_", []),
 ]
 
