@@ -25,6 +25,7 @@ f3   5d0195c  placement, repaired   -20.73     -19,329    not read   .          
 f3r  5d0195c  placement, repaired   -0.71      -29.4      -0.23      .             .          1,372,884  repair after legalization
 f3r  5d0195c  clock tree, repaired  0.000      0.0        +0.050     .             .          1,372,884  both corners in the flow
 f3r  5d0195c  global routing        -0.34      -7.64      +0.050     0             .          1,372,884  repaired, 0 antenna faults
+f4   54c77ba  placement, repaired   -0.228     -31.8      -0.53      .             .          1,372,884  20% slew and cap margin
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Cell area is the standard-cell area in um2 that the outline is sized from
@@ -84,6 +85,27 @@ with 208 hold buffers. Global routing with the repair found no overflow (42.0%
 of the resources), antenna repair inserted 263 diodes and left no fault, and
 the global-route parasitics read -0.34 ns (TNS -7.64 ns) with hold met. It was
 not detailed-routed in this session.
+
+Run f4 is a clean checkout of commit 54c77ba (the frozen RTL; repair_design
+with 20% slew and capacitance margin, since f1's routed wires broke both
+limits that the placement estimates had passed), started with ``make signoff``;
+the clock-net step of 378e8fa and the ECO stage of 9c1cacf were pulled into
+the checkout before the tree. Its placed database reads -0.228 ns (TNS
+-31.8 ns) at the slow corner after repair and the second legalization, inside
+the placement aim of -0.41 ns, and every read port is positive there (R0
++0.120, R1 +0.158, R2 +0.193, R3 +0.206 ns): runs/f4/placed_paths.txt,
+runs/f4/placed.png, runs/f4/cells.txt (77,580 logic cells, 8,719 flops). The
+worst path runs from the sequencer's write-back shift through u_mac1's rounding
+into the register file and carries two chains of 12 rebuffer cells (about
+1.2 ns); taking every chain of three or more rebuffer cells out of the placed
+database made it worse (-0.629 ns, TNS -272 ns, estimated parasitics), so the
+chains stay. After the tree, the clock-net step buffered 37 nets and split the
+fanout-16 branch; the repair met setup to -0.076 ns and placed 978 hold
+buffers, mostly on SRAM data inputs (fast-corner hold -0.76 ns before it), and
+the legalization after it stopped with DPL-0017 on a MAC register inside the
+full fence. The fence is now lifted before that legalization (commit b2d8fa1),
+and run f4b restarted the same checkout from placement, since the fence script
+is also a placement input.
 
 runs/signoff.csv is written by ``signoff run --record``. Its figures are those
 of run f1, from ``--only timing,layout`` on f1's database after the whole run,

@@ -38,10 +38,10 @@ runs/README.rst has every run.
 | size (sign-off's own count) | within the locked limit | passes | run f1 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,839 at N = 6 (8,733 flops) | run f1 synthesis |
 | outline at 52% utilization | about 1.3:1, wide | die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um, 51.9% | run f1 floorplan |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.71 ns after legalization (run f3r, frozen RTL); -0.438 ns in the repair's own report before legalization (run f2) | runs/README.rst |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.228 ns after repair and legalization (TNS -31.8 ns), frozen RTL | run f4, runs/f4/placed_paths.txt |
 | setup at the slow corner, after the tree and after global routing | 0 ns | 0.000 ns after the tree, -0.34 ns at global routing (frozen RTL) | run f3r, flow's reports |
 | setup at the slow corner, signed off | 0 ns | -3.51 ns, 1,922 endpoints (extracted) | run f1 |
-| worst slow-corner slack of each read port | recorded | R0 -2.140, R1 -1.327, R2 -2.598, R3 -0.913 ns (flow's extraction) | run f1, flow/report_final.tcl |
+| worst slow-corner slack of each read port | recorded | placed: R0 +0.120, R1 +0.158, R2 +0.193, R3 +0.206 ns (run f4, flow/report_place.tcl); routed: R0 -2.140, R1 -1.327, R2 -2.598, R3 -0.913 ns (run f1, flow's extraction, flow/report_final.tcl) | runs/f4/placed_paths.txt |
 | clock latency over registers and SRAMs | recorded | 2.48 to 3.36 ns slow, 1.16 to 1.56 ns fast | run f1, flow/report_final.tcl |
 | hold at the fast corner | 0 ns | -0.022 ns on 3 SRAM data inputs | run f1 |
 | slew, capacitance, fanout | kit and locked limits | fail in every mode and corner | run f1 |
@@ -66,9 +66,9 @@ reason from a report, a review or a failing test, and coverage is part of CI.
 
 ## Open items
 
-- Timing is not closed. The frozen RTL reads -0.71 ns after placement, repair
-  and legalization (run f3r) against the aim of -0.41 ns, meets setup after
-  the tree and reads -0.34 ns at global routing. The routed design of run f1
+- Timing is not closed. The frozen RTL reads -0.228 ns after placement, repair
+  and legalization (run f4), inside the aim of -0.41 ns; run f3r met setup
+  after the tree and read -0.34 ns at global routing. The routed design of run f1
   misses by 3.51 ns at sign-off, because f1 skipped the repair after global
   routing, which the flow now makes. Clock gates sit up to 1.9 ns early in the
   tree (design review IF-3).
