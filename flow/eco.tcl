@@ -102,7 +102,8 @@ proc pimc_eco_run {} {
   puts "ECO: $destroyed signal wires removed for a new detailed route"
 
   detailed_route {*}$::all_args
-  if {[check_antennas]} {
+  # on run f1's database one round of antenna repair left 1 of 69 nets over the ratio
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$::all_args
   }
