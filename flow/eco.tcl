@@ -10,13 +10,22 @@ set ::clock_tree_built 1
 source $::env(PIMC_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenRCX drops the router's patches from the database that it extracts: run f4b's ECO extracted in the router's
+# session, wrote the database after it, and sign-off's routing check then found 19,127 minimum-area faults on Metal2
+# to Metal4. The extraction therefore runs in a process of its own on a copy of the database, and only its SPEF is
+# read here.
 proc pimc_eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  set base $::env(RESULTS_DIR)/$name
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $base.tcl >$base.log 2>@1
+  read_spef $base.spef
+  file delete $base.odb $base.spef $base.tcl $base.log
 }
 
 proc pimc_eco_report {tag} {
@@ -66,6 +75,10 @@ proc pimc_eco_run {} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  # In run f4b the ECO's fanout repair put sg13g2_buf_1 on two nets of a clock-gate enable path that routed to
+  # 0.17 and 0.19 pF (1 ns each), and the worst slack went from -1.400 to -1.538 ns though the repair's own
+  # estimate was -0.018 ns. Its new buffers are at least twice as strong.
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
   # the route stage's session has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN: config.mk passes them on
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup_margin $::env(PIMC_SETUP_MARGIN) -hold_margin $::env(PIMC_HOLD_MARGIN) -verbose
