@@ -26,6 +26,12 @@ f3r  5d0195c  placement, repaired   -0.71      -29.4      -0.23      .          
 f3r  5d0195c  clock tree, repaired  0.000      0.0        +0.050     .             .          1,372,884  both corners in the flow
 f3r  5d0195c  global routing        -0.34      -7.64      +0.050     0             .          1,372,884  repaired, 0 antenna faults
 f4   54c77ba  placement, repaired   -0.228     -31.8      -0.53      .             .          1,372,884  20% slew and cap margin
+f4b  b2d8fa1  placement, repaired   -0.228     -31.8      -0.53      .             .          1,372,884  same as f4
+f4b  b2d8fa1  clock tree, repaired  -0.076     -0.1       +0.050     .             .          1,372,884  clock-net step, 978 hold buffers
+f4b  b2d8fa1  global routing        0.000      0.0        +0.050     0             .          1,372,884  repaired, 0 antenna faults
+f4b  ae188a9  routed, extracted     -1.400     -65.4      +0.023     0             0          1,372,884  before the ECO
+f4b  ae188a9  routed, ECO           -1.538     -10.6      +0.041     0             0          1,372,884  after the ECO, flow's RCX
+f4b  ae188a9  sign-off              -2.081     -63.4      passes     0             .          1,372,884  SIGNOFF FAIL
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Cell area is the standard-cell area in um2 that the outline is sized from
@@ -107,10 +113,17 @@ full fence. The fence is now lifted before that legalization (commit b2d8fa1),
 and run f4b restarted the same checkout from placement, since the fence script
 is also a placement input.
 
+Run f4b went on to GDS and the whole ``signoff run``: runs/f4_signoff.rst has
+its stages, the ECO after detailed routing, and sign-off's verdict. On f4b's
+routed database a second ECO, run outside the make flow with the change of
+commit 3483f9e that keeps sg13g2_buf_1 out of the ECO's repairs, reached +0.002 ns on its own
+estimate; its routed figure is in the record.
+
 runs/signoff.csv is written by ``signoff run --record``. Its figures are those
 of run f1, from ``--only timing,layout`` on f1's database after the whole run,
 since the whole run itself was made without ``--record``.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree
-<s3_repair_and_tree.rst>`_, `first whole run <f1_first_signoff.rst>`_.
+<s3_repair_and_tree.rst>`_, `first whole run <f1_first_signoff.rst>`_, `whole
+run of the frozen RTL <f4_signoff.rst>`_.

@@ -1,14 +1,21 @@
 name,figure,value
-pimc,cell_area_um2,1.64205e+06
-pimc,core_area_um2,3.27281e+06
-pimc,die_area_um2,3.35206e+06
+pimc,bench_latency_cycles,14
+pimc,bench_sample_interval_cycles,8
+pimc,bench_update_cycles,95
+pimc,bench_update_interval_samples,12
+pimc,bench_workload_end_ns,197493
+pimc,bench_workload_start_ns,130.2
+pimc,cell_area_um2,1.65641e+06
+pimc,core_area_um2,3.269e+06
+pimc,die_area_um2,3.3482e+06
 pimc,excepted_endpoints,260
 pimc,exceptions,7
-pimc,hold_slack_ns,-0.022025
+pimc,hold_slack_ns,0.016243
 pimc,max_delays_ns,8.138
 pimc,multicycles,3
 pimc,period_ns,8.138
-pimc,power_mw,89.8514
-pimc,setup_slack_ns,-3.51354
-pimc,timed_endpoints,37286
-pimc,wire_length_um,6.17319e+06
+pimc,power_mw,90.7742
+pimc,setup_slack_ns,-2.0805
+pimc,synth_cells,128779
+pimc,timed_endpoints,37230
+pimc,wire_length_um,6.0796e+06

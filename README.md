@@ -8,22 +8,28 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f1/routed.png)
+![routed layout](runs/f4b/routed.png)
 
-The picture is the routed GDS of run f1 (commit 14e3e1a), Metal1 to TopMetal1
-in the kit's colours: the carrier SRAMs on the north edge, the basis SRAMs on
-the south edge, the empty keep-out in the north-east corner, and the
-TopMetal1 straps over the whole core.
+The picture is the routed GDS of run f4b (the frozen RTL with the flow of
+commit ae188a9), Metal1 to TopMetal1 in the kit's colours: the carrier SRAMs
+on the north edge, the basis SRAMs on the south edge, the empty keep-out in the
+north-east corner, and the TopMetal1 straps over the whole core. The placed
+picture of the same run is runs/f4/placed.png.
 
 ## Targets and results
 
 Not signed off. The RTL is frozen at commit 5d0195c (see RTL freeze below).
-Run f1 is the first whole `make signoff` from a clean checkout: it routed
-clean and passed 21 of sign-off's checks, DRC and LVS among them, with
-SIGNOFF FAIL on setup (3.5 ns at the slow corner), electrical limits, clock
-slew, and four items changed since (rtl, structure, crossings, mutants).
-Figures name the run and commit that gave them; the runs table in
-runs/README.rst has every run.
+Run f4b is the first whole `make signoff` of the frozen RTL: a clean checkout
+of 54c77ba with the later flow commits pulled in before their stages
+(runs/README.rst, runs/f4_signoff.rst). Its placement meets the placement aim
+(-0.228 ns against -0.41 ns). Sign-off gave SIGNOFF FAIL: clock slew and
+fanout, hold at every corner, LVS, IR drop, power, antennas, equivalence with
+the synthesized netlist, gate-level simulation, the bench, coverage and
+mutants pass; setup misses by 2.08 ns at the slow corner, 7 pins miss slew or
+capacitance at the slow corner, the routing check and DRC find minimum-area
+faults that the ECO's extraction caused (fixed in commit 3483f9e, not yet
+rerun), and the comparison with the RTL fails on register bits that synthesis
+removed. Figures name the run and commit that gave them.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -32,30 +38,31 @@ runs/README.rst has every run.
 | update at N = 6 | within 96 cycles (12 samples) | 95 cycles, 12 samples | bench workload run, commit 5d0195c |
 | update at N = 8 (locked goal) | 20 samples, 160 cycles | 20 samples, 144 cycles | scripts/run_taps.sh, commit 5d0195c |
 | update at N = 10 | 35 samples, 280 cycles | 35 samples, 269 cycles | scripts/run_taps.sh, commit 5d0195c |
-| bench against the model | every word | 12 of 12 runs pass | `signoff run --only lock,design,bench`, commit 5d0195c |
-| mutants | 85% all, 70% control | 90% (27 of 30), 100% (20 of 20) | `signoff run --only mutants`, commit 8638eb5 |
-| coverage | 90% lines and branches | 98.8% lines, 98.3% branches | `signoff run --only coverage`, commit 14e3e1a |
-| size (sign-off's own count) | within the locked limit | passes | run f1 |
-| logic cells at the first synthesis | about 32,000 (estimate) | 77,839 at N = 6 (8,733 flops) | run f1 synthesis |
-| outline at 52% utilization | about 1.3:1, wide | die 2086.56 x 1606.50 um, core 2066.40 x 1583.82 um, 51.9% | run f1 floorplan |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.228 ns after repair and legalization (TNS -31.8 ns), frozen RTL | run f4, runs/f4/placed_paths.txt |
-| setup at the slow corner, after the tree and after global routing | 0 ns | 0.000 ns after the tree, -0.34 ns at global routing (frozen RTL) | run f3r, flow's reports |
-| setup at the slow corner, signed off | 0 ns | -3.51 ns, 1,922 endpoints (extracted) | run f1 |
-| worst slow-corner slack of each read port | recorded | placed: R0 +0.120, R1 +0.158, R2 +0.193, R3 +0.206 ns (run f4, flow/report_place.tcl); routed: R0 -2.140, R1 -1.327, R2 -2.598, R3 -0.913 ns (run f1, flow's extraction, flow/report_final.tcl) | runs/f4/placed_paths.txt |
-| clock latency over registers and SRAMs | recorded | 2.48 to 3.36 ns slow, 1.16 to 1.56 ns fast | run f1, flow/report_final.tcl |
-| hold at the fast corner | 0 ns | -0.022 ns on 3 SRAM data inputs | run f1 |
-| slew, capacitance, fanout | kit and locked limits | fail in every mode and corner | run f1 |
-| clock slew | 150 ps | 360 ps on one gated branch | run f1 |
-| routing, antennas | clean | 0 violations, 0 antenna faults | run f1 |
-| LVS | clean | passes (SRAMs as black boxes) | run f1 |
-| DRC | clean, no waiver | clean in every deck | run f1 |
-| static IR drop | 3% per rail | passes | run f1 |
-| power at the slow corner, workload activity | recorded | 89.9 mW | run f1, runs/signoff.csv |
-| equivalence with the synthesized netlist | equal | passes | run f1 |
-| equivalence with the RTL | equal | failed on 64 basis registers (merged mask registers); the RTL was changed in commit 5d0195c and has not been checked again | run f1 |
-| scan shift through every chain | 8 chains | 8 chains of 1,086 to 1,087 flops pass | scripts/scan_shift.sh on the routed database of run f1 |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist of run f1 |
-| keep-out, pins, macros, region | floorplan plan | floorplan check passes, region 36.4% of the core | run f1, `make checks` |
+| bench against the model | every word | 15 of 15 items pass | `signoff run`, run f4b |
+| mutants | 85% all, 70% control | passes; 3 survivors, argued unobservable in the message of commit 8638eb5 (90%, 27 of 30, and 100%, 20 of 20, at that commit) | `signoff run`, run f4b |
+| coverage | 90% lines and branches | passes | `signoff run`, run f4b |
+| size (sign-off's own count) | within the locked limit | passes | run f4b |
+| logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
+| outline at 52% utilization | about 1.3:1, wide | die 2084.16 x 1606.50 um, core 2064.00 x 1583.82 um, 51.9% | run f4 floorplan |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.228 ns after repair and legalization (TNS -31.8 ns) | run f4, runs/f4/placed_paths.txt |
+| setup at the slow corner, after the tree and at global routing | 0 ns | -0.076 ns after the tree (one clock-gate enable), 0.000 ns at global routing | run f4b, flow's reports |
+| setup at the slow corner, signed off | 0 ns | -2.08 ns, 353 of 17,626 endpoints (sign-off's extraction, RC 1.12 times nominal) | run f4b |
+| worst slow-corner slack of each read port | recorded | placed: R0 +0.120, R1 +0.158, R2 +0.193, R3 +0.206 ns (run f4, flow/report_place.tcl); routed: R0 -0.068, R1 +0.158, R2 -0.103, R3 +0.178 ns (run f4b, flow's extraction, flow/report_final.tcl) | runs/f4/placed_paths.txt, runs/f4_signoff.rst |
+| hold at every corner | 0 ns | passes | run f4b |
+| clock latency over registers and SRAMs | recorded | 2.62 to 3.64 ns slow, 1.21 to 1.69 ns fast | run f4b, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | typical and fast corners pass; slow corner: 5 pins over slew (2.593 ns against 2.507), 2 SRAM data outputs over capacitance (65.98 fF against 64) | run f4b |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes (the flow's clock-net step after the tree) | run f4b |
+| routing | clean | 0 router violations, but sign-off's check finds 19,127 minimum-area faults and 5 Metal2 spacing faults: the ECO extracted in the router's session, which drops the router's patches (fixed in commit 3483f9e, not yet rerun) | run f4b |
+| antennas | clean | passes | run f4b |
+| LVS | clean | passes (SRAMs as black boxes) | run f4b |
+| DRC | clean, no waiver | 104,486 minimum-area faults (M2.d, M3.d, M4.d) from the same dropped patches, and 3 Metal2 spacing faults (M2.b); every other rule clean | run f4b |
+| static IR drop | 3% per rail | passes | run f4b |
+| power at the typical corner, workload activity | recorded | 90.8 mW | run f4b, runs/signoff.csv |
+| equivalence with the synthesized netlist | equal | passes | run f4b |
+| equivalence with the RTL | equal | failed: 95 reciprocal registers differ through 38 RTL register bits that synthesis removed; listed under [[retimed]] since | run f4b |
+| scan shift through every chain | 8 chains | 8 chains of 1,084 to 1,085 flops pass | scripts/scan_shift.sh on the routed database of run f4b |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist of run f4b |
+| keep-out, pins, macros, region | floorplan plan | floorplan check passes, region 36.4% of the core | run f4b, `make checks` |
 
 ## RTL freeze
 
@@ -66,39 +73,40 @@ reason from a report, a review or a failing test, and coverage is part of CI.
 
 ## Open items
 
-- Timing is not closed. The frozen RTL reads -0.228 ns after placement, repair
-  and legalization (run f4), inside the aim of -0.41 ns; run f3r met setup
-  after the tree and read -0.34 ns at global routing. The routed design of run f1
-  misses by 3.51 ns at sign-off, because f1 skipped the repair after global
-  routing, which the flow now makes. Clock gates sit up to 1.9 ns early in the
-  tree (design review IF-3).
-- No whole run has been made at the frozen RTL and the current flow: run f3
-  lost its placement in legalization after a repair on the unlegalized
-  placement, and run f3r, which repeated placement with the repair after
-  legalization, stopped after global routing. The next `make signoff` is the
-  first whole run of the frozen design.
-- Electrical limits: slew and capacitance on long nets, the SRAM address pins
-  and one gated clock branch with fanout 16.
-- The design is 2.4 times the planned cell count at N = 6 (77,839 logic cells
+- Setup is not closed. Run f4b signs off at -2.08 ns at the slow corner (353
+  endpoints). The worst paths end on clock-gate enables, whose gates sit early
+  in the tree (design review IF-3), and on two nets where the ECO's fanout
+  repair placed sg13g2_buf_1. A second ECO without that cell, on f4b's routed
+  database, read -0.074 ns on the flow's extraction; sign-off's reads about
+  0.5 ns worse at the slow corner. The next whole run carries the ECO of commit
+  3483f9e; the clock gates need a tree built to a latency target at the gates.
+- Routing and DRC: f4b's database lost the router's patches in the ECO's
+  extraction (104,486 minimum-area faults in DRC); the extraction now runs in a
+  process of its own, not yet rerun. 3 Metal2 spacing faults are unexplained.
+- Comparison with the RTL: 3 reciprocal register bits that synthesis removes
+  leave 95 registers unproved, and sign-off's random cycles never run the
+  reciprocal, so they must be kept through synthesis.
+- Electrical limits at the slow corner: 5 pins over slew by up to 0.09 ns and
+  2 SRAM data outputs over capacitance by 2 fF.
+- The design is 2.4 times the planned cell count at N = 6 (77,580 logic cells
   against about 32,000), although sign-off's own size check passes. Each MAC
-  unit takes about 249,000 um2 of the 1.38 mm2 of cells.
+  unit takes about 249,000 um2 of the 1.37 mm2 of cells.
 - The locked interval goals are stated for 8 taps; at N = 6 the bench's
   figures meet them trivially, and the 8-tap figures come from the project
   script, which signoff does not read.
 - The update at N = 6 takes 95 of its 96 cycles.
 - Uplink samples must be at least 4 cycles apart (integration notes), and read
   port R0 serves no operation (design review IF-1 and IF-2).
+- Metal5 straps run only over the SRAMs (signoff/pending, power_grid_metal5).
 - `signoff/pending` lists every known miss with its figure.
 
 ## Figures
 
-Bench, coverage and mutant figures come from `signoff run` on the commits
-named in the table. Sign-off and routed figures come from run f1, a clean
-checkout of commit 14e3e1a with two later hooks pulled in before their steps
-(runs/f1_first_signoff.rst); the placed figures of run f2 from a clean
-checkout of commit 6f5dc9a. runs/signoff.csv holds sign-off's figures of run
-f1, written by `signoff run --record --only timing,layout` on f1's database
-after its whole run.
+Bench, coverage and mutant figures from commit 5d0195c come from `signoff run`
+on that commit; sign-off, routed and placed figures come from runs f4 and f4b,
+clean checkouts of commit 54c77ba with the later flow commits named in
+runs/f4_signoff.rst pulled in before their stages. runs/signoff.csv holds
+sign-off's figures of run f4b, written by its `signoff run --record`.
 
 ## Building and testing
 
@@ -109,7 +117,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content |
+| `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views (`make views`: GDS, netlist, SDC, SPEF, LEF and a Liberty view a corner), the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
