@@ -259,4 +259,8 @@ was written. They were not part of a review of the plan.
      - serious
      - None yet. Gates cloned next to their registers, or a tree built to a
        latency target at the gates, would recover it.
-     - clock tree of run s3c (runs/s3/clock_latency.txt)
+     - clock tree of run s3c (runs/s3/clock_latency.txt); in run f4b the
+       worst setup paths at sign-off end on the enables of the gates in
+       ``u_vectors``, ``u_tap_window`` and ``u_in_ul`` (-2.08 ns at the slow
+       corner; one gate's clock pin at 1.95 ns against its launch register at
+       3.09 ns on the flow's extraction), runs/f4_signoff.rst
