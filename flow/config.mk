@@ -54,6 +54,9 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# parasitics of every stage from placement on, per corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
 
@@ -92,7 +95,7 @@ export MAX_ROUTING_LAYER = Metal5
 # the last misses after detailed routing are repaired on the extracted database (eco.tcl), with the margins of
 # the earlier repairs, which the route stage's session does not keep
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
-export PIMC_SETUP_MARGIN = 0
+export PIMC_SETUP_MARGIN = 0.05
 export PIMC_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # finishing

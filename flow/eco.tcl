@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 # session, wrote the database after it, and sign-off's routing check then found 19,127 minimum-area faults on Metal2
 # to Metal4. The extraction therefore runs in a process of its own on a copy of the database, and only its SPEF is
 # read here.
+source [file join [file dirname [info script]] read_spef.tcl]
+
 proc pimc_eco_extract {name} {
   set base $::env(RESULTS_DIR)/$name
   write_db $base.odb
@@ -24,7 +26,7 @@ proc pimc_eco_extract {name} {
   puts $script "write_spef $base.spef"
   close $script
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit $base.tcl >$base.log 2>@1
-  read_spef $base.spef
+  pimc_read_spef $base.spef
   file delete $base.odb $base.spef $base.tcl $base.log
 }
 

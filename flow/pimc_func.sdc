@@ -14,6 +14,13 @@ if {![info exists ::env(PIMC_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow repairs data slew to 1.2 ns at every corner, well inside the library's limits. On run f4b's worst routed
+# paths, single-strength cells drove 0.1 pF at 1.5 to 2.6 ns of slow-corner slew, up to 1.7 ns a stage. Sign-off
+# reads this file without the variable and holds the library's limits.
+if {[info exists ::env(PIMC_SCAN_EN_FREE)]} {
+  set_max_transition 1.2 [current_design]
+}
+
 # port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -7,8 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PIMC_SDC)
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/6_final.spef
+source [file join [file dirname [info script]] read_spef.tcl]
 if {[file exists $spef]} {
-  read_spef $spef
+  pimc_read_spef $spef
 } else {
   puts "parasitics: no 6_final.spef, estimated from the global route"
   estimate_parasitics -global_routing
