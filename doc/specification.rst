@@ -470,8 +470,29 @@ the core. The vector registers and the sequencer are placed beside it. The
 basis generator lies between the two pairs of SRAMs, and the tap windows
 between the basis SRAMs and the region.
 
-Signals route on Metal2 to Metal5. The power grid uses Metal1 rails, Metal5
-straps and TopMetal1 straps, and static IR drop stays within 3% on each rail.
+Signals route on Metal2 to Metal5. Static IR drop must stay within 3% of the
+supply on each rail.
+
+Power grid
+----------
+
+The block is fed through its TopMetal1 straps, which are also its supply pins.
+The straps are 4.0 um wide at a pitch of 75.6 um and run north to south across
+the whole core, so no cell sits more than 37.8 um of Metal1 rail from a strap.
+The Metal1 rails follow every row and are joined to each strap they cross by a
+via stack. The SRAMs have their supply pins on Metal4, which Metal5 straps
+(2.2 um wide at a pitch of 15.12 um) cross over each macro and join to
+TopMetal1. Metal5 carries no straps over the logic and is left to signal
+routing.
+
+The grid is sized by the rail current. At the workload the block draws
+90.8 mW, that is 76 mA at 1.20 V, spread over 1.37 mm^2 of cells, so one strap
+feeds about 2.7 mA and one rail segment between two straps well under 0.1 mA.
+The drop is therefore set by the Metal1 rails over their 37.8 um half-pitch
+and stays far below the limit. Sign-off's static analysis of run f4b, with
+ideal supplies on the 28 TopMetal1 pin shapes of each rail, reads 0.079% on
+VSS and 0.066% on VDD, so more than 2.9% of the budget is left to the chip's
+grid. Full-core Metal5 straps would add nothing that the limit needs.
 
 Test vectors
 ------------

@@ -99,3 +99,27 @@ foreach inst $members {
   $group addInst $inst
 }
 puts [format "fence: %d cells, %.0f um2, %.1f%% of the core" [llength $members] [expr {$member_area / $dbu / $dbu}] [expr {100 * $share}]]
+
+# A buffer beside every SRAM data output. The macro's outputs are limited to 64 fF at the slow corner, and run f4b's
+# repairs left two of them at 66 fF on routed nets. The buffers are kept out of later timing repair, which could
+# otherwise remove them.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    # explicit names: without them insert_buffer crashes in this OpenROAD build
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name sram_out_buffer_$sram_buffers -net_name sram_out_$sram_buffers
+    set_dont_touch [get_cells sram_out_buffer_$sram_buffers]
+    incr sram_buffers
+  }
+}
+puts "SRAM output buffers: $sram_buffers"

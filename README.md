@@ -95,7 +95,6 @@ reason from a report, a review or a failing test, and coverage is part of CI.
 - The update at N = 6 takes 95 of its 96 cycles.
 - Uplink samples must be at least 4 cycles apart (integration notes), and read
   port R0 serves no operation (design review IF-1 and IF-2).
-- Metal5 straps run only over the SRAMs (signoff/pending, power_grid_metal5).
 - `signoff/pending` lists every known miss with its figure.
 
 ## Figures
