@@ -119,6 +119,23 @@ routed database a second ECO, run outside the make flow with the change of
 commit 3483f9e that keeps sg13g2_buf_1 out of the ECO's repairs, reached +0.002 ns on its own
 estimate; its routed figure is in the record.
 
+The units of f4's placed database are coloured in runs/f4/placed_units.png,
+with the worst five setup paths in runs/f4/placed_units_paths.txt. A standard
+cell takes its unit by name, else by connection. Flattening in synthesis left
+33,281 combinational cells without a module path (``_123456_``), and the
+resizer added 7,289 buffers without one. Each of these takes the unit of the
+named cells it is connected to, found by a search over the nets from every
+named cell at once. A cell reached from several units in the same step goes to
+the unit with the most connections to it. Clock nets and nets of more than 32
+pins are not followed. Every cell was reached, and the placed database has no
+clock tree yet, so the legend's rows for the clock tree and for repair buffers
+with no unit are empty. The picture was made from the top of the checkout, with
+the database named by its absolute path, by ``openroad -python -threads 2 -exit
+scripts/layout_picture.py
+odb_file=/var/cache/pimc-f4/build/flow/results/ihp-sg13g2/pimc/base/3_place.odb
+png_file=runs/f4/placed_units.png sdc_file=flow/pimc_func.sdc paths=5
+paths_file=runs/f4/placed_units_paths.txt``.
+
 runs/signoff.csv is written by ``signoff run --record``. Its figures are those
 of run f1, from ``--only timing,layout`` on f1's database after the whole run,
 since the whole run itself was made without ``--record``.
