@@ -32,7 +32,20 @@ f4b  b2d8fa1  global routing        0.000      0.0        +0.050     0          
 f4b  ae188a9  routed, extracted     -1.400     -65.4      +0.023     0             0          1,372,884  before the ECO
 f4b  ae188a9  routed, ECO           -1.538     -10.6      +0.041     0             0          1,372,884  after the ECO, flow's RCX
 f4b  ae188a9  sign-off              -2.081     -63.4      passes     0             .          1,372,884  SIGNOFF FAIL
+f5   a8f951c  placement, repaired   -0.393     -42.3      not read   .             .          1,372,884  corrected parasitics
+f5   a8f951c  clock tree, repaired  -10.719    -15,028    +0.050     .             .          1,372,884  legalization in the fence
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
+
+Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
+flow's parasitics correlated with sign-off's (runs/f4b/correlation.rst): each
+corner's layer capacitance raised by 1.21 times sign-off's corner scale, and a
+data slew limit of 1.2 ns for repair. Its placement read -0.393 ns after
+repair on the corrected, pessimistic estimate. The legalization after that
+repair, still held to the engine fence, moved cells 71.6 um on average and
+raised the wire length by 207% (flow log 3_5_place_dp: total displacement
+7,224,422 um, legalized HPWL 14,999,652 um against 4,888,815 um), and the tree
+stage then started its repair at -28.8 ns. The run was stopped in global
+routing. Since commit f971309 the fence is lifted before that legalization.
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
