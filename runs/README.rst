@@ -34,6 +34,7 @@ f4b  ae188a9  routed, ECO           -1.538     -10.6      +0.041     0          
 f4b  ae188a9  sign-off              -2.081     -63.4      passes     0             .          1,372,884  SIGNOFF FAIL
 f5   a8f951c  placement, repaired   -0.393     -42.3      not read   .             .          1,372,884  corrected parasitics
 f5   a8f951c  clock tree, repaired  -10.719    -15,028    +0.050     .             .          1,372,884  legalization in the fence
+cg1  aa2075d  clock tree            -0.438     -56.1      not read   .             .          1,372,884  gates cloned, runs/cg1.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
