@@ -118,7 +118,12 @@ foreach inst [$block getInsts] {
     # explicit names: without them insert_buffer crashes in this OpenROAD build
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location $location \
       -buffer_name sram_out_buffer_$sram_buffers -net_name sram_out_$sram_buffers
-    [$block findInst sram_out_buffer_$sram_buffers] setDoNotTouch 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        [$load getInst] setDoNotTouch 1
+        puts "SRAM output buffer [[$load getInst] getName] on [[$iterm getNet] getName]"
+      }
+    }
     incr sram_buffers
   }
 }
