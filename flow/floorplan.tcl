@@ -29,14 +29,17 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# rows stop at the keep-out, so that neither cells nor rails enter it
+# Rows stop 1 um short of the keep-out, so that neither cells nor rails enter it. Cells' NWell and pSD overhang their
+# outline by 0.24 um, and in run f4b's GDS 108 of them reached 0.048 um into the keep-out from rows that ended at it.
+set row_limit_x [expr {$keepout_x - round(1.0 * $dbu)}]
+set row_limit_y [expr {$keepout_y - round(1.0 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
+  if {[$box yMax] <= $row_limit_y || [$box xMax] <= $row_limit_x} {
     continue
   }
   set site [$row getSite]
-  set sites [expr {($keepout_x - [$box xMin]) / [$site getWidth]}]
+  set sites [expr {($row_limit_x - [$box xMin]) / [$site getWidth]}]
   lassign [$row getOrigin] x y
   set name [$row getName]
   set orient [$row getOrient]
