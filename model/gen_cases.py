@@ -356,6 +356,8 @@ def phases(taps=TAPS):
     case.sample(11)
     case.setup(delay0=3, delay1=17, delay_b=8)
     case.path_delay = 0
+    # one sample between the setup and the run packet, whose carrier words can meet uplink sample 0
+    case.sample(1)
     case.ctrl(k=8)
     case.sample(800)
     case.read_results()

@@ -86,6 +86,7 @@ module pimc #(
   logic [34:0] ul_head_word;
   logic        ul_head_ready;
   logic        ul_head_side;
+  logic        ul_hold;
 
   pimc_axis_in #(
     .WIDTH(35),
@@ -97,6 +98,7 @@ module pimc #(
     .s_tdata({s_axis_ul_tlast, s_axis_ul_tuser, s_axis_ul_tdata}),
     .s_tvalid(s_axis_ul_tvalid),
     .s_tready(s_axis_ul_tready),
+    .hold(ul_hold),
     .arrive(ul_arrive),
     .arrive_data(ul_arrive_word),
     .arrive_side(1'b0),
@@ -141,6 +143,7 @@ module pimc #(
     .s_tdata(s_axis_tx0_tdata),
     .s_tvalid(s_axis_tx0_tvalid),
     .s_tready(s_axis_tx0_tready),
+    .hold(1'b0),
     .arrive(),
     .arrive_data(),
     .arrive_side(carrier_tag),
@@ -160,6 +163,7 @@ module pimc #(
     .s_tdata(s_axis_tx1_tdata),
     .s_tvalid(s_axis_tx1_tvalid),
     .s_tready(s_axis_tx1_tready),
+    .hold(1'b0),
     .arrive(),
     .arrive_data(),
     .arrive_side(carrier_tag),
@@ -233,6 +237,44 @@ module pimc #(
           since_start <= since_start + 4'd1;
         end
       end
+    end
+  end
+
+  // uplink pacing
+  // TREADY is registered, so the word on the port in its transfer cycle is decoded here
+  // (port_hold). These are the only uplink inputs that meet logic before a register.
+  logic [2:0] sample_age;
+  logic       sample_near;
+  logic       config_open;
+  logic       ul_arrive_config;
+  logic       pass_recent;
+  logic       pass_owed;
+  logic       port_hold;
+
+  assign ul_arrive_config = ul_arrive & ul_arrive_word[32];
+  assign sample_near = sample_age < 3'd6;
+  assign pass_owed = carrier_tag != ul_popped + 4'(pass_start);
+  assign port_hold = s_axis_ul_tvalid & s_axis_ul_tready & (~s_axis_ul_tuser[0] | sample_near);
+  assign ul_hold = port_hold | pass_owed | pass_start | pass_recent
+                   | (sample_near & (config_open | ul_arrive_config));
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      sample_age <= 3'd7;
+      config_open <= 1'b0;
+      pass_recent <= 1'b0;
+    end else begin
+      if (ul_arrive_sample) begin
+        sample_age <= 3'd1;
+      end else if (sample_age != 3'd7) begin
+        sample_age <= sample_age + 3'd1;
+      end
+      if (ul_arrive_sample) begin
+        config_open <= 1'b0;
+      end else if (ul_arrive_config) begin
+        config_open <= 1'b1;
+      end
+      pass_recent <= pass_start;
     end
   end
 

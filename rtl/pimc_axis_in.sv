@@ -9,6 +9,7 @@ module pimc_axis_in #(
   input  logic [WIDTH-1:0] s_tdata,
   input  logic             s_tvalid,
   output logic             s_tready,
+  input  logic             hold,
 
   output logic             arrive,
   output logic [WIDTH-1:0] arrive_data,
@@ -113,7 +114,7 @@ module pimc_axis_in #(
         capture_used <= 1'b1;
       end
       skid_valid <= skid_valid_next;
-      s_tready <= ~skid_valid_next;
+      s_tready <= ~skid_valid_next & ~hold;
     end
   end
 
