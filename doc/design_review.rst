@@ -232,16 +232,22 @@ was written. They were not part of a review of the plan.
      - Fix
      - Covered by
    * - IF-1
-     - Uplink samples 2 or 3 cycles apart. The carriers' TREADY stays low
-       until the pass of the uplink sample ahead has started, so a carrier
-       word offered in time transfers 8 or 9 cycles after its uplink sample,
-       outside the carrier window.
+     - Uplink samples 1, 2 or 3 cycles apart, or 7 then 4, or 4, 4, 4. Before
+       the first pass with ``run`` high, a carrier word waits until the pass
+       of every uplink sample ahead of it has started, and passes start
+       8 cycles apart, so a carrier word offered in time transfers 8 to
+       10 cycles after its uplink sample, outside the carrier window.
      - serious
-     - None in the RTL. The integration notes require at least 4 cycles
-       between uplink samples.
-     - workload with random backpressure, in bursts 4 cycles apart. A run
-       with bursts 2 cycles apart fails its carrier-window check and is not
-       in the bench.
+     - The uplink port holds TREADY low after a sample word until 3 cycles
+       after that sample's pass starts, so no pass starts more than 5 cycles
+       after its transfer. A source at a spacing of 8, or 9 and 7, is never
+       held.
+     - workload with random backpressure and burst plans of 1, 2, 3 and
+       4 cycles, 7 then 4, and 4, 4, 4 at random carrier phases, with
+       ``run`` low and across the run start. restart at random spacing with
+       the same plans drawn at random. Every run checks the carrier window,
+       TREADY low for 3 cycles after each sample word, and no stall of a
+       sample at the spacings of 8 and 9 and 7.
    * - IF-2
      - Read port R0 feeds only the file operand of ``u_mac0``, which only pi
        operations select, and the sequencer issues those to ``u_mac1`` alone.
@@ -264,3 +270,20 @@ was written. They were not part of a review of the plan.
        ``u_vectors``, ``u_tap_window`` and ``u_in_ul`` (-2.08 ns at the slow
        corner; one gate's clock pin at 1.95 ns against its launch register at
        3.09 ns on the flow's extraction), runs/f4_signoff.rst
+   * - IF-4
+     - At carrier phase 7 and uplink spacing 9 then 7, a carrier word of the
+       sample ahead of the run packet transfers in the same cycle as uplink
+       sample 0 and becomes carrier sample 0, one sample early against the
+       model.
+     - serious
+     - After a configuration word, uplink TREADY stays low until 8 cycles
+       after the previous sample word. Both pacing rules need the port's
+       TVALID and TUSER[0] in their transfer cycle, so a short gate path now
+       stands between those inputs and the TREADY register, against the rule
+       that every input meets a register first. The uplink's budget after its
+       3.7 ns input delay is 4.19 ns for that path.
+     - phases, with a sample between the setup and the run packet and the
+       odd replays at spacing 9 then 7 (carrier 0 at phase 7 in replay 7).
+       Every run checks that no uplink word transfers within 7 cycles of a
+       sample with a configuration word between. The port paths are not yet
+       timed after placement.

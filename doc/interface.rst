@@ -38,7 +38,10 @@ Port                      Dir   Width  Function
 ========================= ===== ====== =====================================================
 
 Every input is captured in a register with no logic ahead of it, and every
-output leaves a register.
+output leaves a register. The one exception is the uplink pacing below. Because
+``s_axis_ul_tready`` is registered, ``s_axis_ul_tvalid`` and
+``s_axis_ul_tuser[0]`` also pass through a short gate path into the TREADY
+register.
 
 Streams
 -------
@@ -49,14 +52,35 @@ int * 2^-15.
 
 Carrier inputs
     One word a slot. Carrier sample k must transfer between 0 and 7 cycles
-    after uplink sample word k. Carrier words are accepted and dropped while
-    ``CTRL.run`` is low and before uplink sample 0.
+    after uplink sample word k, counted from the transfer of the uplink word,
+    not from the cycle in which it was first offered. Carrier words are
+    accepted and dropped while ``CTRL.run`` is low and before uplink sample 0.
 
 Uplink input
     Sample words (TUSER[0] = 0) must not come faster than one in each slot of
-    8 cycles on average, and the block holds TREADY low when its skid register
-    is full. Configuration words (TUSER[0] = 1) are accepted back to back.
+    8 cycles on average. Within that average the source may offer them at any
+    spacing, and the block paces them with TREADY by the rules below. A source
+    at a spacing of 8, or of 9 and 7 in turn, with no configuration word
+    between two samples, is never held.
     TUSER[1] on a sample word and TLAST on any word are ignored.
+
+    ============================== ===============================================
+    Event                          TREADY
+    ============================== ===============================================
+    sample word transfers          low in the next 3 cycles, and then until
+                                   3 cycles after the sample's filter pass starts
+    configuration word transfers   low until 8 cycles after the previous sample
+    less than 7 cycles after a     word transferred
+    sample word
+    skid register full             low until a word leaves
+    ============================== ===============================================
+
+    Filter passes start at least 8 cycles apart, so a sample word waits at most
+    5 cycles for its pass, and two sample words transfer at least 4 cycles
+    apart. Configuration words are otherwise accepted back to back. A second
+    configuration word in the same slot waits for the eighth cycle after the
+    sample, so a source that keeps its samples on time can place one
+    configuration word between two of them, and more where it leaves a gap.
 
 Output
     One cancelled sample word (TUSER = 0, TLAST = 0) for every uplink sample

@@ -88,6 +88,16 @@ each carrier is its first transfer at or after the transfer of uplink sample 0,
 so carrier sample k belongs with uplink sample k. Carrier samples that transfer
 while ``run`` is low, or before uplink sample 0, are accepted and dropped.
 
+The uplink port makes this pairing unambiguous. After a configuration word,
+uplink TREADY stays low until 8 cycles after the previous sample word, so
+uplink sample 0 transfers at least 8 cycles after the sample ahead of the
+packet. Every carrier word of that earlier sample transfers within 7 cycles of
+it, and therefore before uplink sample 0, and is dropped. A carrier word that
+shares a cycle with uplink sample 0 is carrier sample 0. The uplink port also
+holds each sample word until its filter pass is at most 5 cycles away, which
+keeps the carriers' own TREADY high through their window. The pacing rules are
+given with the uplink stream in the Nonthaburi-PIMC interface description.
+
 Basis generator
 ---------------
 
@@ -516,9 +526,11 @@ count.mem    8      four lines: ul words, carrier words, out words, rb words
 ============ ====== ==============================================================
 
 Every sample word of ul.mem has a carrier line, whether ``run`` is high or low.
-The testbench sends carrier k at a chosen phase of 0 to 7 cycles after uplink
-sample k. Configuration words are offered back to back, and sample words no
-faster than one per 8 cycles (spacing 8, or 9 and 7 in turn). When a case has a
+The testbench sends carrier k at a chosen phase of 0 to 7 cycles after the
+transfer of uplink sample k. Configuration words are offered back to back, and
+sample words one per 8 cycles on average: at a spacing of 8, of 9 and 7 in turn
+(7 for a sample behind a configuration word), in bursts of 1, 2, 3 or 4 cycles
+and in the sequences 7, 4 and 4, 4, 4, each followed by a long gap. When a case has a
 reset, out.mem and rb.mem hold only what follows it. A read request that
 expects a reply follows the previous one by at least four sample words. A read
 request placed directly behind another is discarded by the block, and the
@@ -533,7 +545,8 @@ readback       6    register and coefficient reads at every offset in the update
                     interval, and a request directly behind another
 modes          6    freeze, unfreeze, reinit and K changes at every offset, reinit
                     while frozen
-phases         6    a run start at D = D_MIN, replayed at carrier phases 0 to 7
+phases         6    a run start at D = D_MIN, one sample between the setup and the
+                    run packet, replayed at carrier phases 0 to 7
 restart        6    run cleared, a delay written and run set, back to back, at
                     every third offset of the interval, then eight restarts with
                     new delays, rotator steps and every basis shift, at random
