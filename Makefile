@@ -69,12 +69,18 @@ ci:
 	cat build/mutants.log
 	test "$$(cat build/mutants.rc)" = 0
 
-# hand-off views: GDS, netlist, SDC and SPEF from the last stage, LEF and one Liberty view a corner
-# Each corner's timing view is written in a session of its own, since with both corners loaded the fast view takes
-# the slow corner's clock-to-output.
+# hand-off views in build/handoff from the routed database as it stands, each read back in the tool that
+# consumes it (build/handoff-readback)
+# Each corner's timing view is written in a session of its own, since with several corners loaded the fast view
+# takes the slow corner's clock-to-output.
+HANDOFF_THREADS ?= 4
+
+.PHONY: handoff
+handoff:
+	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(RESULTS) build/handoff build/handoff-readback
+
 views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(MAKE) --no-print-directory handoff
 
 # the project's own checks and measures on the routed design; every one runs, and any failure fails the target
 FINAL := $(RESULTS)/6_final.odb

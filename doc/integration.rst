@@ -1,111 +1,417 @@
 Nonthaburi-PIMC integration notes
 =================================
 
-The front-end chip carries one Nonthaburi-PIMC for each receive antenna. Each
-instance takes the two transmit carriers from the upconverter, the uplink of
-its antenna from the downconverter, and sends the cancelled uplink to the
-fronthaul framer. The block is delivered as a hardened macro with GDS, LEF,
-Liberty, the signed-off netlist, SPEF and the SDC of both modes.
+Nonthaburi-PIMC cancels the passive intermodulation that two transmit carriers
+leave in the uplink of one receive antenna, and the front-end chip carries one
+instance for each receive antenna. An instance takes the two carrier streams
+from the upconverter and the uplink of its antenna from the downconverter, and
+sends the cancelled uplink to the fronthaul framer. It is a hard macro in IHP
+SG13G2. ``make handoff`` writes its views: GDS, LEF, the netlist, Liberty and
+SPEF views for each corner, and the SDC of the two modes (``func`` and
+``shift``).
 
-Placement and keep-out
-----------------------
+The figures below come from run f4b, the first whole run of the frozen RTL (run
+record *Whole run of the frozen RTL*). That run is not signed off. Setup misses
+by 2.08 ns at the slow corner on paths inside the block, and its GDS still has
+minimum-area DRC faults. Run f4b was also made before the uplink pacing moved
+into the block (see `Streams`_), so its views do not contain that change yet.
 
-The outline is a rectangle of about 1.3 to 1 with the long side horizontal.
-Its north-east corner, 30% of the width by 25% of the height, is a keep-out for
-the PLL and its guard ring. The block has no cells, straps, pins or routing on
-any layer there, and the chip may use the whole corner.
+Outline and pins
+----------------
 
-============================== ====================================================
-Edge                           Pins
-============================== ====================================================
-north                          carrier 0 and carrier 1 streams
-west                           uplink input and cancelled output streams
-east, below the keep-out       ``clk``, ``rst_n``
-south, west of the basis SRAMs ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-============================== ====================================================
+The outline is 2,084.16 x 1,606.50 um. Coordinates are given in R0 from the
+south-west corner of the outline, and the core is inset by 10.08 um on the east
+and west sides and by 11.34 um on the north and south sides. Signals are routed
+on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
+Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
+and south edges are on Metal2, and those on the east and west edges are on
+Metal3. The positions are pin centres taken from the LEF of run f4b.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 6 20 13 13
 
-The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. Its supply pins are the TopMetal1 straps for power and ground, and the
-chip connects to them from TopMetal2, which the block leaves free everywhere.
-Static IR drop inside the block stays within 3% on each rail, so the chip grid
-must stay within what its own share of the budget allows above the block.
+   * - Edge
+     - Port
+     - Dir
+     - Position (um)
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - north
+     - ``s_axis_tx0_tdata[31:0]``, ``s_axis_tx0_tvalid``
+     - in
+     - x 427.7 to 526.6
+     - 2.9
+     - 10.0
+   * - north
+     - ``s_axis_tx0_tready``
+     - out
+     - x 427.7 to 526.6
+     - 4.4
+     - 10.0
+   * - north
+     - ``s_axis_tx1_tdata[31:0]``, ``s_axis_tx1_tvalid``
+     - in
+     - x 427.7 to 526.6
+     - 2.9
+     - 10.0
+   * - north
+     - ``s_axis_tx1_tready``
+     - out
+     - x 427.7 to 526.6
+     - 4.4
+     - 10.0
+   * - west
+     - ``s_axis_ul_tdata[31:0]``, ``s_axis_ul_tuser[1:0]``,
+       ``s_axis_ul_tvalid``
+     - in
+     - y 439.7 to 627.9
+     - 3.7
+     - 10.0
+   * - west
+     - ``s_axis_ul_tlast``
+     - in
+     - y 1,383.1
+     - 3.7
+     - 10.0
+   * - west
+     - ``s_axis_ul_tready``
+     - out
+     - y 439.7 to 627.9
+     - 4.4
+     - 10.0
+   * - west
+     - ``m_axis_out_tdata[31:0]``, ``m_axis_out_tuser[1:0]``,
+       ``m_axis_out_tlast``, ``m_axis_out_tvalid``
+     - out
+     - y 439.7 to 627.9
+     - 4.4
+     - 10.0
+   * - west
+     - ``m_axis_out_tready``
+     - in
+     - y 439.7 to 627.9
+     - 3.7
+     - 10.0
+   * - east
+     - ``clk``
+     - in
+     - y 17.2
+     - period 8.138
+     - period 40.0
+   * - east
+     - ``rst_n``
+     - in
+     - y 60.9
+     - asynchronous
+     - held high
+   * - south
+     - ``scan_en``
+     - in
+     - x 149.3
+     - held low
+     - held high
+   * - south
+     - ``scan_in[7:0]``
+     - in
+     - x 150.2 to 163.7
+     - 2.9
+     - 10.0
+   * - south
+     - ``scan_out[7:0]``
+     - out
+     - x 151.2 to 164.6
+     - 4.4
+     - 10.0
+
+An input budget is the latest arrival of the data at the pin. An output budget
+is the time that the chip's path from the pin to its capturing register may
+take, setup included. Both count from the mean clock arrival at the block's
+port registers (see `Clock`_). The minimum input and output delays are all
+0 ns. The budgets assume that an ``sg13g2_buf_4`` drives each input and that
+each output carries 20 fF. No path runs from an input pin to an output pin.
+
+``rst_n`` reaches only the reset synchronizer, and its path there is bounded to
+one period with no hold check. ``scan_en`` is held low in ``func`` and high in
+``shift``, so neither mode times a change of it (see `Scan`_).
+``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
+tied low. The VDD and VSS pins are described under `Power`_.
+
+At the sign-off of run f4b all port paths meet their budgets at the slow and at
+the fast corner. The least setup margin is 0.36 ns, from ``m_axis_out_tready``
+at the slow corner, and the least hold margin is 0.065 ns, from ``scan_in`` at
+the fast corner.
 
 Clock
 -----
 
-``clk`` is the 122.88 MHz output of the chip's sample-clock PLL (4 x 30.72 MHz).
-It is the only clock, and the scan shift runs through the same port at 25 MHz.
-The upconverter, the downconverter and the framer must run from the same clock,
-because the streams have no clock-domain crossing inside the block.
+``clk`` is the 122.88 MHz sample clock from the chip's PLL. It is the only clock
+of the block, and scan shift runs through the same pin at 25 MHz. No stream
+crosses a clock domain inside the block, so the upconverter, the downconverter
+and the framer must be clocked from the same clock.
 
-===================== ========== ============================================
-Port                  Budget     Condition
-===================== ========== ============================================
-carrier inputs        2.9 ns     input delay after ``clk``
-uplink inputs         3.7 ns     input delay after ``clk``
-``m_axis_out_tready`` 3.7 ns     input delay after ``clk``
-outputs               4.4 ns     output delay before the next ``clk`` edge
-===================== ========== ============================================
+================================================ ================ ================ =====================
+Figure                                           slow             fast             Source, run f4b
+                                                 (1.08 V, 125 C)  (1.32 V, -40 C)
+================================================ ================ ================ =====================
+insertion delay over every register and SRAM     2.62 to 3.64 ns  1.21 to 1.69 ns  ``make checks``
+mean arrival at the 159 port registers           3.08 ns          1.37 ns          sign-off
+largest offset of a port register from the mean  0.20 ns          0.14 ns          sign-off
+================================================ ================ ================ =====================
 
-Every input enters a register and every output leaves one, so the chip sees no
-combinational path through the block.
+The port budgets count from the mean arrival at the port registers, not from
+the ``clk`` pin. The chip must therefore balance its clock tree so that the
+registers of the upconverter, the downconverter and the framer that face the
+block are clocked at that mean arrival, at the slow and at the fast corner
+alike. Any difference between the two comes out of the port budgets. Note that
+the mean arrival changes by 1.71 ns between the corners, so the chip's clock
+path to those registers must track it.
+
+The Liberty views refer their port timing to the ``clk`` pin, so their input
+hold times contain the insertion delay. A chip tree that does not account for
+that delay reports hold violations on the inputs.
 
 Reset
 -----
 
-``rst_n`` is active low and is asserted asynchronously. The block releases it
-through its own two-flop synchronizer. The chip must hold it low for at least
-2 cycles of ``clk`` with the clock running. Every TREADY is low from the
-assertion until the first cycle after the synchronized release. Reset leaves
-``CTRL.run`` low, and the block then passes the uplink through unchanged until
-it is configured.
+``rst_n`` is active low and is asserted asynchronously. It clears the two flops
+of the reset synchronizer ``u_reset_sync``, which release the rest of the block
+on the second rising edge of ``clk`` after ``rst_n`` rises, so the chip need not
+synchronize the release. ``rst_n`` must be held low for at least 2 cycles of
+``clk`` with the clock running (*Nonthaburi-PIMC specification*, section
+*Reset*). The synchronizer is not in the scan chains, and ``rst_n`` must stay
+high during shift.
 
-Streams and the carrier window
-------------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
 
-All four streams carry one word in each 8-cycle slot (15.36 MSPS). Carrier
-sample k must transfer between 0 and 7 cycles after uplink sample k. A carrier
-that leads its uplink sample, or lags it by more than 7 cycles, is paired with
-the wrong uplink sample. The chip must therefore start the carriers and the
-uplink from one frame strobe and keep their paths matched to within this
-window. The least coarse delay D_MIN = 8 already covers the window.
+   * - Port
+     - While ``rst_n`` is low
+     - After the release
+   * - ``s_axis_tx0_tready``, ``s_axis_tx1_tready``, ``s_axis_ul_tready``
+     - low from the assertion, before the next clock edge
+     - high from the third rising edge of ``clk`` after ``rst_n`` rises, so
+       the first word transfers at the fourth (one edge later if ``rst_n``
+       rises close to an edge)
+   * - ``m_axis_out_tvalid``
+     - low from the assertion
+     - low until the first output word
+   * - ``m_axis_out_tuser``, ``m_axis_out_tlast``
+     - 0 from the assertion
+     - 0 until the first output word
+   * - ``m_axis_out_tdata``
+     - not reset, keeps its value (unknown after power-up)
+     - valid only with ``m_axis_out_tvalid``
+   * - ``scan_out[7:0]``
+     - last flop of each chain
+     - last flop of each chain
 
-Uplink samples may arrive unevenly, as long as the average stays at one in 8
-cycles, but two consecutive uplink samples must be at least 4 cycles apart.
-The block holds the carriers' TREADY low until the filter pass of the uplink
-sample ahead of them has started, so with a gap of 2 or 3 cycles a carrier word
-offered in time transfers 8 or 9 cycles after its uplink sample, outside the
-window above. The workload run with random backpressure sends uplink samples
-in pairs 4 cycles apart.
+A sample, reply or update in flight at the assertion is lost. After the release
+``CTRL.run`` is low, so each uplink sample word leaves on the output unchanged
+and carrier words are accepted and dropped. The parser discards configuration
+words until the next packet header.
 
-The framer should keep ``m_axis_out_tready`` high. The output has a 4-word
-FIFO. A cancelled sample that finds it full is dropped and counted in
-DROP_COUNT. A readback reply never causes a drop, because its words wait for
-two free entries.
+Streams
+-------
 
-Configuration
+All four streams are AXI4-Stream, 32 bits wide, and carry one sample word in
+each slot of 8 cycles (15.36 MSPS). The ports, the packet format and the
+register map are given in the *Nonthaburi-PIMC interface description*. The chip
+must keep the following rules, which the block does not enforce.
+
+Carrier window
+    Carrier sample k of each carrier must transfer between 0 and 7 cycles after
+    uplink sample k. A carrier word that leads its uplink sample, or lags it by
+    more than 7 cycles, is paired with the wrong uplink sample, and no flag is
+    raised. The chip should therefore start the carriers and the uplink from
+    one frame strobe and match their paths to within the window. The carriers
+    may run before ``CTRL.run`` rises, and their words are accepted and dropped
+    until uplink sample 0.
+
+Output backpressure
+    The framer should keep ``m_axis_out_tready`` high. Short stalls are absorbed
+    by the 4-word output FIFO. A cancelled sample that finds the FIFO full is
+    dropped, counted in DROP_COUNT, and raises SAMPLE_DROPPED.
+
+The block paces the uplink itself (*Nonthaburi-PIMC interface description*,
+section *Streams*, and *Nonthaburi-PIMC design review*, entries IF-1 and IF-4).
+After each uplink sample word, ``s_axis_ul_tready`` stays low until 3 cycles
+after that sample's filter pass has started, and after a configuration word
+it stays low until 8 cycles after the previous sample word. The second rule
+also places uplink sample 0 at least 8 cycles after the sample before it, so a
+late carrier word of the earlier sample cannot be taken as carrier sample 0.
+The source therefore needs no spacing or rate rule, but it must hold its word
+while ``s_axis_ul_tready`` is low. A source that sends one sample word in each
+slot (spacing 8, or 9 and 7 in turn) with no configuration word between is
+never held. Only one configuration word fits between two samples on time, and
+a second one waits until 8 cycles after the sample. A sample held this way
+moves the carrier window with it, because the window counts from the uplink
+transfer. Where the carriers keep their own timing, the chip must therefore
+put configuration words only between samples 8 or more cycles apart. The
+testbench paces the carriers from the uplink transfer and does not test
+carriers that keep their own timing.
+
+Configuration packets ride the uplink and are marked by TUSER, so the chip
+must merge its control packets into the uplink stream between sample words.
+Readback replies leave on the output between the cancelled samples, marked by
+TUSER bit 0, and must be taken out of the stream ahead of the framer. The
+run-locked registers (0x08 to 0x0F) are written while ``CTRL.run`` is low, and
+CTRL is then written with ``run`` set and the forgetting factor K.
+
+A cancelled sample leaves at most 16 cycles after its uplink sample word
+transfers, when the output is not held (*Nonthaburi-PIMC specification*,
+section *Latency*). The workload measured 14 cycles at the sign-off of run
+f4b.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. Its supply pins
+are the vertical TopMetal1 straps of its grid. The chip connects to them from
+TopMetal2 through TopVia2 and should cross every strap.
+
+========== ================================= ========== ========================
+Layer      Use                               Width (um) Pitch (um)
+========== ================================= ========== ========================
+Metal1     rails along the standard-cell     0.44       one cell row
+           rows
+Metal5     straps over the four SRAMs only   2.2        15.12
+TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
+                                                        VDD and VSS 37.8 apart
+========== ================================= ========== ========================
+
+In the LEF of run f4b each rail has 28 pin shapes. VSS straps are centred at
+x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
+about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
+(x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
+segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
+1,595.8 um).
+
+====================================== ===================== =========================
+Figure                                 Value                 Source
+====================================== ===================== =========================
+power at the workload, typical corner  90.8 mW               sign-off, run f4b
+average current from VDD               75.6 mA               run f4b, 90.8 mW at 1.20 V
+static IR drop on VSS                  0.079% (0.95 mV)      sign-off, run f4b
+static IR drop on VDD                  0.066% (0.80 mV)      sign-off, run f4b
+static IR drop limit of the block      3% per rail (36 mV)   specification
+====================================== ===================== =========================
+
+The workload is the testbench's sustained run at full stream rate. Its activity
+comes from a simulation without cell delays, so glitch power is not included.
+The clock network takes 38.5 mW of the total, and two instances draw about
+151 mA.
+
+The static drops of the chip's grid and of the block add. Sign-off held all 28
+pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
+straps between the chip's vias belongs to the chip's share, as does everything
+above them. Against 3% for the whole path on each rail, run f4b leaves 2.92% on
+VSS and 2.93% on VDD (35.1 and 35.2 mV) to the chip's grid.
+
+Keep-out
+--------
+
+The north-east corner of the outline, 30% of its width by 25% of its height,
+is kept free for the PLL and its guard ring (*Nonthaburi-PIMC specification*,
+section *Floorplan*).
+
+=========== ========== ==========
+Corner      x (um)     y (um)
+=========== ========== ==========
+south-west  1,458.912  1,204.875
+north-east  2,084.160  1,606.500
+=========== ========== ==========
+
+The keep-out is 625.248 x 401.625 um. The block has no cells, rows, straps,
+pins or wires in it on any layer, and the chip may use the whole corner. The
+placement rows stop at its edges, a routing obstruction covers it on all
+routing layers, and the TopMetal1 straps below it end at y = 1,203.24 um. The
+floorplan check of ``make checks`` passes on it in run f4b.
+
+Note that the LEF written for run f4b covers the whole outline, the keep-out
+included, with obstructions on all layers up to TopMetal2. A chip router that
+reads it will neither enter the corner nor route over the block on TopMetal2,
+so the abstract must be cut back to what the block occupies before the chip is
+routed.
+
+Two instances
 -------------
 
-The block is configured through packets on the uplink input, marked by TUSER.
-The usual order is:
+The two instances are the same macro with the same views. Each has separate
+streams, reset, scan ports and configuration, and both take ``clk`` from the
+same PLL. Nothing in one instance depends on the other.
 
-1. with ``CTRL.run`` low, write the delays, rotator steps, shifts, COV_INIT and
-   COV_CEIL (addresses 0x08 to 0x0F) in one packet,
-2. write CTRL with ``run`` set and the forgetting factor K,
-3. read STATUS and the coefficients when needed.
+An instance mirrored about its vertical axis (MY) keeps its pin names, its
+timing views and its budgets. Its features move to the other side:
 
-The run-locked registers can only change with ``run`` low. Clearing and setting
-``run`` again restarts the adaptation from the initial covariance with zero
-coefficients. The packet format and the register map are given in the
-Nonthaburi-PIMC interface description.
+======================= ============================ ==============================
+Item                    R0                           MY
+======================= ============================ ==============================
+keep-out                north-east, x 1,458.9 to     north-west, x 0 to 625.2
+                        2,084.2
+uplink and output pins  west edge                    east edge, same heights
+``clk``, ``rst_n``      east edge, y 17.2 and 60.9   west edge, same heights
+carrier pins            north edge, x 427.7 to 526.6 north edge, x 1,557.6 to
+                                                     1,656.5
+scan pins               south edge, x 149.3 to 164.6 south edge, x 1,919.5 to
+                                                     1,934.9
+first VSS strap         x 23.68                      x 2,060.48
+======================= ============================ ==============================
+
+When the PLL sits between the two instances, the instance east of it is
+mirrored, so that the two keep-outs meet at the PLL and the uplink and output
+pins of both face outward. The ``clk`` and ``rst_n`` pins of the two instances
+then face each other near the south end, and a channel must be left between
+the instances for their routes. Sign-off ran on the R0 layout only, so a
+mirrored instance is checked by the chip's DRC and LVS.
 
 Scan
 ----
 
-The block has full scan with eight chains of about 1,040 flops each.
-``scan_en`` selects shift and is also the test enable of every clock gate.
-``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. ``rst_n`` must be
-held high during shift, because the reset synchronizer is not in the chains.
+Every flop of the block except the two of the reset synchronizer is a scan
+flop. The flow stitches them into eight chains after placement, and chain k
+runs from ``scan_in[k]`` to ``scan_out[k]`` without inversion. Shift runs at
+25 MHz (40 ns) through ``clk`` with ``scan_en`` and ``rst_n`` high. ``scan_en``
+is also the test enable of the clock gates, so all gated clocks run while it
+is high. A capture cycle is a functional cycle with ``scan_en`` low and is timed
+by the ``func`` mode.
+
+======= ================================== =======
+Chain   Ports                              Flops
+======= ================================== =======
+0       ``scan_in[0]`` to ``scan_out[0]``  1,084
+1       ``scan_in[1]`` to ``scan_out[1]``  1,085
+2       ``scan_in[2]`` to ``scan_out[2]``  1,085
+3       ``scan_in[3]`` to ``scan_out[3]``  1,085
+4       ``scan_in[4]`` to ``scan_out[4]``  1,084
+5       ``scan_in[5]`` to ``scan_out[5]``  1,085
+6       ``scan_in[6]`` to ``scan_out[6]``  1,085
+7       ``scan_in[7]`` to ``scan_out[7]``  1,085
+======= ================================== =======
+
+The chain lengths are those that ``make checks`` traced in run f4b, where a
+simulation of the routed netlist at 40 ns shifted through all eight chains
+without a fault. At the sign-off of run f4b the ``shift`` mode meets setup and
+hold at all three corners.
+
+Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
+``scan_en`` is not timed in either mode. The tester must therefore change
+``scan_en`` with ``clk`` stopped and let it settle before the next edge. After a
+test the block must be reset before functional use.
+
+``scan_out`` is tied low in the RTL, and the chains exist only in the netlist of
+the flow, so a chip-level RTL simulation sees no chains. The SRAMs are not in
+the chains, and their BIST ports are tied inactive inside the block, so they
+cannot be tested from the pins.
+
+Not yet measured
+----------------
+
+- power and current at the slow and fast corners, in shift and at peak, and
+  dynamic IR drop
+- the delay from ``scan_en`` to the farthest scan flop and clock gate
+- ATPG and its fault coverage (no test-protocol or chain-order file is
+  delivered with the views)
+- DRC and LVS of a mirrored instance
+- any layout with the uplink spacing enforced in ``s_axis_ul_tready``
