@@ -94,9 +94,11 @@ checks:
 	exit $$status
 
 # every stage to GDS, the whole sign-off run with its figures recorded in runs/signoff.csv, then the project's own checks
-signoff: views
-	signoff run signoff/pimc.toml --record --out build/signoff/pimc -j $(NUM_CORES); \
-	status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+# a failure of the views fails the target but does not keep sign-off from running
+signoff: finish
+	status=0; $(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/pimc.toml --record --out build/signoff/pimc -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean-flow:
 	$(ORFS) clean_all

@@ -3,19 +3,5 @@ pimc,bench_latency_cycles,14
 pimc,bench_sample_interval_cycles,8
 pimc,bench_update_cycles,95
 pimc,bench_update_interval_samples,12
-pimc,bench_workload_end_ns,197493
+pimc,bench_workload_end_ns,197542
 pimc,bench_workload_start_ns,130.2
-pimc,cell_area_um2,1.65641e+06
-pimc,core_area_um2,3.269e+06
-pimc,die_area_um2,3.3482e+06
-pimc,excepted_endpoints,260
-pimc,exceptions,7
-pimc,hold_slack_ns,0.016243
-pimc,max_delays_ns,8.138
-pimc,multicycles,3
-pimc,period_ns,8.138
-pimc,power_mw,90.7742
-pimc,setup_slack_ns,-2.0805
-pimc,synth_cells,128779
-pimc,timed_endpoints,37230
-pimc,wire_length_um,6.0796e+06
