@@ -35,6 +35,7 @@ f4b  ae188a9  sign-off              -2.081     -63.4      passes     0          
 f5   a8f951c  placement, repaired   -0.393     -42.3      not read   .             .          1,372,884  corrected parasitics
 f5   a8f951c  clock tree, repaired  -10.719    -15,028    +0.050     .             .          1,372,884  legalization in the fence
 cg1  aa2075d  clock tree            -0.438     -56.1      not read   .             .          1,372,884  gates cloned, runs/cg1.rst
+f5b  f971309  floorplan             not timed  not timed  not timed  .             .          1,372,884  stopped in the floorplan hook
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -46,7 +47,15 @@ repair, still held to the engine fence, moved cells 71.6 um on average and
 raised the wire length by 207% (flow log 3_5_place_dp: total displacement
 7,224,422 um, legalized HPWL 14,999,652 um against 4,888,815 um), and the tree
 stage then started its repair at -28.8 ns. The run was stopped in global
-routing. Since commit f971309 the fence is lifted before that legalization.
+routing. Since commit f971309 the fence is lifted before that legalization. Run f5b,
+the same checkout moved to f971309, stopped in the floorplan: the hook looked
+up the new SRAM output buffers by the names it had given them, which
+insert_buffer had made unique (fixed in af7af74, tried on run f4's synthesized
+netlist with the floorplan step alone).
+
+Other records: runs/f4b/correlation.rst (the flow's parasitics against
+sign-off's), runs/cg1.rst (clock gates cloned beside their registers) and
+runs/handoff.rst (the hand-off views of run f4b's database, read back).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
