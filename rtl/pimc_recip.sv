@@ -32,6 +32,34 @@ module pimc_recip (
     base = 27'((64'd1 << 34) - product + 2);
   endfunction
 
+  // lookup tables, built once at elaboration
+  function automatic logic [63:0][16:0] seed_table();
+    for (int t = 0; t < 64; t++) begin
+      seed_table[t] = seed(t);
+    end
+  endfunction
+
+  function automatic logic [63:0][26:0] base_table();
+    for (int t = 0; t < 64; t++) begin
+      base_table[t] = base(t);
+    end
+  endfunction
+
+  localparam logic [63:0][16:0] SEED_TABLE = seed_table();
+  localparam logic [63:0][26:0] BASE_TABLE = base_table();
+
+  function automatic logic seed_top_set();
+    seed_top_set = 1'b1;
+    for (int t = 0; t < 64; t++) begin
+      seed_top_set = seed_top_set && SEED_TABLE[t][16];
+    end
+  endfunction
+
+  // seed bit 16 is 1 for every index, so the stage 4 and 5 registers hold only bits 15:0
+  if (!seed_top_set()) begin : g_seed_check
+    $fatal(1, "pimc_recip: a seed of the table has bit 16 clear");
+  end
+
   // carry-save reduction of the first count rows to two, three rows at a time
   function automatic logic [103:0] reduce(input logic [51:0] rows_in [20], input int count_in);
     logic [51:0] rows [20];
@@ -65,7 +93,9 @@ module pimc_recip (
   endfunction
 
   // base - fraction * y0 as two rows, with the product rows inverted and the two carries in the base
-  function automatic logic [55:0] delta_rows(input logic [26:0] offset, input logic [10:0] fraction, input logic [16:0] multiplicand);
+  // Carry bits 2 and 0 are left out, because they are 1 and 0 for every input. Bit 1 of the base is set, and at
+  // most one of the inverted product rows has bit 1 clear.
+  function automatic logic [53:0] delta_rows(input logic [26:0] offset, input logic [10:0] fraction, input logic [16:0] multiplicand);
     logic [51:0]  row [20];
     logic [103:0] product;
     logic [51:0]  last [20];
@@ -82,7 +112,7 @@ module pimc_recip (
     last[1] = ~product[51:0];
     last[2] = ~product[103:52];
     result = reduce(last, 3);
-    delta_rows = {result[79:52], result[27:0]};
+    delta_rows = {result[79:55], result[53], result[27:0]};
   endfunction
 
   // y0 * 2^34 + y0 * delta + 2^33 as two rows
@@ -224,20 +254,22 @@ module pimc_recip (
   logic               r4_valid;
   logic               r4_floor;
   logic [6:0]         r4_z;
-  logic [16:0]        r4_seed;
+  logic [15:0]        r4_seed;
   logic [27:0]        r4_delta_sum;
-  logic [27:0]        r4_delta_carry;
+  logic [24:0]        r4_delta_carry_high;
+  logic               r4_delta_carry_one;
   logic               r4_clk;
   logic [16:0]        table_seed;
   logic [26:0]        table_base;
 
+  // a select chain rather than an indexed read, which synthesis maps to a ROM that absorbs r3_index
   always_comb begin
     table_seed = 17'd0;
     table_base = 27'd0;
     for (int t = 0; t < 64; t++) begin
       if (r3_index == 6'(t)) begin
-        table_seed = seed(t);
-        table_base = base(t);
+        table_seed = SEED_TABLE[t];
+        table_base = BASE_TABLE[t];
       end
     end
   end
@@ -252,15 +284,15 @@ module pimc_recip (
   always_ff @(posedge r4_clk) begin
     r4_floor <= r3_floor;
     r4_z <= r3_z;
-    r4_seed <= table_seed;
-    {r4_delta_carry, r4_delta_sum} <= delta_rows(table_base, r3_fraction, table_seed);
+    r4_seed <= table_seed[15:0];
+    {r4_delta_carry_high, r4_delta_carry_one, r4_delta_sum} <= delta_rows(table_base, r3_fraction, table_seed);
   end
 
   // stage 5: delta
   logic               r5_valid;
   logic               r5_floor;
   logic [6:0]         r5_z;
-  logic [16:0]        r5_seed;
+  logic [15:0]        r5_seed;
   logic signed [27:0] r5_delta;
   logic               r5_clk;
 
@@ -275,7 +307,7 @@ module pimc_recip (
     r5_floor <= r4_floor;
     r5_z <= r4_z;
     r5_seed <= r4_seed;
-    r5_delta <= r4_delta_sum + r4_delta_carry;
+    r5_delta <= r4_delta_sum + {r4_delta_carry_high, 1'b1, r4_delta_carry_one, 1'b0};
   end
 
   // stage 6: y0 * 2^34 + y0 * delta + 2^33 in carry-save form
@@ -296,7 +328,7 @@ module pimc_recip (
   always_ff @(posedge r6_clk) begin
     r6_floor <= r5_floor;
     r6_z <= r5_z;
-    {r6_carry, r6_sum} <= newton_rows(r5_seed, r5_delta);
+    {r6_carry, r6_sum} <= newton_rows({1'b1, r5_seed}, r5_delta);
   end
 
   // stage 7: y = R(y0 * 2^34 + y0 * delta, 34, 18), never saturates; a tie
