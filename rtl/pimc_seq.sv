@@ -115,6 +115,10 @@ module pimc_seq #(
   localparam int NF1 = (N > 8) ? N - 8 : 1;
   localparam int M = (N == 6) ? 12 : (N == 7) ? 16 : (N == 8) ? 20 : (N == 9) ? 27 : 35;
 
+  // op fields are as wide as a tap or entry index, but counters that must reach N keep four bits
+  localparam int INDEX_BITS = $clog2(N);
+  localparam int ENTRY_BITS = $clog2(N * (N + 1) / 2);
+
   localparam logic [2:0] KIND_FILTER = 3'd0;
   localparam logic [2:0] KIND_PI     = 3'd1;
   localparam logic [2:0] KIND_GAMMA  = 3'd2;
@@ -142,7 +146,8 @@ module pimc_seq #(
   localparam logic [2:0] B_RECIP     = 3'd3;
   localparam logic [2:0] B_ERROR     = 3'd4;
 
-  localparam logic [3:0] LAST = 4'(N - 1);
+  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(N - 1);
+  localparam logic [INDEX_BITS-1:0] ONE = INDEX_BITS'(1);
 
   localparam int FLAG_GAMMA_FLOOR = 0;
   localparam int FLAG_COV_SAT     = 1;
@@ -152,31 +157,38 @@ module pimc_seq #(
   localparam int FLAG_COV_INDEF   = 5;
 
   typedef struct packed {
-    logic [2:0] phase;
-    logic [3:0] i;
-    logic [3:0] j;
+    logic [2:0]            phase;
+    logic [INDEX_BITS-1:0] i;
+    logic [INDEX_BITS-1:0] j;
   } op_t;
 
   typedef struct packed {
-    logic       valid;
-    logic [2:0] kind;
-    logic       first;
-    logic       last;
-    logic       conj;
-    logic [5:0] tag;
-    logic       from_file;
-    logic [1:0] a_source;
-    logic [3:0] a_index;
-    logic [2:0] b_source;
-    logic [3:0] b_index;
-    logic [5:0] read_addr;
-    logic [5:0] addend_addr;
-    logic [3:0] addend_index;
-    logic       update;
+    logic                  valid;
+    logic [2:0]            kind;
+    logic                  first;
+    logic                  last;
+    logic                  conj;
+    logic [5:0]            tag;
+    logic                  from_file;
+    logic [1:0]            a_source;
+    logic [INDEX_BITS-1:0] a_index;
+    logic [2:0]            b_source;
+    logic [INDEX_BITS-1:0] b_index;
+    logic [ENTRY_BITS-1:0] read_addr;
+    logic [ENTRY_BITS-1:0] addend_addr;
+    logic [INDEX_BITS-1:0] addend_index;
   } issue_t;
 
+  // the part of an issue that stages 1 to 5 still need
+  typedef struct packed {
+    logic                  valid;
+    logic                  writeback;
+    logic [ENTRY_BITS-1:0] addend_addr;
+    logic [INDEX_BITS-1:0] addend_index;
+  } late_t;
+
   // row starts are summed, because a division here is miscompiled by the simulator's narrowing
-  function automatic logic [5:0] entry_index(input logic [3:0] row, input logic [3:0] col);
+  function automatic logic [ENTRY_BITS-1:0] entry_index(input logic [3:0] row, input logic [3:0] col);
     logic [3:0] low;
     logic [3:0] high;
     int         value;
@@ -188,7 +200,7 @@ module pimc_seq #(
         value = value + N - r;
       end
     end
-    entry_index = 6'(value);
+    entry_index = ENTRY_BITS'(value);
   endfunction
 
   function automatic op_t successor(input op_t op);
@@ -196,36 +208,36 @@ module pimc_seq #(
     case (op.phase)
       PHASE_PI: begin
         if (op.j != LAST) begin
-          successor.j = op.j + 4'd1;
+          successor.j = op.j + ONE;
         end else if (op.i != LAST) begin
-          successor.i = op.i + 4'd1;
-          successor.j = 4'd0;
+          successor.i = op.i + ONE;
+          successor.j = '0;
         end else begin
-          successor = '{phase: PHASE_GAMMA, i: 4'd0, j: 4'd0};
+          successor = '{phase: PHASE_GAMMA, i: '0, j: '0};
         end
       end
       PHASE_GAMMA, PHASE_GAIN, PHASE_DIAG: begin
         if (op.i != LAST) begin
-          successor.i = op.i + 4'd1;
+          successor.i = op.i + ONE;
         end else begin
-          successor = '{phase: op.phase + 3'd1, i: 4'd0, j: 4'd0};
+          successor = '{phase: op.phase + 3'd1, i: '0, j: '0};
         end
       end
       PHASE_COEF: begin
         if (op.i != LAST) begin
-          successor.i = op.i + 4'd1;
+          successor.i = op.i + ONE;
         end else begin
-          successor = '{phase: PHASE_ENTRY, i: 4'd0, j: 4'd1};
+          successor = '{phase: PHASE_ENTRY, i: '0, j: ONE};
         end
       end
       PHASE_ENTRY: begin
         if (op.j != LAST) begin
-          successor.j = op.j + 4'd1;
-        end else if (op.i != 4'(N - 2)) begin
-          successor.i = op.i + 4'd1;
-          successor.j = op.i + 4'd2;
+          successor.j = op.j + ONE;
+        end else if (op.i != INDEX_BITS'(N - 2)) begin
+          successor.i = op.i + ONE;
+          successor.j = op.i + INDEX_BITS'(2);
         end else begin
-          successor = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
+          successor = '{phase: PHASE_END, i: '0, j: '0};
         end
       end
       default: successor = op;
@@ -235,7 +247,6 @@ module pimc_seq #(
   function automatic issue_t describe(input op_t op);
     describe = '0;
     describe.valid = 1'b1;
-    describe.update = 1'b1;
     describe.tag = 6'(op.i);
     describe.a_index = op.i;
     describe.b_index = op.i;
@@ -243,17 +254,17 @@ module pimc_seq #(
     case (op.phase)
       PHASE_PI: begin
         describe.kind = KIND_PI;
-        describe.first = op.j == 4'd0;
+        describe.first = op.j == '0;
         describe.last = op.j == LAST;
         describe.conj = op.i > op.j;
         describe.from_file = 1'b1;
         describe.a_source = A_SNAPSHOT;
         describe.a_index = op.j;
-        describe.read_addr = entry_index(op.i, op.j);
+        describe.read_addr = entry_index(4'(op.i), 4'(op.j));
       end
       PHASE_GAMMA: begin
         describe.kind = KIND_GAMMA;
-        describe.first = op.i == 4'd0;
+        describe.first = op.i == '0;
         describe.last = op.i == LAST;
         describe.conj = 1'b1;
         describe.a_source = A_PI;
@@ -269,7 +280,7 @@ module pimc_seq #(
         describe.conj = 1'b1;
         describe.a_source = A_GAIN;
         describe.b_source = B_PI;
-        describe.addend_addr = entry_index(op.i, op.i);
+        describe.addend_addr = entry_index(4'(op.i), 4'(op.i));
       end
       PHASE_COEF: begin
         describe.kind = KIND_COEF;
@@ -283,8 +294,8 @@ module pimc_seq #(
         describe.a_source = A_GAIN;
         describe.b_source = B_PI;
         describe.b_index = op.j;
-        describe.tag = entry_index(op.i, op.j);
-        describe.addend_addr = entry_index(op.i, op.j);
+        describe.tag = 6'(entry_index(4'(op.i), 4'(op.j)));
+        describe.addend_addr = entry_index(4'(op.i), 4'(op.j));
       end
     endcase
   endfunction
@@ -297,9 +308,9 @@ module pimc_seq #(
     filter_op.last = last;
     filter_op.conj = 1'b1;
     filter_op.a_source = A_TAPS;
-    filter_op.a_index = tap;
+    filter_op.a_index = INDEX_BITS'(tap);
     filter_op.b_source = B_COEF;
-    filter_op.b_index = tap;
+    filter_op.b_index = INDEX_BITS'(tap);
   endfunction
 
   // highest set bit of a diagonal value
@@ -325,8 +336,8 @@ module pimc_seq #(
     leading_one[0] = pair[1];
   endfunction
 
-  localparam op_t    OP_END = '{phase: PHASE_END, i: 4'd0, j: 4'd0};
-  localparam op_t    OP_FIRST = '{phase: PHASE_PI, i: 4'd0, j: 4'd0};
+  localparam op_t    OP_END = '{phase: PHASE_END, i: '0, j: '0};
+  localparam op_t    OP_FIRST = '{phase: PHASE_PI, i: '0, j: '0};
   localparam op_t    OP_SECOND = successor(OP_FIRST);
   localparam issue_t ISSUE_FIRST = describe(OP_FIRST);
   localparam issue_t ISSUE_SECOND = describe(OP_SECOND);
@@ -376,8 +387,8 @@ module pimc_seq #(
 
   // error stage timing, four cycles after the last u_mac0 issue
   logic [4:0] error_delay;
-  logic [4:0] error_delay_run;
-  logic [4:0] error_delay_keep;
+  logic [4:1] error_delay_run;
+  logic [4:1] error_delay_keep;
   logic       pass_run;
   logic       pass_keep;
 
@@ -413,12 +424,21 @@ module pimc_seq #(
   logic signed [6:0] round_shift;
   logic signed [6:0] entry_shift;
   logic signed [6:0] coef_shift;
+  logic [6:1]        coef_shift_high;
+  logic [6:0]        coef_shift_load;
+  logic [3:2]        divide_step_high;
   logic [15:0] count_low;
   logic [15:0] count_high;
   logic        count_carry;
 
   assign eng_update_count = {count_high, count_low};
   assign eng_flags = update_flags;
+
+  // bits that equal another register are held once, so that synthesis has no twin registers to merge
+  assign suppress = update_flags[FLAG_COV_INDEF];
+  assign coef_shift_load = 7'(7'sd52 - 7'(recip_z));
+  assign coef_shift = {coef_shift_high, entry_shift[0]};
+  assign divide_step = {divide_step_high, update_k[1:0]};
 
   // snapshot and commit decision, formed from registers before the pass starts
   logic due;
@@ -432,6 +452,9 @@ module pimc_seq #(
   logic pass_q;
   logic take_q;
   logic commit_q;
+
+  assign snap_load = take_q;
+  assign eng_commit = commit_q;
   logic reload_q;
 
   assign due = busy && since_snapshot >= 6'(M - 1);
@@ -613,16 +636,24 @@ module pimc_seq #(
       end
     end
     if (abort) begin
-      issue0_next.valid = issue0_next.valid && !issue0_next.update;
-      issue1_next.valid = issue1_next.valid && !issue1_next.update;
+      issue0_next.valid = issue0_next.valid && issue0_next.kind == KIND_FILTER;
+      issue1_next.valid = issue1_next.valid && issue1_next.kind == KIND_FILTER;
     end
   end
+
+  // diagonal and entry ops write back through the last adder
+  function automatic late_t late(input issue_t issue);
+    late.valid = issue.valid;
+    late.writeback = issue.kind inside {KIND_DIAG, KIND_ENTRY};
+    late.addend_addr = issue.addend_addr;
+    late.addend_index = issue.addend_index;
+  endfunction
 
   // issue registers
   issue_t issue0;
   issue_t issue1;
-  issue_t [5:1] delay0;
-  issue_t [5:1] delay1;
+  late_t [5:1] delay0;
+  late_t [5:1] delay1;
   logic [6:0] history0;
   logic [6:0] history1;
 
@@ -637,10 +668,10 @@ module pimc_seq #(
     end else begin
       issue0 <= issue0_next;
       issue1 <= issue1_next;
-      delay0 <= {delay0[4:1], issue0};
-      delay1 <= {delay1[4:1], issue1};
-      history0 <= {history0[5:0], issue0.valid && issue0.update && !abort};
-      history1 <= {history1[5:0], issue1.valid && issue1.update && !abort};
+      delay0 <= {delay0[4:1], late(issue0)};
+      delay1 <= {delay1[4:1], late(issue1)};
+      history0 <= {history0[5:0], issue0.valid && issue0.kind != KIND_FILTER && !abort};
+      history1 <= {history1[5:0], issue1.valid && issue1.kind != KIND_FILTER && !abort};
       if (abort) begin
         history0 <= '0;
         history1 <= '0;
@@ -656,12 +687,12 @@ module pimc_seq #(
   assign issue_tag0 = issue0.tag;
   assign b_from_file0 = issue0.from_file;
   assign a_source0 = issue0.a_source;
-  assign a_index0 = issue0.a_index;
+  assign a_index0 = 4'(issue0.a_index);
   assign b_source0 = issue0.b_source;
-  assign b_index0 = issue0.b_index;
-  assign read_addr0 = issue0.read_addr;
-  assign read_addr1 = delay0[3].addend_addr;
-  assign addend_index0 = delay0[3].addend_index;
+  assign b_index0 = 4'(issue0.b_index);
+  assign read_addr0 = 6'(issue0.read_addr);
+  assign read_addr1 = 6'(delay0[3].addend_addr);
+  assign addend_index0 = 4'(delay0[3].addend_index);
 
   assign issue_valid1 = issue1.valid;
   assign issue_kind1 = issue1.kind;
@@ -671,12 +702,12 @@ module pimc_seq #(
   assign issue_tag1 = issue1.tag;
   assign b_from_file1 = issue1.from_file;
   assign a_source1 = issue1.a_source;
-  assign a_index1 = issue1.a_index;
+  assign a_index1 = 4'(issue1.a_index);
   assign b_source1 = issue1.b_source;
-  assign b_index1 = issue1.b_index;
-  assign read_addr2 = issue1.read_addr;
-  assign read_addr3 = delay1[3].addend_addr;
-  assign addend_index1 = delay1[3].addend_index;
+  assign b_index1 = 4'(issue1.b_index);
+  assign read_addr2 = 6'(issue1.read_addr);
+  assign read_addr3 = 6'(delay1[3].addend_addr);
+  assign addend_index1 = 4'(delay1[3].addend_index);
 
   // held diagonal write-back, in a cycle where the unit's scale stage is free
   logic inject0_next;
@@ -686,8 +717,8 @@ module pimc_seq #(
   logic inject_busy1;
 
   // an entry op issued five cycles ago reaches the last adder in the next cycle
-  assign inject_busy0 = delay0[5].valid && (delay0[5].kind == KIND_DIAG || delay0[5].kind == KIND_ENTRY);
-  assign inject_busy1 = delay1[5].valid && (delay1[5].kind == KIND_DIAG || delay1[5].kind == KIND_ENTRY);
+  assign inject_busy0 = delay0[5].valid && delay0[5].writeback;
+  assign inject_busy1 = delay1[5].valid && delay1[5].writeback;
   assign inject_any = !abort && busy && !ended && exponent_ready && !suppress && inject_count != 4'(N);
   assign inject0_next = inject_any && !inject_busy0;
   assign inject1_next = inject_any && inject_busy0 && !inject_busy1;
@@ -786,24 +817,36 @@ module pimc_seq #(
   assign write_enable = !suppress;
   assign file_written = !suppress && (write_valid0 || write_valid1);
   assign coef_written = coef_valid0 || coef_valid1;
-  assign in_flight = (issue0.valid && issue0.update) || (issue1.valid && issue1.update) || |history0 || |history1;
+  assign in_flight = (issue0.valid && issue0.kind != KIND_FILTER) || (issue1.valid && issue1.kind != KIND_FILTER)
+                     || |history0 || |history1;
   assign ended_now = busy && !ended && head.phase == PHASE_END && !in_flight && !inject_flight
                      && (inject_count == 4'(N) || suppress || update_flags[FLAG_GAMMA_FLOOR]);
   assign stamp_next = (stamp == 16'hffff) ? stamp : stamp + 16'd1;
+
+  // up to N = 8 the row drops bit 3 of inject_count, which is then set only at inject_count = N, when no inject
+  // is valid
+  logic [INDEX_BITS-1:0] inject_row;
+  logic [ENTRY_BITS-1:0] inject_entry;
+  logic [ENTRY_BITS-1:1] inject_entry_high;
+
+  // bit 0 of entry_index(r, r) = r * N - r * (r - 1) / 2 follows from bits 1:0 of the row, so it is not held twice
+  assign inject_entry = {inject_entry_high, inject_row[1] ^ (N % 2 == 1 && inject_row[0])};
+  assign inject_index = 4'(inject_row);
+  assign inject_tag = 6'(inject_entry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_flight <= 1'b0;
       inject_valid0 <= 1'b0;
       inject_valid1 <= 1'b0;
-      inject_tag <= '0;
-      inject_index <= '0;
+      inject_entry_high <= '0;
+      inject_row <= '0;
     end else begin
       inject_valid0 <= inject0_next;
       inject_valid1 <= inject1_next;
       inject_flight <= inject0_next || inject1_next;
-      inject_tag <= entry_index(inject_count, inject_count);
-      inject_index <= inject_count;
+      inject_entry_high <= (ENTRY_BITS - 1)'(entry_index(inject_count, inject_count) >> 1);
+      inject_row <= INDEX_BITS'(inject_count);
     end
   end
 
@@ -819,11 +862,8 @@ module pimc_seq #(
       error_delay_keep <= '0;
       pass_run <= 1'b0;
       pass_keep <= 1'b0;
-      sample_advance <= 1'b0;
-      snap_load <= 1'b0;
     end else begin
       run_q <= cfg_run;
-      snap_load <= take;
       if (pass_start) begin
         spacing <= 3'd7;
         filter_active <= 1'b1;
@@ -842,13 +882,13 @@ module pimc_seq #(
           end
         end
       end
-      sample_advance <= filter0_next && filter_tap == 4'(NF0 - 1);
       error_delay <= {error_delay[3:0], filter0_next && filter_tap == 4'(NF0 - 1)};
-      error_delay_run <= {error_delay_run[3:0], pass_start ? run_q : pass_run};
-      error_delay_keep <= {error_delay_keep[3:0], pass_start ? take_ready : pass_keep};
+      error_delay_run <= {error_delay_run[3:1], pass_run};
+      error_delay_keep <= {error_delay_keep[3:1], pass_keep};
     end
   end
 
+  assign sample_advance = error_delay[0];
   assign error_load = error_delay[4];
   assign error_run = error_delay_run[4];
   assign error_keep = error_delay_keep[4];
@@ -926,20 +966,18 @@ module pimc_seq #(
       diag_age <= '0;
       inject_count <= '0;
       exponent_ready <= 1'b0;
-      suppress <= 1'b0;
       diag_count <= '0;
       lead <= '0;
       positive <= 1'b0;
       entry_shift <= '0;
-      coef_shift <= '0;
+      coef_shift_high <= '0;
       divide <= 1'b0;
-      divide_step <= '0;
+      divide_step_high <= '0;
       round_shift <= '0;
       init_pulse <= 1'b0;
       clear_pending <= 1'b0;
       coef_keep <= 1'b0;
       recip_setup <= 1'b0;
-      eng_commit <= 1'b0;
       eng_overrun <= 1'b0;
       eng_update_cycles <= '0;
       eng_exponent <= '0;
@@ -954,7 +992,6 @@ module pimc_seq #(
       init_pulse <= reload;
       coef_keep <= 1'b0;
       recip_setup <= take_q;
-      eng_commit <= commit;
       eng_overrun <= pass_start && overrun_ready;
       ended_pulse <= 1'b0;
       if (pass_q && clear_pending) begin
@@ -982,7 +1019,7 @@ module pimc_seq #(
       if (busy && recip_next) begin
         recip_ready <= !recip_floor;
         entry_shift <= 7'(7'sd50 - 7'(recip_z));
-        coef_shift <= 7'(7'sd52 - 7'(recip_z));
+        coef_shift_high <= coef_shift_load[6:1];
         if (recip_floor) begin
           update_flags[FLAG_GAMMA_FLOOR] <= 1'b1;
           init_pulse <= 1'b1;
@@ -1009,7 +1046,6 @@ module pimc_seq #(
         exponent_ready <= 1'b1;
         if (!positive) begin
           update_flags[FLAG_COV_INDEF] <= 1'b1;
-          suppress <= 1'b1;
           init_pulse <= 1'b1;
           exponent <= cfg_init_e;
           last_write <= stamp_next;
@@ -1051,7 +1087,7 @@ module pimc_seq #(
         since_snapshot <= '0;
         update_k <= (cfg_k < 4'd4) ? 4'd4 : cfg_k;
         divide <= start_exponent < cfg_ceil;
-        divide_step <= (cfg_k < 4'd4) ? 4'd0 : cfg_k - 4'd4;
+        divide_step_high <= (cfg_k < 4'd4) ? 2'd0 : cfg_k[3:2] - 2'd1;
         update_flags <= '0;
         stamp <= 16'd3;
         last_write <= '0;
@@ -1060,8 +1096,7 @@ module pimc_seq #(
         diag_age <= '0;
         inject_count <= '0;
         exponent_ready <= 1'b0;
-        suppress <= 1'b0;
-        diag_count <= '0;
+          diag_count <= '0;
         lead <= '0;
         positive <= 1'b0;
       end
