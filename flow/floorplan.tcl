@@ -104,8 +104,8 @@ foreach inst $members {
 puts [format "fence: %d cells, %.0f um2, %.1f%% of the core" [llength $members] [expr {$member_area / $dbu / $dbu}] [expr {100 * $share}]]
 
 # A buffer beside every SRAM data output. The macro's outputs are limited to 64 fF at the slow corner, and run f4b's
-# repairs left two of them at 66 fF on routed nets. The buffers are kept out of later timing repair, which could
-# otherwise remove them.
+# repairs left two of them at 66 fF on routed nets. The buffers stay open to repair: marked dont_touch, they stopped
+# the repair in timing-driven global placement (RSZ-3006), which buffers the nets into them.
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -121,12 +121,6 @@ foreach inst [$block getInsts] {
     # explicit names: without them insert_buffer crashes in this OpenROAD build
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location $location \
       -buffer_name sram_out_buffer_$sram_buffers -net_name sram_out_$sram_buffers
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] ne $inst} {
-        [$load getInst] setDoNotTouch 1
-        puts "SRAM output buffer [[$load getInst] getName] on [[$iterm getNet] getName]"
-      }
-    }
     incr sram_buffers
   }
 }

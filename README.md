@@ -77,8 +77,9 @@ figure names the run and commit that gave it.
 
 The RTL was frozen at commit 5d0195c, with the outline that 52% utilization
 gives for it (run f3 floorplan: die 2084.16 x 1606.50 um, core
-2064.00 x 1583.82 um, 1,372,884 um2 of cells), now a locked goal. The only RTL
-change since is the uplink pacing of commit 79c0439, from design review IF-1 and
+2064.00 x 1583.82 um, 1,372,884 um2 of cells), now a locked goal. The RTL changes since are the register bits taken out for the
+comparison with the RTL (commits 1fe4a79 and a5f5292) and the uplink pacing of
+commit 79c0439, from design review IF-1 and
 the carrier-zero race: a sample word holds s_axis_ul_tready low until 3 cycles
 after its filter pass starts, and a configuration word until 8 cycles after the
 previous sample. It was reviewed against the requirements before it was
@@ -99,9 +100,12 @@ N = 6, and scripts/run_taps.sh measures 144 of 160 cycles at N = 8 and 269 of
   measured. The clock-gate enables (design review IF-3) remain: cloning the
   gates beside their registers (run cg1) met the enables but cost the file's
   writes 0.44 ns, so it was not taken.
-- Comparison with the RTL: 38 RTL register bits that synthesis removes (3 in
-  the reciprocal, 35 in the sequencer) are to be taken out of the RTL; that
-  change is being written and has not landed.
+- Comparison with the RTL: commits 1fe4a79 and a5f5292 take the register
+  bits that synthesis removed out of the reciprocal and the sequencer and write
+  their merged registers once. On the synthesized database the rtl check's
+  register item passes, but the check reads the final database, so it stands
+  open until a whole run. Merged pairs remain in the configuration,
+  delay-line and basis-generator modules.
 - Routing and DRC: f4b's faults came from the ECO's in-session extraction,
   fixed in commit 3483f9e but not yet rerun; 3 Metal2 spacing faults lie
   beside single cells and are taken to be the same dropped patches, which is
