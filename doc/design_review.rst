@@ -263,8 +263,10 @@ was written. They were not part of a review of the plan.
        1.9 ns before the registers that launch their enables, so an enable
        path has that much less than a period.
      - serious
-     - None yet. Gates cloned next to their registers, or a tree built to a
-       latency target at the gates, would recover it.
+     - None yet. Gates cloned next to their registers (run cg1) met the
+       enables but moved the gated file registers earlier, and the file's
+       writes lost 0.44 ns, so it was not taken. A tree built to a latency
+       target at the gates is still to try.
      - clock tree of run s3c (runs/s3/clock_latency.txt); in run f4b the
        worst setup paths at sign-off end on the enables of the gates in
        ``u_vectors``, ``u_tap_window`` and ``u_in_ul`` (-2.08 ns at the slow

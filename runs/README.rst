@@ -36,6 +36,7 @@ f5   a8f951c  placement, repaired   -0.393     -42.3      not read   .          
 f5   a8f951c  clock tree, repaired  -10.719    -15,028    +0.050     .             .          1,372,884  legalization in the fence
 cg1  aa2075d  clock tree            -0.438     -56.1      not read   .             .          1,372,884  gates cloned, runs/cg1.rst
 f5b  f971309  floorplan             not timed  not timed  not timed  .             .          1,372,884  stopped in the floorplan hook
+f6   7325cb5  global placement      not timed  not timed  not timed  .             .          1,372,884  RSZ-3006 on an SRAM buffer
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -52,6 +53,11 @@ the same checkout moved to f971309, stopped in the floorplan: the hook looked
 up the new SRAM output buffers by the names it had given them, which
 insert_buffer had made unique (fixed in af7af74, tried on run f4's synthesized
 netlist with the floorplan step alone).
+
+Run f6 (a clean checkout of 7325cb5, to the tree stage) and the CI run of
+24d35ab both stopped in timing-driven global placement: its repair could not
+buffer the net into an SRAM output buffer marked dont_touch (RSZ-3006). Since
+668ca93 the buffers are ordinary cells.
 
 Other records: runs/f4b/correlation.rst (the flow's parasitics against
 sign-off's), runs/cg1.rst (clock gates cloned beside their registers) and
