@@ -44,7 +44,8 @@ export PIMC_CHANNEL = 100
 export PIMC_KEEPOUT_WIDTH = 0.30
 export PIMC_KEEPOUT_HEIGHT = 0.25
 export PIMC_FENCE_CLEARANCE = 60
-export PIMC_CORE_SIZE ?=
+# frozen outline (die 2084.16 x 1606.50 um), sized at 52% for the cell area of the frozen RTL
+export PIMC_CORE_SIZE ?= 2064.00 1583.82
 export PIMC_FENCE_DENSITY = 0.50
 export PIMC_FENCE_SHARE = 0.40
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
