@@ -150,6 +150,23 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (8 and 10) |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
 
+## Reference model and vectors
+
+The bit-exact reference model (model/pimc_model.py) and the vectors in
+tests/cases are part of the hand-off. `python3 model/gen_cases.py` writes
+every case again from the model with fixed seeds, so the files come out the
+same on every run (`--taps N` builds them for another tap count). The model's
+own tests run with `python3 -m pytest model/test_model.py`.
+
+A chip-level bench replays a case through the block's ports: it sends ul.mem
+on the uplink and line k of tx0.mem and tx1.mem on the carriers 0 to 7 cycles
+after uplink sample k, holds reset where reset.mem says, and compares the
+output stream, sample words against out.mem and readback words against rb.mem
+under rb_mask.mem. The results depend only on the order of the words, never on
+their cycle timing, so the chip's own stream timing can be used as long as the
+block's TREADY is obeyed. The specification's section Test vectors gives the
+file formats, and tb/pimc_tb.sv is a complete example.
+
 ## Layout of the repository
 
 | folder | contents |
