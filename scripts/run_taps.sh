@@ -1,7 +1,7 @@
 #!/bin/sh
 # The bench of design.json may not override a parameter, so each size is built from a copy of the RTL
-# whose top has its default N changed. Usage: scripts/run_taps.sh [N ...], default the sizes of 6, 8 and 10
-# other than the top's own.
+# whose top has its default N changed. Usage: scripts/run_taps.sh [N ...], default the sizes of 6 to 10
+# other than the top's own. Each size runs its workload at an uplink spacing of 8 and at 9 then 7.
 set -eu
 
 cd "$(dirname "$0")/.."
@@ -15,7 +15,7 @@ fi
 
 sizes=${*:-}
 if [ -z "$sizes" ]; then
-  for taps in 6 8 10; do
+  for taps in 6 7 8 9 10; do
     if [ "$taps" -ne "$default" ]; then
       sizes="$sizes $taps"
     fi
@@ -67,16 +67,26 @@ EOF
   if [ "$taps" -eq "$default" ]; then
     name=workload
   fi
-  "$work/obj/bench" "+case=$name" "+taps=$taps" "+period_ns=$period" > "$work/run.log" 2>&1 || true
-  grep '^FIGURE\|^ERROR\|^summary\|^BENCH' "$work/run.log" | sed "s/^/N = $taps: /"
-  verdict=$(grep -v '^- \|^FIGURE ' "$work/run.log" | grep . | tail -n 1)
-  if [ "$verdict" != "BENCH PASS" ]; then
-    failed="$failed $taps"
-  fi
+  for space in 8 irregular; do
+    log=$work/run_$space.log
+    "$work/obj/bench" "+case=$name" "+space=$space" "+taps=$taps" "+period_ns=$period" > "$log" 2>&1 || true
+    grep '^FIGURE\|^ERROR\|^summary\|^BENCH' "$log" | sed "s/^/N = $taps, spacing $space: /"
+
+    # UPDATE_CYCLES is the fourth register of the final read, in hex
+    cycles=$(grep '^final registers:' "$log" | sed -E 's/.*UPDATE_CYCLES ([0-9a-f]+).*/\1/' || true)
+    if [ -n "$cycles" ]; then
+      echo "N = $taps, spacing $space: longest update $(( 0x$cycles & 65535 )) cycles"
+    fi
+
+    verdict=$(grep -v '^- \|^FIGURE ' "$log" | grep . | tail -n 1)
+    if [ "$verdict" != "BENCH PASS" ]; then
+      failed="$failed $taps/$space"
+    fi
+  done
 done
 
 if [ -n "$failed" ]; then
-  echo "run_taps: failed at N =$failed"
+  echo "run_taps: failed at N/spacing$failed"
   exit 1
 fi
-echo "run_taps: passed at N = $sizes"
+echo "run_taps: passed at N = $sizes, each at a spacing of 8 and of 9 then 7"
