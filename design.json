@@ -50,9 +50,9 @@
       "+case=readback +bp=long +seed=2",
       "+case=modes +phase=7",
       "+case=phases +phase=all",
-      "+case=restart +phase=5 +space=random +seed=3",
+      "+case=restart +phase=5 +space=random +seed=3 +verilator+rand+reset+2 +verilator+seed+12",
       "+case=reset_packet +drop",
-      "+case=reset_traffic +phase=1",
+      "+case=reset_traffic +phase=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+case=limits +phase=6",
       "+case=idle +phase=2"
     ]
