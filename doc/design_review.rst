@@ -6,9 +6,10 @@ fault below was shown with a concrete failing case and is fixed in the
 specification. A second review of the fixed plan found the five cases in the
 second table. Case names refer to the test vectors under ``tests/cases``, and
 model tests to the reference model's own tests. Every testbench run is at
-N = 6, the default of the top, and the short workloads at N = 8 and 10 are run
-by ``scripts/run_taps.sh``. The RTL assertions are checked in every run. An
-entry marked not yet covered stays open.
+N = 6, the default of the top, and the short workloads at N = 7 to 10 are run
+by ``scripts/run_taps.sh``, each at an uplink spacing of 8 and of 9 then 7.
+The RTL assertions are checked in every run. An entry marked not yet covered
+stays open.
 
 First review
 ------------
@@ -31,8 +32,8 @@ First review
      - Multi-op chains issue only to ``u_mac1``. ``u_mac0`` takes single ops in
        idle cycles. Above N = 8 the filter remainder uses a second accumulator.
      - workload at a sample spacing of 8 and at the alternating spacing of 9
-       and 7, workload_n8 and workload_n10 at a spacing of 8. The spacing of 9
-       and 7 at N = 8 and 10 is not yet covered.
+       and 7. workload_n7 to workload_n10 at both spacings, against the
+       model, through ``scripts/run_taps.sh`` (passed at commit 1a5a494).
    * - DR-2
      - A coefficient readback requested just before a commit sends some words
        from the old set and some from the new. Update flags make STATUS
@@ -75,8 +76,16 @@ First review
      - serious
      - Windows, holding registers, rotator phases, snapshot, staged set and
        exponent clear when ``run`` rises.
-     - restart. Gate-level runs from random start states are not yet
-       covered.
+     - restart. restart and reset_traffic also run from random values in
+       every register (``+verilator+rand+reset+2``, seeds 12 and
+       11), with the first reset at its least length of 2 cycles and an
+       uplink word in the first cycle that TREADY is high after it.
+       ``scripts/random_start.sh`` shows that each unit starts from other
+       values in the two runs (commit 1a5a494). At gate level, sign-off's
+       gatesim check passed every run on the synthesized and final netlists
+       of run f4b from three random starts and from all ones. That RTL
+       predates commits 1fe4a79 and a5f5292, and the gate-level runs are not
+       repeated until the next full sign-off.
    * - DR-7
      - Clamping gamma to the floor with an indefinite P (u^H P u = -1) makes P
        run away, and w saturates within four updates.
@@ -100,16 +109,18 @@ First review
      - serious
      - u(s) is taken at the first cycle of pass s, and e(s) is latched when it
        appears.
-     - ``FIGURE update_cycles`` of workload, workload_n8 and workload_n10.
-       A late commit also fails the sample comparison with the model.
+     - ``FIGURE update_cycles`` of workload and of workload_n7 to
+       workload_n10. A late commit also fails the sample comparison with the
+       model.
    * - DR-10
      - A 36-entry file cannot hold N = 9 or 10, and N/2 taps a basis is 4.5 at
        N = 9.
      - serious
      - The file holds N(N+1)/2 entries. b3 takes ceil(N/2) taps and b5
        floor(N/2).
-     - workload (N = 6), workload_n8 and workload_n10. The odd sizes N = 7
-       and 9 are not yet covered.
+     - workload (N = 6) and workload_n7 to workload_n10 through
+       ``scripts/run_taps.sh`` (passed at commit 1a5a494). The longest
+       update takes 114 of 128 cycles at N = 7 and 195 of 216 at N = 9.
    * - DR-11
      - A placement region that also holds the vectors needs 63% density.
      - serious
@@ -204,8 +215,11 @@ Second review
        each carrier's phase at random for every sample, with uplink samples
        in bursts of two 4 cycles apart. The other runs hold both carriers at
        one phase per run (0 to 3 and 5 to 7), and limits also runs at
-       D = D_MIN after clamping. The latency counted from the RTL is not yet
-       given.
+       D = D_MIN after clamping. ``scripts/basis_latency.sh`` replays limits
+       and phases at every carrier phase and counts L_b from the RTL, 56
+       cycles against the limit of 58. It also checks that every basis sample
+       is written before its read and held before its pass (passed at commit
+       1a5a494).
    * - SR-5
      - A second read request while the first reply drains reloads the
        readback buffer, so the first reply ends with words of the second.

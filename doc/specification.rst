@@ -161,11 +161,18 @@ carrier transfer at the port to the basis sample in the holding register must
 be at most 58 cycles. D_MIN is fixed at 8, which leaves room for a second SRAM
 read and a deeper basis pipeline without a change of interface.
 
+In the RTL the history read for pass n + D is timed from the start of pass
+n + D - 1, and the holding registers take the sample at least 2 cycles before
+pass n + D starts. L_b therefore reaches 56 cycles when the later carrier word
+transfers 7 cycles after its uplink sample and the passes start 8 cycles
+apart. At D = D_MIN the basis pipeline could take 21 more cycles and still
+write each sample into its history before it is read.
+
 =============================================== ===========
 Figure                                          Cycles
 =============================================== ===========
 limit on L_b at D = D_MIN                       58
-L_b counted from the RTL                        open
+L_b counted from the RTL                        56
 =============================================== ===========
 
 Regressor and filter
@@ -273,7 +280,7 @@ M is the least interval whose 8M cycles hold the update, counted from the
 first cycle of the snapshot pass to the last covariance or coefficient write,
 while the filter keeps its priority on ``u_mac0`` at full stream rate. The
 RTL schedule is the longest update measured by the testbench in the workload at
-each size. N = 7 and 9 have not been simulated.
+each size.
 
 The sequencer decides the snapshot and the commit from registers and loads the
 update state in the cycle after the snapshot pass starts, and the first pi
@@ -291,9 +298,9 @@ write-back shift held beside each MAC unit.
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
 6    75     95                       12           96
-7    98     not measured             16           128
+7    98     114                      16           128
 8    124    144                      20           160
-9    153    not measured             27           216
+9    153    195                      27           216
 10   185    269                      35           280
 ==== ====== ======================== ============ ============
 
@@ -413,7 +420,9 @@ reports the longest latency in the workload, which includes that case.
 N    steady state, counted    longest, measured
 ==== ======================== =====================
 6    13                       14
+7    14                       15
 8    15                       16
+9    15                       16
 10   15                       16
 ==== ======================== =====================
 
@@ -558,6 +567,8 @@ limits         6    format extremes, every malformed packet, clamped delays and 
                     flags they raise
 idle           6    carriers idle until the exponent reaches COV_CEIL at K = 4, then
                     traffic again
+workload_n7    7    short workload
 workload_n8    8    short workload
+workload_n9    9    short workload
 workload_n10   10   short workload
 ============== ==== ===============================================================
