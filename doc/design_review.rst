@@ -33,7 +33,7 @@ First review
        idle cycles. Above N = 8 the filter remainder uses a second accumulator.
      - workload at a sample spacing of 8 and at the alternating spacing of 9
        and 7. workload_n7 to workload_n10 at both spacings, against the
-       model, through ``scripts/run_taps.sh`` (passed at commit 1a5a494).
+       model, through ``scripts/run_taps.sh`` (passed at commit babf28d).
    * - DR-2
      - A coefficient readback requested just before a commit sends some words
        from the old set and some from the new. Update flags make STATUS
@@ -77,11 +77,14 @@ First review
      - Windows, holding registers, rotator phases, snapshot, staged set and
        exponent clear when ``run`` rises.
      - restart. restart and reset_traffic also run from random values in
-       every register (``+verilator+rand+reset+2``, seeds 12 and
-       11), with the first reset at its least length of 2 cycles and an
-       uplink word in the first cycle that TREADY is high after it.
-       ``scripts/random_start.sh`` shows that each unit starts from other
-       values in the two runs (commit 1a5a494). At gate level, sign-off's
+       every register (``+verilator+rand+reset+2``, seeds 12 and 11). The
+       power-on reset is held for 2 cycles, its least length, and asserted
+       again for 2 cycles as the synchronizer releases, because the
+       simulator clears a register behind a closed clock gate only on an
+       edge of its reset net. An uplink word follows in the first cycle that
+       TREADY is high. ``scripts/random_start.sh`` shows that each unit
+       starts from other values in the two runs (commit babf28d). At gate
+       level, sign-off's
        gatesim check passed every run on the synthesized and final netlists
        of run f4b from three random starts and from all ones. That RTL
        predates commits 1fe4a79 and a5f5292, and the gate-level runs are not
@@ -119,7 +122,7 @@ First review
      - The file holds N(N+1)/2 entries. b3 takes ceil(N/2) taps and b5
        floor(N/2).
      - workload (N = 6) and workload_n7 to workload_n10 through
-       ``scripts/run_taps.sh`` (passed at commit 1a5a494). The longest
+       ``scripts/run_taps.sh`` (passed at commit babf28d). The longest
        update takes 114 of 128 cycles at N = 7 and 195 of 216 at N = 9.
    * - DR-11
      - A placement region that also holds the vectors needs 63% density.
@@ -219,7 +222,7 @@ Second review
        and phases at every carrier phase and counts L_b from the RTL, 56
        cycles against the limit of 58. It also checks that every basis sample
        is written before its read and held before its pass (passed at commit
-       1a5a494).
+       babf28d).
    * - SR-5
      - A second read request while the first reply drains reloads the
        readback buffer, so the first reply ends with words of the second.
