@@ -5,8 +5,5 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# The fence has done its work in global placement. In run f5 the repair added 573 buffers and upsized 1,297 cells,
-# and the legalizer, held to the full fence, moved cells 71.6 um on average (HPWL +207%, -28.8 ns after the tree).
-pimc_lift_fence
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
