@@ -37,6 +37,7 @@ f5   a8f951c  clock tree, repaired  -10.719    -15,028    +0.050     .          
 cg1  aa2075d  clock tree            -0.438     -56.1      not read   .             .          1,372,884  gates cloned, runs/cg1.rst
 f5b  f971309  floorplan             not timed  not timed  not timed  .             .          1,372,884  stopped in the floorplan hook
 f6   7325cb5  global placement      not timed  not timed  not timed  .             .          1,372,884  RSZ-3006 on an SRAM buffer
+f7   bccb2e7  placement, repaired   -8.740     -11,257    not read   .             .          1,371,666  first legalization in the fence
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -173,3 +174,22 @@ Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree
 <s3_repair_and_tree.rst>`_, `first whole run <f1_first_signoff.rst>`_, `whole
 run of the frozen RTL <f4_signoff.rst>`_.
+
+Run f7 (a clean checkout of bccb2e7, the RTL of the register-bit and pacing
+changes, with the outline frozen in the flow) was stopped in the tree stage.
+Its first legalization, held to the engine fence, moved cells 74.4 um on
+average (legalized HPWL 14,939,702 um against 4,710,599 um, +217%), and the
+repair after it ended at -8.740 ns. The design repair of the placement had
+put 77,658 um2 of buffers inside the fence, which then held 56.6% of its area
+in cells, against 54.1% in run f4. The same legalization of f7's database
+with the fence lifted moved cells 3.0 um on average (HPWL +5%), and a copy
+held to the fence with the legalizer's default displacement stopped with
+DPL-0017 on a MAC register. Since commit 93ff7dd the fence is lifted before
+the first legalization: it holds the file and both MACs together in global
+placement, where the floorplan check judges it.
+
+Run f7's first start was stopped in synthesis: the flow derived the outline
+from each synthesis, and the RTL changes since the freeze would have given a
+die 0.3% smaller than the die-area goal (2083.20 x 1602.72 um). Commit bccb2e7
+sets the frozen core size in the flow.
+

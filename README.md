@@ -44,8 +44,11 @@ figure names the run and commit that gave it.
 | uplink-to-output latency | 16 cycles | 14 (16 at N = 8 and 10) | bench workload run and scripts/run_taps.sh, commit 5d0195c |
 | update at N = 6 | within 96 cycles (12 samples) | 95 cycles, 12 samples | bench workload run, commit 5d0195c |
 | update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | bench workload run, commit 5d0195c |
-| update at N = 8 | 20 samples, 160 cycles | 20 samples, 144 cycles | scripts/run_taps.sh, commit 5d0195c |
-| update at N = 10 | 35 samples, 280 cycles | 35 samples, 269 cycles | scripts/run_taps.sh, commit 5d0195c |
+| update at N = 7 | 16 samples, 128 cycles | 114 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
+| update at N = 8 | 20 samples, 160 cycles | 20 samples, 144 cycles (also at spacing 9-7, commit babf28d) | scripts/run_taps.sh, commit 5d0195c |
+| update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
+| update at N = 10 | 35 samples, 280 cycles | 35 samples, 269 cycles (also at spacing 9-7, commit babf28d) | scripts/run_taps.sh, commit 5d0195c |
+| basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
 | bench against the model | every word | 15 of 15 items pass, with uplink bursts of 1, 2, 3, 7-then-4 and 4-4-4 cycles and the 9-then-7 phase sweep | `signoff run --only bench,coverage`, commit 79c0439 (run f4b: 15 of 15 on the RTL before) |
 | mutants | 85% all, 70% control | passes; 3 survivors, argued unobservable in the message of commit 8638eb5 (90%, 27 of 30, and 100%, 20 of 20, at that commit) | `signoff run`, run f4b |
 | coverage | 90% lines and branches | passes | `signoff run`, run f4b |
@@ -147,7 +150,9 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
-| `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (8 and 10) |
+| `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
+| `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
+| `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
 
 ## Reference model and vectors
