@@ -55,8 +55,25 @@ def stage_keys(variables):
     return keys
 
 
+# results of synthesis without its prefix, which make also compares with the sources
+SYNTH_EXTRAS = ["clock_period.txt", "mem.json"]
+
+
 def results_of(results, prefix):
-    return sorted(p for p in results.iterdir() if p.name.startswith(prefix) and p.is_file())
+    files = sorted(p for p in results.iterdir() if p.name.startswith(prefix) and p.is_file())
+    if prefix == "1_":
+        files = [results / name for name in SYNTH_EXTRAS if (results / name).is_file()] + files
+    return files
+
+
+def newest_source():
+    newest = 0.0
+    for folder, folders, files in os.walk(ROOT):
+        if pathlib.Path(folder) == ROOT:
+            folders[:] = [name for name in folders if name not in ("build", ".git")]
+        for name in files:
+            newest = max(newest, os.lstat(os.path.join(folder, name)).st_mtime)
+    return newest
 
 
 def sync(results, keys):
@@ -74,7 +91,12 @@ def sync(results, keys):
             changed = name
         for path in results_of(results, prefix):
             path.unlink()
+    # A checkout made seconds ago has sources newer than stamps in the past, and make would rebuild from them.
     now = time.time()
+    wait = newest_source() + 1 - (now - len(kept))
+    if kept and wait > 0:
+        time.sleep(wait)
+        now = time.time()
     for index, path in enumerate(kept):
         stamp = now - len(kept) + index
         os.utime(path, (stamp, stamp))
