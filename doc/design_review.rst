@@ -84,9 +84,9 @@ First review
        edge of its reset net. An uplink word follows in the first cycle that
        TREADY is high. ``scripts/random_start.sh`` shows that each unit
        starts from other values in the two runs (commit babf28d). At gate
-       level, sign-off's
-       gatesim check passed every run on the synthesized and final netlists
-       of run f4b from three random starts and from all ones. That RTL
+       level, sign-off's gatesim check passed every run on the synthesized
+       and final netlists of run f4b from three random starts and from all
+       ones. That RTL
        predates commits 1fe4a79 and a5f5292, and the gate-level runs are not
        repeated until the next full sign-off.
    * - DR-7
@@ -128,8 +128,11 @@ First review
      - A placement region that also holds the vectors needs 63% density.
      - serious
      - The region holds only the register file and both MAC units.
-     - Not yet covered. The first synthesis and placement exist, and the
-       floorplan check is being run.
+     - The floorplan check on the legalized global placement (CI run of
+       commit 668ca93): the fence holds the 41,109 cells of the file and both
+       MACs, with 204 other cells that global placement left inside it, at
+       50.0% density (planned 50%) on 36.5% of the core. The fence binds global placement only and is lifted before the
+       first legalization (runs table, run f7).
    * - DR-12
      - With TREADY low for 8 cycles during a 9-word reply, the output fills and
        the next sample is dropped.
