@@ -65,22 +65,18 @@ proc pimc_gate_connections {} {
   return $found
 }
 
-# Every copy of a gate must have the gate's enable and test enable, and the copies together must clock exactly the
-# registers that the gate clocked. With same_clock, each gate's clock pin must also stay on its net.
-proc pimc_gate_check {before family same_clock} {
+# every copy of a gate has the gate's inputs, and together they clock exactly the registers that the gate clocked
+proc pimc_gate_check {before family} {
   set after [pimc_gate_connections]
   dict for {name members} $family {
     lassign [dict get $before $name] inputs sinks
     set found {}
     foreach member $members {
       lassign [dict get $after $member] member_inputs member_sinks
-      foreach pin {GATE SCE} {
+      foreach pin {CLK GATE SCE} {
         if {[dict get $member_inputs $pin] ne [dict get $inputs $pin]} {
           error "clock gates: $member has $pin on [dict get $member_inputs $pin], $name had [dict get $inputs $pin]"
         }
-      }
-      if {$same_clock && [dict get $member_inputs CLK] ne [dict get $inputs CLK]} {
-        error "clock gates: $member has its clock on [dict get $member_inputs CLK], $name had [dict get $inputs CLK]"
       }
       lappend found {*}$member_sinks
     }
@@ -161,10 +157,9 @@ proc pimc_gate_place {inst centre} {
   $inst setPlacementStatus PLACED
 }
 
-# Before the tree: each selected gate's registers are split into clusters of at most max_sinks that span at most
-# reach_um, the gate moves to the cluster nearest to it, and every other cluster gets a copy of the gate at its
-# centre. Gates are selected by their enable slack with ideal clocks: below limit_ns, or every gate if limit_ns is
-# empty.
+# Before the tree, the registers of each gate whose enable slack on ideal clocks is below limit_ns are split into
+# clusters of at most max_sinks that span at most reach_um. The gate moves to the cluster nearest to it, and every
+# other cluster gets a copy of the gate at its centre.
 proc pimc_clone_gates {limit_ns {reach_um 300} {max_sinks 96}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -179,7 +174,7 @@ proc pimc_clone_gates {limit_ns {reach_um 300} {max_sinks 96}} {
     set name [$gate getName]
     dict lappend family $name $name
     set slack [get_property [pimc_gate_pin $cell GATE] slack_max]
-    if {$limit_ns ne "" && $slack >= $limit_ns} {
+    if {$slack >= $limit_ns} {
       continue
     }
     set output [[$gate findITerm GCLK] getNet]
@@ -239,131 +234,6 @@ proc pimc_clone_gates {limit_ns {reach_um 300} {max_sinks 96}} {
       [llength $items] [llength $clusters]]
   }
   global_connect
-  pimc_gate_check $before $family 1
+  pimc_gate_check $before $family
   puts "clock gates: $selected gates split, $copies copies added"
-}
-
-# the net that a gate's clock pin reaches back through the delay buffers ahead of it
-proc pimc_gate_clock_net {gate} {
-  set net [[$gate findITerm CLK] getNet]
-  while {1} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match *pimc_gate_delay_* [$driver getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# After the tree: a gate whose enable is short gets buffers ahead of its clock pin, so that the pin and the
-# registers behind it are clocked later. The delay is bounded by the slack of the paths that those registers
-# launch, less margin_ns, and where they capture or launch port data, by port_ns of lateness over the mean
-# register clock arrival, which keeps them inside the port skew limit.
-proc pimc_delay_gates {{margin_ns 0.1} {port_ns 0.3} {buffer_cell sg13g2_buf_2}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
-  set before [pimc_gate_connections]
-
-  # register clock pins by their database name, and their mean arrival
-  set clock_pins [dict create]
-  set sum 0.0
-  foreach pin [all_registers -clock_pins] {
-    dict set clock_pins [[sta::sta_to_db_pin $pin] getName /] $pin
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  set mean [expr {$sum / [dict size $clock_pins]}]
-
-  # registers of the stream ports; scan and reset ports reach nearly every register
-  set port_registers [dict create]
-  set inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
-  set outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-    [get_fanin -to $outputs -startpoints_only -flat]] {
-    dict set port_registers [get_full_name [$pin instance]] 1
-  }
-  puts "clock gates: [dict size $port_registers] registers on stream port paths"
-
-  set short {}
-  foreach {cell gate} [pimc_gate_cells] {
-    set slack [get_property [pimc_gate_pin $cell GATE] slack_max]
-    if {$slack < 0} {
-      lappend short [list $cell $gate $slack]
-    }
-  }
-
-  set family [dict create]
-  set buffer_delay ""
-  set delayed 0
-  set inserted 0
-  foreach item [lsort -real -index 2 $short] {
-    lassign $item cell gate slack
-    set name [$gate getName]
-    dict set family $name [list $name]
-
-    # launch slack and latest clock arrival of the registers behind the gate
-    set launch Inf
-    set latest -Inf
-    set port 0
-    foreach iterm [pimc_gate_sinks $gate] {
-      set key [$iterm getName /]
-      if {![dict exists $clock_pins $key]} {
-        continue
-      }
-      set clock_pin [dict get $clock_pins $key]
-      set register [$clock_pin instance]
-      foreach pin [get_pins -of_objects $register -filter "direction == output"] {
-        set launch [expr {min($launch, [get_property $pin slack_max])}]
-      }
-      set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
-      if {[dict exists $port_registers [get_full_name $register]]} {
-        set port 1
-      }
-    }
-    set delay [expr {min(-$slack, $launch - $margin_ns)}]
-    if {$port} {
-      set delay [expr {min($delay, $port_ns - ($latest - $mean))}]
-    }
-
-    set gate_clock [pimc_gate_pin $cell CLK]
-    lassign [pimc_gate_point [$gate findITerm CLK]] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set count 0
-    while {$buffer_delay eq "" ? $delay >= 0.1 : ($count + 1) * $buffer_delay <= $delay} {
-      set buffer_name "pimc_gate_delay_${delayed}_$count"
-      set arrival [get_property $gate_clock arrival_max_rise]
-      set made [insert_buffer -buffer_cell $buffer_cell -load_pins $gate_clock -location $location \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net]
-      [[[$block findInst [get_full_name $made]] findITerm X] getNet] setSigType CLOCK
-      incr count
-      # one buffer's delay, measured on the first
-      if {$buffer_delay eq ""} {
-        estimate_parasitics -placement
-        set buffer_delay [expr {[get_property $gate_clock arrival_max_rise] - $arrival}]
-        puts [format "clock gates: %s adds %.3f ns" $buffer_cell $buffer_delay]
-      }
-    }
-    puts [format "clock gates: %s, enable slack %.3f ns, launch slack %.3f ns, %s%d buffers ahead" $name $slack \
-      $launch [expr {$port ? "port registers, " : ""}] $count]
-    if {$count > 0} {
-      incr delayed
-      incr inserted $count
-    }
-  }
-  pimc_gate_check $before $family 0
-  dict for {name members} $family {
-    set gate [$block findInst $name]
-    set clock_net [pimc_gate_clock_net $gate]
-    set original [dict get [lindex [dict get $before $name] 0] CLK]
-    if {$clock_net ne $original} {
-      error "clock gates: $name is clocked from $clock_net, it was on $original"
-    }
-  }
-  estimate_parasitics -placement
-  puts "clock gates: $delayed gates delayed by $inserted buffers of $buffer_cell"
 }

@@ -1,13 +1,13 @@
 source [file join [file dirname [info script]] fence.tcl]
 pimc_fence_before_legalizing
 
-# clock gates beside their registers (clock_gates.tcl)
+# clock gates with short enables, copied beside their registers (clock_gates.tcl)
+# A gate's clock pin comes 0.5 to 1.4 ns before its registers, by the delay of the tree below it, so every gate
+# with less than 1.5 ns of enable slack on ideal clocks is split where its registers spread beyond 300 um. Copying
+# every gate instead moved the file registers earlier and cost the file writes their slack (runs cg1 and cg2).
 source [file join [file dirname [info script]] clock_gates.tcl]
-set gate_fix [expr {[info exists ::env(PIMC_GATE_FIX)] ? $::env(PIMC_GATE_FIX) : ""}]
-if {$gate_fix in {clone_short clone_short_delay clone_all}} {
-  pimc_clone_gates [expr {$gate_fix ne "clone_all" ? $::env(PIMC_GATE_CLONE_LIMIT) : ""}]
-  estimate_parasitics -placement
-  repair_design_helper
-  detailed_placement
-  check_placement -verbose
-}
+pimc_clone_gates 1.5
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+check_placement -verbose
