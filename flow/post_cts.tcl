@@ -11,3 +11,11 @@ repair_timing_helper
 pimc_lift_fence
 detailed_placement
 check_placement -verbose
+
+# setup repair again on the legal placement
+# The repair strings chains of up to 24 sg13g2_buf_1 on one spot, which legalization spreads, and the paths through
+# them came out 0.35 ns slower than the repair had left them (run cg2; 0.44 ns in run cg1).
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
