@@ -38,6 +38,7 @@ cg1  aa2075d  clock tree            -0.438     -56.1      not read   .          
 f5b  f971309  floorplan             not timed  not timed  not timed  .             .          1,372,884  stopped in the floorplan hook
 f6   7325cb5  global placement      not timed  not timed  not timed  .             .          1,372,884  RSZ-3006 on an SRAM buffer
 f7   bccb2e7  placement, repaired   -8.740     -11,257    not read   .             .          1,371,666  first legalization in the fence
+cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -61,7 +62,8 @@ buffer the net into an SRAM output buffer marked dont_touch (RSZ-3006). Since
 668ca93 the buffers are ordinary cells.
 
 Other records: runs/f4b/correlation.rst (the flow's parasitics against
-sign-off's), runs/cg1.rst (clock gates cloned beside their registers) and
+sign-off's), runs/cg1.rst (clock gates cloned beside their registers),
+runs/cg2.rst (clock gates with short enables cloned, on run f8's placement) and
 runs/handoff.rst (the hand-off views of run f4b's database, read back).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
