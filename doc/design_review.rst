@@ -283,15 +283,20 @@ was written. They were not part of a review of the plan.
        1.9 ns before the registers that launch their enables, so an enable
        path has that much less than a period.
      - serious
-     - None yet. Gates cloned next to their registers (run cg1) met the
-       enables but moved the gated file registers earlier, and the file's
-       writes lost 0.44 ns, so it was not taken. A tree built to a latency
-       target at the gates is still to try.
-     - clock tree of run s3c (runs/s3/clock_latency.txt); in run f4b the
-       worst setup paths at sign-off end on the enables of the gates in
-       ``u_vectors``, ``u_tap_window`` and ``u_in_ul`` (-2.08 ns at the slow
-       corner; one gate's clock pin at 1.95 ns against its launch register at
-       3.09 ns on the flow's extraction), runs/f4_signoff.rst
+     - Before the tree, every gate whose enable has less than 1.5 ns of slack
+       on ideal clocks is copied beside clusters of its registers, and the
+       tree stage repairs setup again after legalizing its buffers (run cg2:
+       6 of 125 gates, 19 copies, worst enable -0.619 to -0.221 ns and WNS
+       -0.937 to -0.506 ns at the tree stage). Copying every gate (runs cg1
+       and cg2) moved the file registers earlier and cost the file writes
+       their slack.
+     - clock tree of run s3c (runs/s3/clock_latency.txt), run f4b's sign-off
+       (worst paths on the enables of ``u_vectors``, ``u_tap_window`` and
+       ``u_in_ul``, -2.08 ns), run cg2 at the tree stage (runs/cg2.rst).
+       In run f8, made before the copies, every enable meets at sign-off's
+       parasitics (worst +0.837 ns on ``u_in_ul``'s skid gate, read from the
+       final database with the hand-off's slow SPEF), and the worst paths lie
+       elsewhere. The copies have not been through sign-off.
    * - IF-4
      - At carrier phase 7 and uplink spacing 9 then 7, a carrier word of the
        sample ahead of the run packet transfers in the same cycle as uplink
@@ -307,5 +312,5 @@ was written. They were not part of a review of the plan.
      - phases, with a sample between the setup and the run packet and the
        odd replays at spacing 9 then 7 (carrier 0 at phase 7 in replay 7).
        Every run checks that no uplink word transfers within 7 cycles of a
-       sample with a configuration word between. The port paths are not yet
-       timed after placement.
+       sample with a configuration word between. The port paths meet their
+       budgets at every corner at the sign-off of run f8.

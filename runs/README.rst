@@ -38,6 +38,13 @@ cg1  aa2075d  clock tree            -0.438     -56.1      not read   .          
 f5b  f971309  floorplan             not timed  not timed  not timed  .             .          1,372,884  stopped in the floorplan hook
 f6   7325cb5  global placement      not timed  not timed  not timed  .             .          1,372,884  RSZ-3006 on an SRAM buffer
 f7   bccb2e7  placement, repaired   -8.740     -11,257    not read   .             .          1,371,666  first legalization in the fence
+f8   99a3164  placement, repaired   -0.381     -29.6      not read   .             .          1,371,666  fence lifted, runs/f8.rst
+f8   99a3164  clock tree, repaired  -0.622     -39.4      +0.043     .             .          1,371,666  flow's log; -0.937 in cg2
+f8   99a3164  global routing        -1.495     -489.2     +0.050     0             .          1,371,666  corrected estimate
+f8   99a3164  routed, extracted     -0.237     -7.08      -0.007     0             0          1,371,666  before the ECO
+f8   99a3164  routed, ECO           -0.256     -7.51      +0.043     0             0          1,371,666  after the ECO
+f8   99a3164  sign-off              -0.256     -7.5       passes     0             running    1,371,666  SIGNOFF FAIL
+t1   5097351  clock tree, repaired  -2.184     -287.6     not read   .             .          1,338,866  ABC_AREA = 1, stopped
 cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
@@ -194,4 +201,11 @@ Run f7's first start was stopped in synthesis: the flow derived the outline
 from each synthesis, and the RTL changes since the freeze would have given a
 die 0.3% smaller than the die-area goal (2083.20 x 1602.72 um). Commit bccb2e7
 sets the frozen core size in the flow.
+
+Run f8 (commit 99a3164, synthesis and floorplan taken over from run f7) went
+to sign-off: -0.256 ns at the slow corner on 122 endpoints, everything else
+passing (runs/f8.rst). Run t1 was a checkout of 5097351 (f8's flow and RTL) with ABC_AREA = 1, run at 4
+threads beside f8 and stopped in global routing after its placement read
+-1.262 ns and its tree stage -2.184 ns, both worse than f8 on the same sum
+stage of the basis generator.
 

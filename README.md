@@ -8,120 +8,102 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f4b/routed.png)
+![routed layout](runs/f8/routed.png)
 
-The picture is the routed GDS of run f4b (the frozen RTL with the flow of
-commit ae188a9), Metal1 to TopMetal1 in the kit's colours: the carrier SRAMs
-on the north edge, the basis SRAMs on the south edge, the empty keep-out in the
-north-east corner, and the TopMetal1 straps over the whole core. The placed
-picture of the same run is runs/f4/placed.png.
+The picture is the routed GDS of run f8, Metal1 to TopMetal1 in the kit's
+colours: the carrier SRAMs on the north edge, the basis SRAMs on the south
+edge, the empty keep-out in the north-east corner, and the TopMetal1 straps
+over the whole core.
 
-## Targets and results
+## Status
 
-Not signed off. The sign-off figures below come from run f4b, the last whole
-`make signoff` (a clean checkout of 54c77ba, the RTL of 5d0195c, with the later
-flow commits pulled in before their stages; runs/README.rst,
-runs/f4_signoff.rst). Sign-off gave SIGNOFF FAIL: clock slew and fanout, hold
-at every corner, LVS, IR drop, power, antennas, equivalence with the
-synthesized netlist, gate-level simulation, the bench, coverage and mutants
-pass; setup misses by 2.08 ns at the slow corner, 7 pins miss slew or
-capacitance at the slow corner, the routing check and DRC find minimum-area
-faults that the ECO's extraction caused (fixed in commit 3483f9e), and the
-comparison with the RTL fails on register bits that synthesis removed.
+Not signed off, and not released. Release 1.0 waits for one `make signoff`
+from a clean checkout that gives SIGNOFF PASS. The figures below come from run
+f8 unless a row names another run: a checkout of commit 99a3164, started with
+`make signoff`, whose synthesis and floorplan were taken over from run f7
+(commit bccb2e7, the same RTL and synthesis inputs) by the stage keys
+(runs/f8.rst). Sign-off gave SIGNOFF FAIL on one open item, setup at the slow
+corner in the functional mode (-0.256 ns on 122 of 17,590 endpoints, TNS
+-7.5 ns), and on three pending rows whose checks now pass (electrical limits,
+routing, comparison with the RTL), removed since. The DRC of run f8 had not finished when these figures were written.
 
-Since run f4b the flow's parasitics follow sign-off's (runs/f4b/correlation.rst),
-an SRAM data output drives a buffer beside its pin, rows end clear of the
-keep-out, the engine fence is lifted before the legalization after placement
-repair, and the uplink is paced by TREADY (design review IF-1 and IF-4). No
-whole run has been made of this state: run f5 (commit a8f951c) stopped after
-the tree stage, whose legalization inside the full fence spread the placement,
-and the rerun with the fix (f971309) did not get past the floorplan. Every
-figure names the run and commit that gave it.
+Closed since run f4b: the flow's parasitics follow sign-off's (runs/f4b/correlation.rst),
+which took setup at sign-off from -2.08 to -0.256 ns; the electrical limits
+(a buffer beside every SRAM data output, data slew repaired to 1.2 ns); the
+router's patches kept by extracting in a process of its own; the comparison
+with the RTL; the engine fence lifted before the first legalization; the
+frozen outline set in the flow; the uplink paced by TREADY; the hand-off views
+built and read back; and the test work on N = 7 to 10, random start states and
+the basis latency.
+
+Open: setup at the slow corner (`signoff/pending`, pimc:slack). The worst path
+is the basis generator's sum stage, a four-row 38-bit addition in one cycle
+with 7.18 ns of logic, and the next are register-file writes from the
+sequencer. Since run f8 the flow copies the six clock gates with short enables
+beside their registers and repeats the tree stage's repair after legalization
+(run cg2: -0.506 against -0.937 ns at the tree stage); no whole run has been
+made with them. The clean-checkout proof run has not been made.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | bench workload run, commit 5d0195c |
-| uplink-to-output latency | 16 cycles | 14 (16 at N = 8 and 10) | bench workload run and scripts/run_taps.sh, commit 5d0195c |
-| update at N = 6 | within 96 cycles (12 samples) | 95 cycles, 12 samples | bench workload run, commit 5d0195c |
-| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | bench workload run, commit 5d0195c |
+| sample interval | 8 cycles | 8 | sign-off's bench, run f8 |
+| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f8; scripts/run_taps.sh, commit babf28d |
+| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f8 |
 | update at N = 7 | 16 samples, 128 cycles | 114 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
-| update at N = 8 | 20 samples, 160 cycles | 20 samples, 144 cycles (also at spacing 9-7, commit babf28d) | scripts/run_taps.sh, commit 5d0195c |
+| update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
-| update at N = 10 | 35 samples, 280 cycles | 35 samples, 269 cycles (also at spacing 9-7, commit babf28d) | scripts/run_taps.sh, commit 5d0195c |
+| update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
-| bench against the model | every word | 15 of 15 items pass, with uplink bursts of 1, 2, 3, 7-then-4 and 4-4-4 cycles and the 9-then-7 phase sweep | `signoff run --only bench,coverage`, commit 79c0439 (run f4b: 15 of 15 on the RTL before) |
-| mutants | 85% all, 70% control | passes; 3 survivors, argued unobservable in the message of commit 8638eb5 (90%, 27 of 30, and 100%, 20 of 20, at that commit) | `signoff run`, run f4b |
-| coverage | 90% lines and branches | passes | `signoff run`, run f4b |
-| size (sign-off's own count) | within the locked limit | passes | run f4b |
+| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values | sign-off's bench, run f8 |
+| mutants | 85% all, 70% control | passes (27 of 30 and 20 of 20 at commit babf28d); 3 survivors | sign-off, run f8 |
+| coverage | 90% lines and branches | passes (99.06% and 98.95% at commit babf28d) | sign-off, run f8 |
+| size (sign-off's own count) | within the locked limit | passes | sign-off, run f8 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
-| outline at 52% utilization | about 1.3:1, wide | die 2084.16 x 1606.50 um, core 2064.00 x 1583.82 um, 51.9% | run f4 floorplan |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.228 ns after repair and legalization (TNS -31.8 ns) | run f4, runs/f4/placed_paths.txt |
-| setup at the slow corner, placed, parasitics correlated with sign-off | -0.41 ns | -0.393 ns after repair (TNS -42.3 ns) | run f5, commit a8f951c |
-| setup at the slow corner, after the tree and at global routing | 0 ns | -0.076 ns after the tree (one clock-gate enable), 0.000 ns at global routing | run f4b, flow's reports |
-| setup at the slow corner, signed off | 0 ns | -2.08 ns, 353 of 17,626 endpoints (sign-off's extraction, RC 1.12 times nominal) | run f4b |
-| worst slow-corner slack of each read port | recorded | placed: R0 +0.120, R1 +0.158, R2 +0.193, R3 +0.206 ns (run f4, flow/report_place.tcl); routed: R0 -0.068, R1 +0.158, R2 -0.103, R3 +0.178 ns (run f4b, flow's extraction, flow/report_final.tcl) | runs/f4/placed_paths.txt, runs/f4_signoff.rst |
-| hold at every corner | 0 ns | passes | run f4b |
-| clock latency over registers and SRAMs | recorded | 2.62 to 3.64 ns slow, 1.21 to 1.69 ns fast | run f4b, flow/report_final.tcl |
-| slew, capacitance, fanout | kit and locked limits | typical and fast corners pass; slow corner: 5 pins over slew (2.593 ns against 2.507), 2 SRAM data outputs over capacitance (65.98 fF against 64) | run f4b |
-| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes (the flow's clock-net step after the tree) | run f4b |
-| routing | clean | 0 router violations, but sign-off's check finds 19,127 minimum-area faults and 5 Metal2 spacing faults: the ECO extracted in the router's session, which drops the router's patches (fixed in commit 3483f9e, not yet rerun) | run f4b |
-| antennas | clean | passes | run f4b |
-| LVS | clean | passes (SRAMs as black boxes) | run f4b |
-| DRC | clean, no waiver | 104,486 minimum-area faults (M2.d, M3.d, M4.d) from the same dropped patches, and 3 Metal2 spacing faults (M2.b); every other rule clean | run f4b |
-| static IR drop | 3% per rail | 0.079% on VSS, 0.066% on VDD (grid derived in the specification, section Power grid) | run f4b |
-| power at the typical corner, workload activity | recorded | 90.8 mW | run f4b, runs/signoff.csv |
-| equivalence with the synthesized netlist | equal | passes | run f4b |
-| equivalence with the RTL | equal | failed: 95 reciprocal registers differ through 38 RTL register bits that synthesis removed; listed under [[retimed]] since | run f4b |
-| scan shift through every chain | 8 chains | 8 chains of 1,084 to 1,085 flops pass | scripts/scan_shift.sh on the routed database of run f4b |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on the synthesized netlist of run f4b |
-| keep-out, pins, macros, region | floorplan plan | floorplan check passes, region 36.4% of the core | run f4b, `make checks` |
+| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.8% | run f7 floorplan, used by f8 |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.381 ns after repair (TNS -29.6 ns), on the corrected estimate | run f8 |
+| setup at the slow corner, routed | 0 ns | -0.237 ns before the ECO, -0.256 ns after it (flow's extraction at sign-off's scale) | run f8 |
+| setup at the slow corner, signed off | 0 ns | -0.256 ns, 122 of 17,590 endpoints, TNS -7.5 ns; typical and fast corners and the shift mode pass | run f8 |
+| hold at every corner | 0 ns | passes | run f8 |
+| worst slow-corner slack of each read port | recorded | not read at this commit (make checks runs after sign-off) | run f8, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f8 |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f8 |
+| routing | clean | passes; the router left 0 violations | run f8 |
+| antennas | clean | passes | run f8 |
+| LVS | clean | passes (SRAMs as black boxes) | run f8 |
+| DRC | clean, no waiver | not finished at this commit (run f4b: minimum-area faults from the ECO's extraction, since fixed) | run f8 |
+| static IR drop | 3% per rail | passes | run f8 (0.079% on VSS and 0.066% on VDD in run f4b, section Power grid of the specification) |
+| equivalence with the synthesized netlist | equal | passes | run f8 |
+| equivalence with the RTL | equal | passes (50 of 26,986 compare points rest on 20,000 random cycles) | run f8 |
+| gate-level simulation | every bench run | passes | run f8 |
+| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.5% of the core at 50.0% density | CI run of commit 668ca93 |
+
+The hand-off views of run f8 were written and read back by `make views`: the
+block's netlist with its SPEF gives the same -0.256 ns at the slow corner,
++1.966 ns at typical and +2.509 ns at fast (runs/f8.rst; the record of the
+views themselves, runs/handoff.rst, is of run f4b).
 
 ## RTL freeze
 
 The RTL was frozen at commit 5d0195c, with the outline that 52% utilization
-gives for it (run f3 floorplan: die 2084.16 x 1606.50 um, core
-2064.00 x 1583.82 um, 1,372,884 um2 of cells), now a locked goal. The RTL changes since are the register bits taken out for the
-comparison with the RTL (commits 1fe4a79 and a5f5292) and the uplink pacing of
-commit 79c0439, from design review IF-1 and
-the carrier-zero race: a sample word holds s_axis_ul_tready low until 3 cycles
-after its filter pass starts, and a configuration word until 8 cycles after the
-previous sample. It was reviewed against the requirements before it was
-written (design review IF-4 records the gate path that it puts on the port).
-With it the bench, coverage and mutants pass (`signoff run --only
-bench,coverage` and `--only mutants`), the update takes 95 of 96 cycles at
-N = 6, and scripts/run_taps.sh measures 144 of 160 cycles at N = 8 and 269 of
-280 at N = 10.
+gives for it, now a locked goal and set in the flow. The changes since are
+the register bits that synthesis removed, taken out of the reciprocal and the
+sequencer (commits 1fe4a79 and a5f5292), and the uplink pacing of commit
+79c0439 (design review IF-1 and IF-4): a sample word holds s_axis_ul_tready
+low until 3 cycles after its filter pass starts, and a configuration word
+until 8 cycles after the previous sample.
 
 ## Open items
 
-- No whole run of the current flow and RTL. Run f5 proved the corrected
-  parasitics at placement (-0.393 ns after repair, on an estimate that is
-  pessimistic over the whole design) and then lost its placement in the
-  fence-held legalization; the fix is in commit f971309, not yet run.
-- Setup at sign-off (-2.08 ns in run f4b). The flow now repairs against
-  sign-off's parasitics, which should remove most of it, but that is not
-  measured. The clock-gate enables (design review IF-3) remain: cloning the
-  gates beside their registers (run cg1) met the enables but cost the file's
-  writes 0.44 ns, so it was not taken.
-- Comparison with the RTL: commits 1fe4a79 and a5f5292 take the register
-  bits that synthesis removed out of the reciprocal and the sequencer and write
-  their merged registers once. On the synthesized database the rtl check's
-  register item passes, but the check reads the final database, so it stands
-  open until a whole run. Merged pairs remain in the configuration,
-  delay-line and basis-generator modules.
-- Routing and DRC: f4b's faults came from the ECO's in-session extraction,
-  fixed in commit 3483f9e but not yet rerun; 3 Metal2 spacing faults lie
-  beside single cells and are taken to be the same dropped patches, which is
-  not confirmed.
-- Electrical limits at the slow corner in f4b (5 pins over slew, 2 SRAM
-  outputs over capacitance): the flow's 1.2 ns slew limit for repair and the
-  SRAM output buffers address them, not yet run.
-- The bench's total time reads 26 to 30 s at a load of 1.3 to 2 and 40 s at
-  2.7, so its 30 s aim holds only on a quiet machine. Most of it is the
-  Verilator build of the design.
-- Hand-off views exist for run f4b's database only (runs/handoff.rst): they
-  are not signed off, the Liberty views drop the SDC's 5% derates, and the
-  views of rst_n count clock latency.
+- Setup at the slow corner in the functional mode, -0.256 ns (pimc:slack).
+  The ECO after routing reached -0.089 ns on its own estimate and lost it in
+  the new detailed route of every signal net.
+- The clock-gate copies and the second repair of the tree stage (run cg2) are
+  in the flow but have not been through routing or sign-off.
+- No clean-checkout `make signoff` of one commit: run f8 took its synthesis and
+  floorplan from run f7.
+- The bench's total time: sign-off's bench item took 50 s in run f8 with other
+  checks beside it. The simulation of the 12 runs takes 15 s, and most of the
+  rest is the Verilator build.
 - The design is 2.4 times the planned cell count at N = 6 (77,580 logic cells
   against about 32,000), although sign-off's own size check passes.
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
@@ -130,11 +112,10 @@ N = 6, and scripts/run_taps.sh measures 144 of 160 cycles at N = 8 and 269 of
 
 ## Figures
 
-Bench, coverage and mutant figures from commit 5d0195c come from `signoff run`
-on that commit; sign-off, routed and placed figures come from runs f4 and f4b,
-clean checkouts of commit 54c77ba with the later flow commits named in
-runs/f4_signoff.rst pulled in before their stages. runs/signoff.csv holds
-sign-off's figures of run f4b, written by its `signoff run --record`.
+Sign-off, routed and placed figures come from run f8 (runs/f8.rst,
+runs/README.rst), whose `signoff run --record` wrote runs/signoff.csv. Test
+figures at other tap counts, the basis latency and the random-start runs come
+from the scripts named in each row, run at commit babf28d.
 
 ## Building and testing
 
