@@ -129,9 +129,9 @@ First review
      - serious
      - The region holds only the register file and both MAC units.
      - The floorplan check on the legalized global placement (CI run of
-       commit 668ca93): the fence holds the 41,109 cells of the file and both
-       MACs, with 204 other cells that global placement left inside it, at
-       50.0% density (planned 50%) on 36.5% of the core. The fence binds global placement only and is lifted before the
+       commit f2c89a1, frozen outline): the fence holds the 41,109 cells of
+       the file and both MACs, with 181 other cells that global placement
+       left inside it, at 50.0% density (planned 50%) on 36.4% of the core. The fence binds global placement only and is lifted before the
        first legalization (runs table, run f7).
    * - DR-12
      - With TREADY low for 8 cycles during a 9-word reply, the output fills and

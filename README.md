@@ -75,7 +75,7 @@ made with them. The clean-checkout proof run has not been made.
 | equivalence with the synthesized netlist | equal | passes | run f8 |
 | equivalence with the RTL | equal | passes (50 of 26,986 compare points rest on 20,000 random cycles) | run f8 |
 | gate-level simulation | every bench run | passes | run f8 |
-| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.5% of the core at 50.0% density | CI run of commit 668ca93 |
+| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.4% of the core at 50.0% density | CI run of commit f2c89a1 |
 
 The hand-off views of run f8 were written and read back by `make views`: the
 block's netlist with its SPEF gives the same -0.256 ns at the slow corner,
