@@ -43,7 +43,7 @@ f8   99a3164  clock tree, repaired  -0.622     -39.4      +0.043     .          
 f8   99a3164  global routing        -1.495     -489.2     +0.050     0             .          1,371,666  corrected estimate
 f8   99a3164  routed, extracted     -0.237     -7.08      -0.007     0             0          1,371,666  before the ECO
 f8   99a3164  routed, ECO           -0.256     -7.51      +0.043     0             0          1,371,666  after the ECO
-f8   99a3164  sign-off              -0.256     -7.5       passes     0             running    1,371,666  SIGNOFF FAIL
+f8   99a3164  sign-off              -0.256     -7.5       passes     0             1 (M2.b)   1,371,666  SIGNOFF FAIL
 t1   5097351  clock tree, repaired  -2.184     -287.6     not read   .             .          1,338,866  ABC_AREA = 1, stopped
 cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================

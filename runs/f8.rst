@@ -61,11 +61,28 @@ and hold passes everywhere.
           fail pending/*: nothing fails under the pending row pimc:routing: remove the row
     FAIL  rtl          7 of 8 items passed
           fail pending/*: nothing fails under the pending row pimc:rtl: remove the row
+    OPEN  drc          3 of 4 items passed
+          fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (415.68, 768.01)
+    SIGNOFF FAIL pimc (not signed off): 23 passed; failed: rtl, routing, electrical; open: drc, slack
 
 Electrical limits, routing and the comparison with the RTL now pass, and fail
 only on their stale pending rows, which are removed since. Equivalence,
 gate-level simulation, LVS, antennas, IR drop, power, bench, coverage and
 mutants pass.
+
+The one DRC fault is a notch inside net ``u_mac0/_03521_``. The router reached
+an sg13g2_a21o_1 pin at x = 415.675 um, 5 nm off the Metal2 track, joined it to
+the via on the track at 415.680 um with a 5 nm jog, and the corner of that jog
+stands 0.2099 um from the via's enclosure. The router's own check passes it.
+The minimum-area faults of run f4b are gone, since the ECO's extraction runs
+in a process of its own.
+
+The project's checks after sign-off pass: scan shift through all 8 chains
+(1,082 and 1,083 flops), no unknown control output after reset, and the
+floorplan check. flow/report_final.tcl reads the read ports at R0 +0.396, R1
++1.023, R2 +0.326 and R3 +1.007 ns, and clock latency from 2.49 to 3.62 ns at
+the slow corner and 1.11 to 1.58 ns at the fast. Power at the typical corner
+is 89.5 mW (runs/signoff.csv, written by this run's ``--record``).
 
 The worst path is the basis generator's sum stage, a four-row 38-bit addition
 in one cycle: 7.18 ns of logic from p1_sum to sum_square_re, with 0.6 ns of

@@ -25,7 +25,7 @@ f8 unless a row names another run: a checkout of commit 99a3164, started with
 (runs/f8.rst). Sign-off gave SIGNOFF FAIL on one open item, setup at the slow
 corner in the functional mode (-0.256 ns on 122 of 17,590 endpoints, TNS
 -7.5 ns), and on three pending rows whose checks now pass (electrical limits,
-routing, comparison with the RTL), removed since. The DRC of run f8 had not finished when these figures were written.
+routing, comparison with the RTL), removed since. DRC finds one Metal2 notch inside one net, where the router joined an off-track pin access to its via with a 5 nm jog (pimc:drc).
 
 Closed since run f4b: the flow's parasitics follow sign-off's (runs/f4b/correlation.rst),
 which took setup at sign-off from -2.08 to -0.256 ns; the electrical limits
@@ -36,7 +36,7 @@ frozen outline set in the flow; the uplink paced by TREADY; the hand-off views
 built and read back; and the test work on N = 7 to 10, random start states and
 the basis latency.
 
-Open: setup at the slow corner (`signoff/pending`, pimc:slack). The worst path
+Open: setup at the slow corner (`signoff/pending`, pimc:slack) and the Metal2 notch (pimc:drc). The worst path
 is the basis generator's sum stage, a four-row 38-bit addition in one cycle
 with 7.18 ns of logic, and the next are register-file writes from the
 sequencer. Since run f8 the flow copies the six clock gates with short enables
@@ -64,17 +64,21 @@ made with them. The clean-checkout proof run has not been made.
 | setup at the slow corner, routed | 0 ns | -0.237 ns before the ECO, -0.256 ns after it (flow's extraction at sign-off's scale) | run f8 |
 | setup at the slow corner, signed off | 0 ns | -0.256 ns, 122 of 17,590 endpoints, TNS -7.5 ns; typical and fast corners and the shift mode pass | run f8 |
 | hold at every corner | 0 ns | passes | run f8 |
-| worst slow-corner slack of each read port | recorded | not read at this commit (make checks runs after sign-off) | run f8, flow/report_final.tcl |
+| worst slow-corner slack of each read port | recorded | R0 +0.396, R1 +1.023, R2 +0.326, R3 +1.007 ns (flow's extraction at sign-off's scale) | run f8, flow/report_final.tcl |
 | slew, capacitance, fanout | kit and locked limits | passes at every corner | run f8 |
 | clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f8 |
 | routing | clean | passes; the router left 0 violations | run f8 |
 | antennas | clean | passes | run f8 |
 | LVS | clean | passes (SRAMs as black boxes) | run f8 |
-| DRC | clean, no waiver | not finished at this commit (run f4b: minimum-area faults from the ECO's extraction, since fixed) | run f8 |
+| DRC | clean, no waiver | one Metal2 notch (M2.b) inside net u_mac0/_03521_, from a 5 nm jog between an off-track pin access and its via; every other rule clean | run f8 |
 | static IR drop | 3% per rail | passes | run f8 (0.079% on VSS and 0.066% on VDD in run f4b, section Power grid of the specification) |
 | equivalence with the synthesized netlist | equal | passes | run f8 |
 | equivalence with the RTL | equal | passes (50 of 26,986 compare points rest on 20,000 random cycles) | run f8 |
 | gate-level simulation | every bench run | passes | run f8 |
+| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f8's routed database |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f8's synthesized netlist |
+| clock latency over registers and SRAMs | recorded | 2.49 to 3.62 ns slow, 1.11 to 1.58 ns fast | run f8, flow/report_final.tcl |
+| power at the typical corner, workload activity | recorded | 89.5 mW | run f8, runs/signoff.csv |
 | keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.4% of the core at 50.0% density | CI run of commit f2c89a1 |
 
 The hand-off views of run f8 were written and read back by `make views`: the
@@ -94,6 +98,8 @@ until 8 cycles after the previous sample.
 
 ## Open items
 
+- One Metal2 notch in run f8's GDS (pimc:drc), whose cause is read but not
+  yet fixed in the flow.
 - Setup at the slow corner in the functional mode, -0.256 ns (pimc:slack).
   The ECO after routing reached -0.089 ns on its own estimate and lost it in
   the new detailed route of every signal net.
