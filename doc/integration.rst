@@ -6,15 +6,27 @@ leave in the uplink of one receive antenna, and the front-end chip carries one
 instance for each receive antenna. An instance takes the two carrier streams
 from the upconverter and the uplink of its antenna from the downconverter, and
 sends the cancelled uplink to the fronthaul framer. It is a hard macro in IHP
-SG13G2. ``make handoff`` writes its views: GDS, LEF, the netlist, Liberty and
-SPEF views for each corner, and the SDC of the two modes (``func`` and
-``shift``).
+SG13G2. ``make handoff`` writes its views into ``build/handoff``:
 
-The figures below come from run f4b, the first whole run of the frozen RTL (run
-record *Whole run of the frozen RTL*). That run is not signed off. Setup misses
-by 2.08 ns at the slow corner on paths inside the block, and its GDS still has
-minimum-area DRC faults. Run f4b was also made before the uplink pacing moved
-into the block (see `Streams`_), so its views do not contain that change yet.
+================================= ============================================
+File                              View
+================================= ============================================
+``pimc.gds``                      layout, with the PDK's SRAM and cell layouts
+``pimc.lef``                      abstract: outline, pins, supply straps and
+                                  obstructions
+``pimc.v``, ``pimc_pg.v``         netlist, without and with VDD and VSS
+``pimc_{slow,typ,fast}.lib``      timing of the ``func`` mode, one file for
+                                  each corner
+``pimc_{slow,typ,fast}.spef``     parasitics, one file for each corner
+``pimc_{func,shift}.sdc``         constraints of the two modes
+``README.txt``                    source database and caveats of the views
+================================= ============================================
+
+The figures below come from run f8, a whole run with the uplink paced inside
+the block (run record *Run f8: the correlated flow to sign-off*). That run is
+not signed off. Setup misses by 0.256 ns at the slow corner on 122 paths inside
+the block, and no port path misses. DRC finds one Metal2 spacing fault (M2.b)
+at x = 415.68 um, y = 768.01 um.
 
 Outline and pins
 ----------------
@@ -25,7 +37,7 @@ and west sides and by 11.34 um on the north and south sides. Signals are routed
 on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
 and south edges are on Metal2, and those on the east and west edges are on
-Metal3. The positions are pin centres taken from the LEF of run f4b.
+Metal3. The positions are pin centres taken from the LEF of run f8.
 
 .. list-table::
    :header-rows: 1
@@ -40,32 +52,32 @@ Metal3. The positions are pin centres taken from the LEF of run f4b.
    * - north
      - ``s_axis_tx0_tdata[31:0]``, ``s_axis_tx0_tvalid``
      - in
-     - x 427.7 to 526.6
+     - x 427.7 to 487.2
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx0_tready``
      - out
-     - x 427.7 to 526.6
+     - x 482.4
      - 4.4
      - 10.0
    * - north
      - ``s_axis_tx1_tdata[31:0]``, ``s_axis_tx1_tvalid``
      - in
-     - x 427.7 to 526.6
+     - x 430.6 to 502.6
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx1_tready``
      - out
-     - x 427.7 to 526.6
+     - x 485.3
      - 4.4
      - 10.0
    * - west
      - ``s_axis_ul_tdata[31:0]``, ``s_axis_ul_tuser[1:0]``,
        ``s_axis_ul_tvalid``
      - in
-     - y 439.7 to 627.9
+     - y 911.8 to 1,222.6
      - 3.7
      - 10.0
    * - west
@@ -77,59 +89,59 @@ Metal3. The positions are pin centres taken from the LEF of run f4b.
    * - west
      - ``s_axis_ul_tready``
      - out
-     - y 439.7 to 627.9
+     - y 1,295.7
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tdata[31:0]``, ``m_axis_out_tuser[1:0]``,
        ``m_axis_out_tlast``, ``m_axis_out_tvalid``
      - out
-     - y 439.7 to 627.9
+     - y 1,163.0 to 1,361.2
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tready``
      - in
-     - y 439.7 to 627.9
+     - y 1,302.4
      - 3.7
      - 10.0
    * - east
      - ``clk``
      - in
-     - y 17.2
+     - y 16.4
      - period 8.138
      - period 40.0
    * - east
      - ``rst_n``
      - in
-     - y 60.9
+     - y 122.2
      - asynchronous
      - held high
    * - south
      - ``scan_en``
      - in
-     - x 149.3
+     - x 100.3
      - held low
      - held high
    * - south
      - ``scan_in[7:0]``
      - in
-     - x 150.2 to 163.7
+     - x 101.3 to 114.7
      - 2.9
      - 10.0
    * - south
      - ``scan_out[7:0]``
      - out
-     - x 151.2 to 164.6
+     - x 102.2 to 115.7
      - 4.4
      - 10.0
 
 An input budget is the latest arrival of the data at the pin. An output budget
 is the time that the chip's path from the pin to its capturing register may
 take, setup included. Both count from the mean clock arrival at the block's
-port registers (see `Clock`_). The minimum input and output delays are all
-0 ns. The budgets assume that an ``sg13g2_buf_4`` drives each input and that
-each output carries 20 fF. No path runs from an input pin to an output pin.
+registers (see `Clock`_). The minimum input and output delays are all 0 ns. The
+budgets assume that an ``sg13g2_buf_4`` drives each input and that each output
+carries 20 fF. No path runs from an input pin to an output pin.
 
 ``rst_n`` reaches only the reset synchronizer, and its path there is bounded to
 one period with no hold check. ``scan_en`` is held low in ``func`` and high in
@@ -137,10 +149,10 @@ one period with no hold check. ``scan_en`` is held low in ``func`` and high in
 ``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
 tied low. The VDD and VSS pins are described under `Power`_.
 
-At the sign-off of run f4b all port paths meet their budgets at the slow and at
-the fast corner. The least setup margin is 0.36 ns, from ``m_axis_out_tready``
-at the slow corner, and the least hold margin is 0.065 ns, from ``scan_in`` at
-the fast corner.
+At the sign-off of run f8 every port path meets its budget at the slow, typical
+and fast corners. The least setup margin is 0.77 ns, from ``m_axis_out_tready``
+at the slow corner, and the least hold margin is 0.033 ns, from
+``s_axis_tx0_tdata`` at the fast corner.
 
 Clock
 -----
@@ -150,21 +162,25 @@ of the block, and scan shift runs through the same pin at 25 MHz. No stream
 crosses a clock domain inside the block, so the upconverter, the downconverter
 and the framer must be clocked from the same clock.
 
-================================================ ================ ================ =====================
-Figure                                           slow             fast             Source, run f4b
+================================================ ================ ================ ======================
+Figure                                           slow             fast             Source, run f8
                                                  (1.08 V, 125 C)  (1.32 V, -40 C)
-================================================ ================ ================ =====================
-insertion delay over every register and SRAM     2.62 to 3.64 ns  1.21 to 1.69 ns  ``make checks``
-mean arrival at the 159 port registers           3.08 ns          1.37 ns          sign-off
-largest offset of a port register from the mean  0.20 ns          0.14 ns          sign-off
-================================================ ================ ================ =====================
+================================================ ================ ================ ======================
+insertion delay over every register and SRAM     2.49 to 3.62 ns  1.11 to 1.58 ns  ``make checks``
+mean arrival at the 8,663 registers              2.93 ns          1.30 ns          sign-off
+largest offset of a port register from the mean  0.19 ns          0.10 ns          sign-off
+================================================ ================ ================ ======================
 
-The port budgets count from the mean arrival at the port registers, not from
-the ``clk`` pin. The chip must therefore balance its clock tree so that the
+The insertion delays carry the 5% derates, early for the shortest and late for
+the longest. The mean is taken over every register of the block without the
+SRAMs, and the offset is the largest among the 159 port registers.
+
+The port budgets count from the mean arrival at the registers, not from the
+``clk`` pin. The chip must therefore balance its clock tree so that the
 registers of the upconverter, the downconverter and the framer that face the
 block are clocked at that mean arrival, at the slow and at the fast corner
 alike. Any difference between the two comes out of the port budgets. Note that
-the mean arrival changes by 1.71 ns between the corners, so the chip's clock
+the mean arrival changes by 1.63 ns between the corners, so the chip's clock
 path to those registers must track it.
 
 The Liberty views refer their port timing to the ``clk`` pin, so their input
@@ -262,7 +278,7 @@ CTRL is then written with ``run`` set and the forgetting factor K.
 A cancelled sample leaves at most 16 cycles after its uplink sample word
 transfers, when the output is not held (*Nonthaburi-PIMC specification*,
 section *Latency*). The workload measured 14 cycles at the sign-off of run
-f4b.
+f8.
 
 Power
 -----
@@ -281,7 +297,7 @@ TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
                                                         VDD and VSS 37.8 apart
 ========== ================================= ========== ========================
 
-In the LEF of run f4b each rail has 28 pin shapes. VSS straps are centred at
+In the LEF of run f8 each rail has 28 pin shapes. VSS straps are centred at
 x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
 about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
 (x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
@@ -291,23 +307,23 @@ segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
 ====================================== ===================== =========================
 Figure                                 Value                 Source
 ====================================== ===================== =========================
-power at the workload, typical corner  90.8 mW               sign-off, run f4b
-average current from VDD               75.6 mA               run f4b, 90.8 mW at 1.20 V
-static IR drop on VSS                  0.079% (0.95 mV)      sign-off, run f4b
-static IR drop on VDD                  0.066% (0.80 mV)      sign-off, run f4b
+power at the workload, typical corner  89.5 mW               sign-off, run f8
+average current from VDD               74.6 mA               run f8, 89.5 mW at 1.20 V
+static IR drop on VSS                  0.063% (0.76 mV)      sign-off, run f8
+static IR drop on VDD                  0.062% (0.74 mV)      sign-off, run f8
 static IR drop limit of the block      3% per rail (36 mV)   specification
 ====================================== ===================== =========================
 
 The workload is the testbench's sustained run at full stream rate. Its activity
 comes from a simulation without cell delays, so glitch power is not included.
-The clock network takes 38.5 mW of the total, and two instances draw about
-151 mA.
+The clock network takes 36.2 mW of the total, and two instances draw about
+149 mA.
 
 The static drops of the chip's grid and of the block add. Sign-off held all 28
 pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
 straps between the chip's vias belongs to the chip's share, as does everything
-above them. Against 3% for the whole path on each rail, run f4b leaves 2.92% on
-VSS and 2.93% on VDD (35.1 and 35.2 mV) to the chip's grid.
+above them. Against 3% for the whole path on each rail, run f8 leaves 2.94% on
+each rail (35.2 mV on VSS and 35.3 mV on VDD) to the chip's grid.
 
 Keep-out
 --------
@@ -324,16 +340,18 @@ north-east  2,084.160  1,606.500
 =========== ========== ==========
 
 The keep-out is 625.248 x 401.625 um. The block has no cells, rows, straps,
-pins or wires in it on any layer, and the chip may use the whole corner. The
-placement rows stop at its edges, a routing obstruction covers it on all
-routing layers, and the TopMetal1 straps below it end at y = 1,203.24 um. The
-floorplan check of ``make checks`` passes on it in run f4b.
+pins or wires in it on any layer, and the chip may use the whole corner. A
+routing obstruction covers it on all routing layers, and the TopMetal1 straps
+below it end at y = 1,203.24 um. The placement rows end about 1 um short of it
+(x = 1,457.76 um and y = 1,202.04 um), so that the wells and implants of the
+cells along its edges stay outside. In run f8 the floorplan check of
+``make checks`` passes on it, and the readback of the GDS finds no shape in it
+on any layer.
 
-Note that the LEF written for run f4b covers the whole outline, the keep-out
-included, with obstructions on all layers up to TopMetal2. A chip router that
-reads it will neither enter the corner nor route over the block on TopMetal2,
-so the abstract must be cut back to what the block occupies before the chip is
-routed.
+The LEF of run f8 obstructs the outline less the keep-out on Metal1 to
+TopMetal1 and on OVERLAP, so the notch is described to the chip's tools. It has
+no obstruction on TopMetal2, and the chip may route over the block on that
+layer.
 
 Two instances
 -------------
@@ -351,11 +369,11 @@ Item                    R0                           MY
 keep-out                north-east, x 1,458.9 to     north-west, x 0 to 625.2
                         2,084.2
 uplink and output pins  west edge                    east edge, same heights
-``clk``, ``rst_n``      east edge, y 17.2 and 60.9   west edge, same heights
-carrier pins            north edge, x 427.7 to 526.6 north edge, x 1,557.6 to
+``clk``, ``rst_n``      east edge, y 16.4 and 122.2  west edge, same heights
+carrier pins            north edge, x 427.7 to 502.6 north edge, x 1,581.6 to
                                                      1,656.5
-scan pins               south edge, x 149.3 to 164.6 south edge, x 1,919.5 to
-                                                     1,934.9
+scan pins               south edge, x 100.3 to 115.7 south edge, x 1,968.5 to
+                                                     1,983.8
 first VSS strap         x 23.68                      x 2,060.48
 ======================= ============================ ==============================
 
@@ -380,19 +398,19 @@ by the ``func`` mode.
 ======= ================================== =======
 Chain   Ports                              Flops
 ======= ================================== =======
-0       ``scan_in[0]`` to ``scan_out[0]``  1,084
-1       ``scan_in[1]`` to ``scan_out[1]``  1,085
-2       ``scan_in[2]`` to ``scan_out[2]``  1,085
-3       ``scan_in[3]`` to ``scan_out[3]``  1,085
-4       ``scan_in[4]`` to ``scan_out[4]``  1,084
-5       ``scan_in[5]`` to ``scan_out[5]``  1,085
-6       ``scan_in[6]`` to ``scan_out[6]``  1,085
-7       ``scan_in[7]`` to ``scan_out[7]``  1,085
+0       ``scan_in[0]`` to ``scan_out[0]``  1,082
+1       ``scan_in[1]`` to ``scan_out[1]``  1,083
+2       ``scan_in[2]`` to ``scan_out[2]``  1,082
+3       ``scan_in[3]`` to ``scan_out[3]``  1,083
+4       ``scan_in[4]`` to ``scan_out[4]``  1,083
+5       ``scan_in[5]`` to ``scan_out[5]``  1,082
+6       ``scan_in[6]`` to ``scan_out[6]``  1,083
+7       ``scan_in[7]`` to ``scan_out[7]``  1,083
 ======= ================================== =======
 
-The chain lengths are those that ``make checks`` traced in run f4b, where a
+The chain lengths are those that ``make checks`` traced in run f8, where a
 simulation of the routed netlist at 40 ns shifted through all eight chains
-without a fault. At the sign-off of run f4b the ``shift`` mode meets setup and
+without a fault. At the sign-off of run f8 the ``shift`` mode meets setup and
 hold at all three corners.
 
 Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
@@ -414,4 +432,3 @@ Not yet measured
 - ATPG and its fault coverage (no test-protocol or chain-order file is
   delivered with the views)
 - DRC and LVS of a mirrored instance
-- any layout with the uplink spacing enforced in ``s_axis_ul_tready``

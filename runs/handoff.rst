@@ -10,6 +10,15 @@ views of the best routed database, not of a signed-off one. The target took
 netlist's timing, and ran no flow stage. ``make views``, which
 ``make signoff`` calls after the flow, now builds the same target.
 
+``make views`` wrote the views of run f8 in the same way, from the routed
+database of a checkout at commit 99a3164, and read each back. The netlist with
+its SPEF read -0.256, +1.966 and +2.509 ns of setup and +0.168, +0.101 and
++0.033 ns of hold at the slow, typical and fast corners. Two instances through
+the views read a worst port setup of 1.048, 2.071 and 2.583 ns and a worst hold
+of 0.443, 0.228 and 0.112 ns, and no port read more than 0.327, 0.204 and
+0.138 ns better than the netlist. The GDS readback found no shape in the
+keep-out on any layer, wells and implants included.
+
 Views and their readback
 ------------------------
 
