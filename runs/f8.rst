@@ -95,7 +95,8 @@ SPEF in OpenSTA.
 ``make views`` wrote the hand-off views of f8's database and read each back.
 The block's own timing from its netlist and SPEF read -0.256 ns of setup at the
 slow corner, +1.966 ns at typical and +2.509 ns at fast, with hold +0.168,
-+0.101 and +0.039 ns. The Liberty views with two instances read between the
++0.101 and +0.039 ns (sign-off's hold figure is +0.033 ns, and the views'
+own readback gives the same at the fast corner). The Liberty views with two instances read between the
 ports, so the block's internal miss does not show in them (worst port setup
 1.048 ns at the slow corner).
 
