@@ -45,6 +45,7 @@ f8   99a3164  routed, extracted     -0.237     -7.08      -0.007     0          
 f8   99a3164  routed, ECO           -0.256     -7.51      +0.043     0             0          1,371,666  after the ECO
 f8   99a3164  sign-off              -0.256     -7.5       passes     0             1 (M2.b)   1,371,666  SIGNOFF FAIL
 t1   5097351  clock tree, repaired  -2.184     -287.6     not read   .             .          1,338,866  ABC_AREA = 1, stopped
+e1   99a3164  routed, ECO           -0.241     -8.62      +0.040     0             0          1,371,666  ECO margin 0.3 ns, not taken
 cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
@@ -208,4 +209,11 @@ passing (runs/f8.rst). Run t1 was a checkout of 5097351 (f8's flow and RTL) with
 threads beside f8 and stopped in global routing after its placement read
 -1.262 ns and its tree stage -2.184 ns, both worse than f8 on the same sum
 stage of the basis generator.
+
+Run e1 repeated f8's route stage from f8's global route with the ECO's setup
+margin at 0.3 ns instead of 0.05 ns. The repair resized 504 cells against 60
+and reached the same -0.089 ns on its estimate, and after every signal net was
+routed again the extraction read -0.241 ns (TNS -8.62 ns) against f8's
+-0.256 ns (TNS -7.51 ns). The margin does not survive the new detailed route,
+so it was not taken.
 

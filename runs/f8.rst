@@ -112,3 +112,10 @@ Its logic came out 2.4% smaller (1,338,866 against 1,371,666 um2). Placement rea
 -1.262 ns after repair against f8's -0.381 ns, and the tree stage -2.184 ns
 against -0.622 ns, with the same sum stage worst. It was stopped during the
 repair of global routing and not taken.
+
+Run e1 ran f8's route stage again with the ECO's setup margin raised from
+0.05 to 0.3 ns. Its repair resized 504 cells instead of 60, reached the same
+-0.089 ns on its estimate, and read -0.241 ns (TNS -8.62 ns) after the new
+detailed route. The ECO's loss comes from routing every signal net again, not
+from too little margin.
+

@@ -102,7 +102,9 @@ until 8 cycles after the previous sample.
   yet fixed in the flow.
 - Setup at the slow corner in the functional mode, -0.256 ns (pimc:slack).
   The ECO after routing reached -0.089 ns on its own estimate and lost it in
-  the new detailed route of every signal net.
+  the new detailed route of every signal net; a 0.3 ns ECO margin (run e1)
+  read -0.241 ns. An ECO that routes only the nets it touched is the next
+  step.
 - The clock-gate copies and the second repair of the tree stage (run cg2) are
   in the flow but have not been through routing or sign-off.
 - No clean-checkout `make signoff` of one commit: run f8 took its synthesis and
