@@ -678,8 +678,8 @@ module pimc #(
   logic               divide1;
   logic [3:0]         divide_step0;
   logic [3:0]         divide_step1;
-  logic signed [6:0]  round_shift0;
-  logic signed [6:0]  round_shift1;
+  logic [5:0]         write_shift0;
+  logic [5:0]         write_shift1;
 
   logic [35:0]        a_operand0;
   logic [35:0]        b_operand0;
@@ -828,8 +828,8 @@ module pimc #(
     .divide1(divide1),
     .divide_step0(divide_step0),
     .divide_step1(divide_step1),
-    .round_shift0(round_shift0),
-    .round_shift1(round_shift1),
+    .write_shift0(write_shift0),
+    .write_shift1(write_shift1),
     .chain_valid1(chain_valid1),
     .chain_kind1(chain_kind1),
     .chain_tag1(chain_tag1),
@@ -976,7 +976,7 @@ module pimc #(
     .coef_shift(coef_shift0),
     .divide(divide0),
     .divide_step(divide_step0),
-    .round_shift(round_shift0),
+    .write_shift(write_shift0),
     .acc_re(acc0_re),
     .acc_im(acc0_im),
     .acc2_re(unused_acc2_re),
@@ -1032,7 +1032,7 @@ module pimc #(
     .coef_shift(coef_shift1),
     .divide(divide1),
     .divide_step(divide_step1),
-    .round_shift(round_shift1),
+    .write_shift(write_shift1),
     .acc_re(acc1_re),
     .acc_im(acc1_im),
     .acc2_re(acc2_re),

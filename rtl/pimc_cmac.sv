@@ -30,7 +30,7 @@ module pimc_cmac #(
   input  logic signed [6:0]  coef_shift,
   input  logic               divide,
   input  logic [3:0]         divide_step,
-  input  logic signed [6:0]  round_shift,
+  input  logic [5:0]         write_shift,
 
   output logic signed [39:0] acc_re,
   output logic signed [39:0] acc_im,
@@ -712,12 +712,10 @@ module pimc_cmac #(
   assign diag_tag = s6_tag;
   assign diag_value = s6_re;
 
-  // write-back, shift range -14..33 taken as 0..47 on the value scaled by 2^14
-  logic [5:0]  write_shift;
+  // write-back: the sequencer's shift of -14..33 comes as 0..47, already offset by 14, on the value scaled by 2^14
   logic [16:0] write_re_round;
   logic [16:0] write_im_round;
 
-  assign write_shift = 6'(round_shift + 7'sd14);
   assign write_re_round = round16(63'(s6_re) <<< 14, write_shift);
   assign write_im_round = round16(63'(s6_im) <<< 14, write_shift);
   assign write_valid = s6_valid && !s6_diag;

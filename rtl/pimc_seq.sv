@@ -78,8 +78,8 @@ module pimc_seq #(
   output logic               divide1,
   output logic [3:0]         divide_step0,
   output logic [3:0]         divide_step1,
-  output logic signed [6:0]  round_shift0,
-  output logic signed [6:0]  round_shift1,
+  output logic [5:0]         write_shift0,
+  output logic [5:0]         write_shift1,
 
   input  logic               chain_valid1,
   input  logic [2:0]         chain_kind1,
@@ -421,7 +421,9 @@ module pimc_seq #(
   logic [3:0]  diag_count;
   logic        divide;
   logic [3:0]  divide_step;
-  logic signed [6:0] round_shift;
+  // write-back shift of the covariance estimate, 20 + e_new - e_old taken as 0..47 after adding 14, so that the
+  // multiply-accumulate units read it with no adder in front of their rounding shifters
+  logic [5:0]        write_shift;
   logic signed [6:0] entry_shift;
   logic signed [6:0] coef_shift;
   logic [6:1]        coef_shift_high;
@@ -779,13 +781,13 @@ module pimc_seq #(
     if (!rst_n) begin
       entry_shift0 <= '0;
       coef_shift0 <= '0;
-      round_shift0 <= '0;
+      write_shift0 <= 6'd14;
       divide0 <= 1'b0;
       divide_step0 <= '0;
     end else begin
       entry_shift0 <= entry_shift;
       coef_shift0 <= coef_shift;
-      round_shift0 <= round_shift;
+      write_shift0 <= write_shift;
       divide0 <= divide;
       divide_step0 <= divide_step;
     end
@@ -795,13 +797,13 @@ module pimc_seq #(
     if (!rst_n) begin
       entry_shift1 <= '0;
       coef_shift1 <= '0;
-      round_shift1 <= '0;
+      write_shift1 <= 6'd14;
       divide1 <= 1'b0;
       divide_step1 <= '0;
     end else begin
       entry_shift1 <= entry_shift;
       coef_shift1 <= coef_shift;
-      round_shift1 <= round_shift;
+      write_shift1 <= write_shift;
       divide1 <= divide;
       divide_step1 <= divide_step;
     end
@@ -973,7 +975,7 @@ module pimc_seq #(
       coef_shift_high <= '0;
       divide <= 1'b0;
       divide_step_high <= '0;
-      round_shift <= '0;
+      write_shift <= 6'd14;
       init_pulse <= 1'b0;
       clear_pending <= 1'b0;
       coef_keep <= 1'b0;
@@ -1051,7 +1053,7 @@ module pimc_seq #(
           last_write <= stamp_next;
         end else begin
           exponent <= new_exponent;
-          round_shift <= 7'(7'sd20 + 7'(new_exponent) - 7'(exponent));
+          write_shift <= 6'd34 + new_exponent - exponent;
         end
       end
       if (ended_now) begin

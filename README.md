@@ -94,7 +94,11 @@ the register bits that synthesis removed, taken out of the reciprocal and the
 sequencer (commits 1fe4a79 and a5f5292), and the uplink pacing of commit
 79c0439 (design review IF-1 and IF-4): a sample word holds s_axis_ul_tready
 low until 3 cycles after its filter pass starts, and a configuration word
-until 8 cycles after the previous sample.
+until 8 cycles after the previous sample. The sequencer then took over the
+offset of 14 on the write-back shift, so that the multiply-accumulate units'
+rounding shifters start from a register with no adder in front (the file
+writes were run f8's second failing group, launched from that register); the
+bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
