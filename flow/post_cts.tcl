@@ -12,6 +12,11 @@ pimc_lift_fence
 detailed_placement
 check_placement -verbose
 
+# registers that end the remaining failing paths take their clock later where their own paths leave room
+# (useful_skew.tcl)
+source [file join [file dirname [info script]] useful_skew.tcl]
+pimc_useful_skew
+
 # setup repair again on the legal placement
 # The repair strings chains of up to 24 sg13g2_buf_1 on one spot, which legalization spreads, and the paths through
 # them came out 0.35 ns slower than the repair had left them (run cg2; 0.44 ns in run cg1).
