@@ -17,10 +17,10 @@ check_placement -verbose
 source [file join [file dirname [info script]] useful_skew.tcl]
 pimc_useful_skew
 
-# setup repair again on the legal placement
+# setup repair again on the legal placement, with hold for the scan data pins that the useful skew leaves short
 # The repair strings chains of up to 24 sg13g2_buf_1 on one spot, which legalization spreads, and the paths through
 # them came out 0.35 ns slower than the repair had left them (run cg2; 0.44 ns in run cg1).
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -6,12 +6,15 @@
 # 2.86 ns) and the basis generator's sum stage (launch 3.08 ns, capture 2.68 ns), while the capturing registers' own
 # paths had 3.5 and 0.77 ns to spare and their hold 0.87 and 0.69 ns (run f8, slow corner, functional mode).
 #
-# Each round reads setup at every register data pin with less than margin of slack (and a miss under max_need),
-# with the parasitics estimated at placement. Such a register's room is the slack of its own paths less keep and
-# the hold slack at its inputs less hold_keep; where the room covers one buffer's delay (step), the qualifying
-# registers on one clock net share one buffer beside them, put between the net and their clock pins. Later rounds add another buffer in front of the same pins, so the delay grows by one buffer a
-# round. Registers with a port in their input cone or a port among their loads are left alone, since the port
-# budgets follow the tree. The new nets are clock nets, legalized with the rest by the caller.
+# Each round reads setup at every register data pin with less than margin of slack (and a miss under max_need), with
+# the parasitics estimated at placement. Such a register's room is the slack of its own paths less keep and the hold
+# and removal slack at its data, scan-enable and reset pins less hold_keep. The scan data pin is left out: the
+# chains are stitched by placement, so nearly every one has hold slack near the margin, and the hold repair after
+# this step buffers it, off every functional path. Where the room covers one buffer's delay (step), the qualifying
+# registers on one clock net share one buffer beside them, put between the net and their clock pins. Later rounds
+# add another buffer in front of the same pins, so the delay grows by one buffer a round. Registers with a port in
+# their input cone or a port among their loads are left alone, since the port budgets follow the tree. The new nets
+# are clock nets, legalized with the rest by the caller.
 
 proc pimc_skew_pin_slack {name role {needed 1}} {
   set pin [sta::find_pin $name]
@@ -90,7 +93,7 @@ proc pimc_useful_skew {{rounds 3} {margin 0.1} {keep 0.25} {hold_keep 0.1} {max_
       }
       set out [pimc_skew_pin_slack $inst_name/Q slack_max]
       set hold 1e9
-      foreach input {D SD SCE} {
+      foreach input {D SCE RESET_B} {
         set h [pimc_skew_pin_slack $inst_name/$input slack_min [expr {$input eq "D"}]]
         if {$h < $hold} {
           set hold $h
