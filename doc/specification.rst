@@ -458,6 +458,17 @@ from ``scan_en``. The SRAM read data is captured two cycles after the read (a
 multicycle path of 2), and no access follows a read in the next cycle, because
 ``A_DOUT`` holds only until the next read.
 
+The clock tree is built by the flow and balances the registers to one
+latency, with two planned departures. Clock gates whose enable has less than
+1.5 ns of slack before the tree are copied beside their register clusters, so
+that each copy's clock pin sees nearly its registers' latency. After the tree,
+a register that ends a failing path takes its clock up to three buffers later
+(useful skew) where the slack of its own paths and the hold and removal slack
+at its data, scan-enable and reset pins leave room; registers with a port in
+their input cone or among their loads keep the tree's latency, since the port
+budgets count from it. The hold repair that follows buffers the scan data
+pins that the later clocks leave short.
+
 Full scan uses eight chains of about 1,040 flops each (8,289 scan flops at N = 6), stitched by placement.
 Shift runs at 25 MHz. The synchronizer flops stay out of the chains, and
 ``rst_n`` is held high during shift.

@@ -47,6 +47,7 @@ f8   99a3164  sign-off              -0.256     -7.5       passes     0          
 t1   5097351  clock tree, repaired  -2.184     -287.6     not read   .             .          1,338,866  ABC_AREA = 1, stopped
 e1   99a3164  routed, ECO           -0.241     -8.62      +0.040     0             0          1,371,666  ECO margin 0.3 ns, not taken
 cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
+sk1  65d32e4  clock tree, probe     -0.22      -1.48      -0.03      .             .          1,371,666  useful skew, runs/sk1.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -71,7 +72,8 @@ buffer the net into an SRAM output buffer marked dont_touch (RSZ-3006). Since
 
 Other records: runs/f4b/correlation.rst (the flow's parasitics against
 sign-off's), runs/cg1.rst (clock gates cloned beside their registers),
-runs/cg2.rst (clock gates with short enables cloned, on run f8's placement) and
+runs/cg2.rst (clock gates with short enables cloned, on run f8's placement),
+runs/sk1.rst (useful skew after the tree, probed on cg2's tree-stage database) and
 runs/handoff.rst (the hand-off views of run f4b's database, read back).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
