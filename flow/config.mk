@@ -101,3 +101,6 @@ export PIMC_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# notches that the router leaves inside its own nets, filled on the routed database before the filler cells
+# (notch_fill.tcl; run f8's one Metal2 fault)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/notch_fill.tcl

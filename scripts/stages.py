@@ -26,8 +26,9 @@ STAGES = [
     ("place", "3_", ["flow/pins.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/detail_place.tcl",
                      "flow/post_detail_place.tcl", "flow/fence.tcl", "flow/layer_rc.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_fix.tcl", "flow/clock_gates.tcl",
-                   "flow/fence.tcl"]),
-    ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "flow/eco.tcl", "flow/read_spef.tcl"]),
+                   "flow/useful_skew.tcl", "flow/fence.tcl"]),
+    ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "flow/eco.tcl", "flow/read_spef.tcl",
+                     "flow/notch_fill.tcl", "flow/notch_fill.py"]),
     ("finish", "6_", []),
 ]
 
