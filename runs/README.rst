@@ -48,6 +48,17 @@ t1   5097351  clock tree, repaired  -2.184     -287.6     not read   .          
 e1   99a3164  routed, ECO           -0.241     -8.62      +0.040     0             0          1,371,666  ECO margin 0.3 ns, not taken
 cg2  4361427  clock tree, repaired  -0.506     -11.2      +0.043     .             .          1,371,666  6 gates cloned, runs/cg2.rst
 sk1  65d32e4  clock tree, probe     -0.22      -1.48      -0.03      .             .          1,371,666  useful skew, runs/sk1.rst
+f9   1bf5317  placement, repaired   -0.381     -29.6      not read   .             .          1,371,666  clean checkout, runs/f9.rst
+f9   1bf5317  clock tree, repaired  -0.479     -29.9      +0.050     .             .          1,371,666  gates copied, second repair
+f9   1bf5317  global routing        -1.122     -99.7      +0.051     0             .          1,371,666  corrected estimate
+f9   1bf5317  routed, extracted     -0.069     -0.07      +0.005     0             0          1,371,666  before the ECO
+f9   1bf5317  routed, ECO           +0.032     0.0        +0.048     0             0          1,371,666  ECO estimate
+f9   1bf5317  sign-off              +0.032     0.0        +0.048     0             1 (M2.b)   1,371,666  SIGNOFF FAIL, stale row
+f10  e109d84  placement, repaired   -0.364     -12.1      not read   .             .          1,369,458  write shift RTL, runs/f10.rst
+f10  e109d84  clock tree, repaired  -0.209     -7.8       +0.050     .             .          1,369,458  useful skew, 360 buffers
+f10  e109d84  global routing        -0.018     -7.0       +0.050     0             .          1,369,458  corrected estimate
+f10  e109d84  routed, extracted     -0.212     -0.77      -0.056     0             0          1,369,458  before the ECO
+f10  e109d84  routed, ECO           +0.080     0.0        +0.048     0             0          1,369,458  ECO estimate, notch filled
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
