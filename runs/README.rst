@@ -59,6 +59,7 @@ f10  e109d84  clock tree, repaired  -0.209     -7.8       +0.050     .          
 f10  e109d84  global routing        -0.018     -7.0       +0.050     0             .          1,369,458  corrected estimate
 f10  e109d84  routed, extracted     -0.212     -0.77      -0.056     0             0          1,369,458  before the ECO
 f10  e109d84  routed, ECO           +0.080     0.0        +0.048     0             0          1,369,458  ECO estimate, notch filled
+f10  e109d84  sign-off              +0.080     0.0        +0.048     0             0          1,369,458  SIGNOFF PASS, runs/f10.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -189,9 +190,8 @@ odb_file=/var/cache/pimc-f4/build/flow/results/ihp-sg13g2/pimc/base/3_place.odb
 png_file=runs/f4/placed_units.png sdc_file=flow/pimc_func.sdc paths=5
 paths_file=runs/f4/placed_units_paths.txt``.
 
-runs/signoff.csv is written by ``signoff run --record``. Its figures are those
-of run f1, from ``--only timing,layout`` on f1's database after the whole run,
-since the whole run itself was made without ``--record``.
+runs/signoff.csv is written by ``signoff run --record``; it now holds run
+f10's figures.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree

@@ -8,83 +8,90 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f8/routed.png)
+![routed layout](runs/f10/routed.png)
 
-The picture is the routed GDS of run f8, Metal1 to TopMetal1 in the kit's
+The picture is the routed GDS of run f10, Metal1 to TopMetal1 in the kit's
 colours: the carrier SRAMs on the north edge, the basis SRAMs on the south
 edge, the empty keep-out in the north-east corner, and the TopMetal1 straps
 over the whole core.
 
 ## Status
 
-Not signed off, and not released. Release 1.0 waits for one `make signoff`
-from a clean checkout that gives SIGNOFF PASS. The figures below come from run
-f8 unless a row names another run: a checkout of commit 99a3164, started with
-`make signoff`, whose synthesis and floorplan were taken over from run f7
-(commit bccb2e7, the same RTL and synthesis inputs) by the stage keys
-(runs/f8.rst). Sign-off gave SIGNOFF FAIL on one open item, setup at the slow
-corner in the functional mode (-0.256 ns on 122 of 17,590 endpoints, TNS
--7.5 ns), and on three pending rows whose checks now pass (electrical limits,
-routing, comparison with the RTL), removed since. DRC finds one Metal2 notch inside one net, where the router joined an off-track pin access to its via with a 5 nm jog (pimc:drc).
+Signed off in run f10: SIGNOFF PASS, 28 checks passed, and every project check
+passed. Run f10 is `make signoff` from a clean checkout of commit e109d84
+(runs/f10.rst). One commit was pulled into its checkout while it ran, before
+`signoff run` started: aea1961, which only removes the two pending rows
+(pimc:slack, pimc:drc) that its flow was built to close; every flow stage ran
+from e109d84, and the commits since change records and documents only. A
+`make signoff` from a clean checkout of one commit with nothing pulled in has
+therefore not yet given SIGNOFF PASS; that run is the proof that release 1.0
+waits for (section Release 1.0).
 
-Closed since run f4b: the flow's parasitics follow sign-off's (runs/f4b/correlation.rst),
-which took setup at sign-off from -2.08 to -0.256 ns; the electrical limits
-(a buffer beside every SRAM data output, data slew repaired to 1.2 ns); the
-router's patches kept by extracting in a process of its own; the comparison
-with the RTL; the engine fence lifted before the first legalization; the
-frozen outline set in the flow; the uplink paced by TREADY; the hand-off views
-built and read back; and the test work on N = 7 to 10, random start states and
-the basis latency.
+Run f9, a clean checkout of 1bf5317 with nothing pulled in (runs/f9.rst), met
+setup at sign-off (+0.032 ns) and failed only on the stale pending row and on
+run f8's Metal2 notch, which the flow now fills.
 
-Open: setup at the slow corner (`signoff/pending`, pimc:slack) and the Metal2 notch (pimc:drc). The worst path
-is the basis generator's sum stage, a four-row 38-bit addition in one cycle
-with 7.18 ns of logic, and the next are register-file writes from the
-sequencer. Since run f8 the flow copies the six clock gates with short enables
-beside their registers and repeats the tree stage's repair after legalization
-(run cg2: -0.506 against -0.937 ns at the tree stage); no whole run has been
-made with them. The clean-checkout proof run has not been made.
+Closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
+clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
+write-back shift registered with its offset (placement TNS -29.6 to
+-12.1 ns) and useful skew after the tree (tree stage -0.479 to -0.209 ns,
+global route -1.122 to -0.018 ns); the Metal2 notch, filled in the route
+stage; the stale pending rows.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | sign-off's bench, run f8 |
-| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f8; scripts/run_taps.sh, commit babf28d |
-| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f8 |
+| sample interval | 8 cycles | 8 | sign-off's bench, run f10 |
+| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f10; scripts/run_taps.sh, commit babf28d |
+| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f10 |
 | update at N = 7 | 16 samples, 128 cycles | 114 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
-| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values | sign-off's bench, run f8 |
-| mutants | 85% all, 70% control | passes (27 of 30 and 20 of 20 at commit babf28d); 3 survivors | sign-off, run f8 |
-| coverage | 90% lines and branches | passes (99.06% and 98.95% at commit babf28d) | sign-off, run f8 |
-| size (sign-off's own count) | within the locked limit | passes | sign-off, run f8 |
+| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 9.9 s together (37.5 s with the Verilator build, beside other checks) | sign-off's bench, run f10 |
+| mutants | 85% all, 70% control | passes; 3 survivors listed by sign-off | sign-off, run f10 |
+| coverage | 90% lines and branches | passes | sign-off, run f10 |
+| size (sign-off's own count) | within the locked limit | passes, 77,471 logic cells | sign-off, run f10 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
-| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.8% | run f7 floorplan, used by f8 |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.381 ns after repair (TNS -29.6 ns), on the corrected estimate | run f8 |
-| setup at the slow corner, routed | 0 ns | -0.237 ns before the ECO, -0.256 ns after it (flow's extraction at sign-off's scale) | run f8 |
-| setup at the slow corner, signed off | 0 ns | -0.256 ns, 122 of 17,590 endpoints, TNS -7.5 ns; typical and fast corners and the shift mode pass | run f8 |
-| hold at every corner | 0 ns | passes | run f8 |
-| worst slow-corner slack of each read port | recorded | R0 +0.396, R1 +1.023, R2 +0.326, R3 +1.007 ns (flow's extraction at sign-off's scale) | run f8, flow/report_final.tcl |
-| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f8 |
-| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f8 |
-| routing | clean | passes; the router left 0 violations | run f8 |
-| antennas | clean | passes | run f8 |
-| LVS | clean | passes (SRAMs as black boxes) | run f8 |
-| DRC | clean, no waiver | one Metal2 notch (M2.b) inside net u_mac0/_03521_, from a 5 nm jog between an off-track pin access and its via; every other rule clean | run f8 |
-| static IR drop | 3% per rail | passes | run f8 (0.079% on VSS and 0.066% on VDD in run f4b, section Power grid of the specification) |
-| equivalence with the synthesized netlist | equal | passes | run f8 |
-| equivalence with the RTL | equal | passes (50 of 26,986 compare points rest on 20,000 random cycles) | run f8 |
-| gate-level simulation | every bench run | passes | run f8 |
-| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f8's routed database |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f8's synthesized netlist |
-| clock latency over registers and SRAMs | recorded | 2.49 to 3.62 ns slow, 1.11 to 1.58 ns fast | run f8, flow/report_final.tcl |
-| power at the typical corner, workload activity | recorded | 89.5 mW | run f8, runs/signoff.csv |
-| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.4% of the core at 50.0% density | CI run of commit f2c89a1 |
+| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.7% | run f10 floorplan |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.364 ns after repair (TNS -12.1 ns), on the corrected estimate | run f10 |
+| setup at the slow corner, routed | 0 ns | -0.212 ns before the ECO, +0.080 ns after it (flow's extraction at sign-off's scale) | run f10 |
+| setup at the slow corner, signed off | 0 ns | +0.080 ns; typical +1.941 ns, fast +2.749 ns; shift mode passes | run f10 |
+| hold at every corner | 0 ns | +0.048 ns at the fast corner | run f10 |
+| worst slow-corner slack of each read port | recorded | R0 +0.206, R1 +0.208, R2 +0.162, R3 +0.840 ns (flow's extraction at sign-off's scale) | run f10, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f10 |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f10 |
+| routing | clean | passes; the router left 0 violations | run f10 |
+| antennas | clean | passes | run f10 |
+| LVS | clean | passes (SRAMs as black boxes) | run f10 |
+| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f10 |
+| static IR drop | 3% per rail | 0.065% (0.78 mV) | run f10 |
+| equivalence with the synthesized netlist | equal | passes | run f10 |
+| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f10 |
+| gate-level simulation | every bench run | passes | run f10 |
+| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f10's routed database |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f10's synthesized netlist |
+| clock latency over registers and SRAMs | recorded | 2.51 to 3.72 ns slow, 1.12 to 1.65 ns fast (useful skew included) | run f10, flow/report_final.tcl |
+| port skew | sign-off's clocks check | passes, 0.196 ns | run f10 |
+| power at the typical corner, workload activity | recorded | 90.7 mW (clock 37.6 mW) | run f10, runs/signoff.csv |
+| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.3% of the core at 50.0% density | run f10 |
 
-The hand-off views of run f8 were written and read back by `make views`: the
-block's netlist with its SPEF gives the same -0.256 ns at the slow corner,
-+1.966 ns at typical and +2.509 ns at fast (runs/f8.rst; the record of the
-views themselves, runs/handoff.rst, is of run f4b).
+The hand-off views of run f10 were written and read back by `make views`: the
+block's netlist with its SPEF gives +0.080 ns of setup at the slow corner,
++1.941 ns at typical and +2.749 ns at fast, and +0.048 ns of hold at fast, as
+sign-off does (runs/f10.rst). The figures in doc/integration.rst and
+runs/handoff.rst are still those of runs f8 and f4b; run f10's clock latency
+is wider by the useful skew.
+
+## Release 1.0
+
+Not yet released. The release commit is one whose clean checkout gives
+SIGNOFF PASS with `make signoff` and nothing pulled in. Run f10 gave SIGNOFF
+PASS on the design of this commit (flow stages from e109d84, pending list from
+aea1961), so the next clean run of the current commit is expected to repeat
+it; runs f8 and f9 repeated their placement exactly. Closed: every sign-off
+check, the project's checks, the hand-off views read back. Open: that clean
+run, and the items below.
 
 ## RTL freeze
 
@@ -102,30 +109,23 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
-- One Metal2 notch in run f8's GDS (pimc:drc), whose cause is read but not
-  yet fixed in the flow.
-- Setup at the slow corner in the functional mode, -0.256 ns (pimc:slack).
-  The ECO after routing reached -0.089 ns on its own estimate and lost it in
-  the new detailed route of every signal net; a 0.3 ns ECO margin (run e1)
-  read -0.241 ns. An ECO that routes only the nets it touched is the next
-  step.
-- The clock-gate copies and the second repair of the tree stage (run cg2) are
-  in the flow but have not been through routing or sign-off.
-- No clean-checkout `make signoff` of one commit: run f8 took its synthesis and
-  floorplan from run f7.
-- The bench's total time: sign-off's bench item took 50 s in run f8 with other
-  checks beside it. The simulation of the 12 runs takes 15 s, and most of the
-  rest is the Verilator build.
-- The design is 2.4 times the planned cell count at N = 6 (77,580 logic cells
+- No clean-checkout `make signoff` with nothing pulled in has given SIGNOFF
+  PASS yet (run f10 took commit aea1961's pending list into its checkout
+  before sign-off; run f9, clean, failed on a stale row and the notch).
+- doc/integration.rst still gives run f8's figures (clock insertion delay,
+  power); run f10's are in runs/f10.rst.
+- The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
   operation (design review IF-2).
-- `signoff/pending` lists every known miss with its figure.
+- Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
+- `signoff/pending` lists what is recorded beside sign-off (read port slack).
 
 ## Figures
 
-Sign-off, routed and placed figures come from run f8 (runs/f8.rst,
-runs/README.rst), whose `signoff run --record` wrote runs/signoff.csv. Test
+Sign-off, routed and placed figures come from run f10 (runs/f10.rst,
+runs/README.rst), whose `signoff run --record` wrote runs/signoff.csv; flow
+stages from commit e109d84, sign-off with the pending list of aea1961. Test
 figures at other tap counts, the basis latency and the random-start runs come
 from the scripts named in each row, run at commit babf28d.
 
@@ -138,7 +138,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) |
+| `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
