@@ -22,11 +22,12 @@ File                              View
 ``README.txt``                    source database and caveats of the views
 ================================= ============================================
 
-The figures below come from run f8, a whole run with the uplink paced inside
-the block (run record *Run f8: the correlated flow to sign-off*). That run is
-not signed off. Setup misses by 0.256 ns at the slow corner on 122 paths inside
-the block, and no port path misses. DRC finds one Metal2 spacing fault (M2.b)
-at x = 415.68 um, y = 768.01 um.
+The figures below come from run f10, built from commit e109d84, and the views
+are written from its routed database. The block is signed off by sign-off's
+run of f10, which gives SIGNOFF PASS (run record *Run f10: SIGNOFF PASS*).
+Setup is met by 0.080 ns at the slow corner and hold by 0.048 ns at the fast
+corner. DRC is clean with no waiver, but the SRAMs are checked as the kit's
+black boxes and density is not checked.
 
 Outline and pins
 ----------------
@@ -37,7 +38,7 @@ and west sides and by 11.34 um on the north and south sides. Signals are routed
 on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
 and south edges are on Metal2, and those on the east and west edges are on
-Metal3. The positions are pin centres taken from the LEF of run f8.
+Metal3. The positions are pin centres taken from the LEF of run f10.
 
 .. list-table::
    :header-rows: 1
@@ -52,87 +53,87 @@ Metal3. The positions are pin centres taken from the LEF of run f8.
    * - north
      - ``s_axis_tx0_tdata[31:0]``, ``s_axis_tx0_tvalid``
      - in
-     - x 427.7 to 487.2
+     - x 427.7 to 484.3
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx0_tready``
      - out
-     - x 482.4
+     - x 479.5
      - 4.4
      - 10.0
    * - north
      - ``s_axis_tx1_tdata[31:0]``, ``s_axis_tx1_tvalid``
      - in
-     - x 430.6 to 502.6
+     - x 445.9 to 525.6
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx1_tready``
      - out
-     - x 485.3
+     - x 438.2
      - 4.4
      - 10.0
    * - west
      - ``s_axis_ul_tdata[31:0]``, ``s_axis_ul_tuser[1:0]``,
        ``s_axis_ul_tvalid``
      - in
-     - y 911.8 to 1,222.6
+     - y 845.5 to 1,383.1
      - 3.7
      - 10.0
    * - west
      - ``s_axis_ul_tlast``
      - in
-     - y 1,383.1
+     - y 1,378.0
      - 3.7
      - 10.0
    * - west
      - ``s_axis_ul_tready``
      - out
-     - y 1,295.7
+     - y 1,320.9
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tdata[31:0]``, ``m_axis_out_tuser[1:0]``,
        ``m_axis_out_tlast``, ``m_axis_out_tvalid``
      - out
-     - y 1,163.0 to 1,361.2
+     - y 1,153.7 to 1,350.3
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tready``
      - in
-     - y 1,302.4
+     - y 1,284.8
      - 3.7
      - 10.0
    * - east
      - ``clk``
      - in
-     - y 16.4
+     - y 17.2
      - period 8.138
      - period 40.0
    * - east
      - ``rst_n``
      - in
-     - y 122.2
+     - y 824.5
      - asynchronous
      - held high
    * - south
      - ``scan_en``
      - in
-     - x 100.3
+     - x 35.0
      - held low
      - held high
    * - south
      - ``scan_in[7:0]``
      - in
-     - x 101.3 to 114.7
+     - x 36.0 to 49.4
      - 2.9
      - 10.0
    * - south
      - ``scan_out[7:0]``
      - out
-     - x 102.2 to 115.7
+     - x 37.0 to 50.4
      - 4.4
      - 10.0
 
@@ -149,10 +150,10 @@ one period with no hold check. ``scan_en`` is held low in ``func`` and high in
 ``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
 tied low. The VDD and VSS pins are described under `Power`_.
 
-At the sign-off of run f8 every port path meets its budget at the slow, typical
-and fast corners. The least setup margin is 0.77 ns, from ``m_axis_out_tready``
-at the slow corner, and the least hold margin is 0.033 ns, from
-``s_axis_tx0_tdata`` at the fast corner.
+At the sign-off of run f10 every port path meets its budget at the slow,
+typical and fast corners. The least setup margin is 0.53 ns, from
+``m_axis_out_tready`` at the slow corner, and the least hold margin is
+0.058 ns, from ``s_axis_ul_tuser`` at the fast corner.
 
 Clock
 -----
@@ -163,24 +164,28 @@ crosses a clock domain inside the block, so the upconverter, the downconverter
 and the framer must be clocked from the same clock.
 
 ================================================ ================ ================ ======================
-Figure                                           slow             fast             Source, run f8
+Figure                                           slow             fast             Source, run f10
                                                  (1.08 V, 125 C)  (1.32 V, -40 C)
 ================================================ ================ ================ ======================
-insertion delay over every register and SRAM     2.49 to 3.62 ns  1.11 to 1.58 ns  ``make checks``
-mean arrival at the 8,663 registers              2.93 ns          1.30 ns          sign-off
-largest offset of a port register from the mean  0.19 ns          0.10 ns          sign-off
+insertion delay over every register and SRAM     2.51 to 3.72 ns  1.12 to 1.65 ns  ``make checks``
+mean arrival at the 8,663 registers              2.92 ns          1.30 ns          sign-off
+largest offset of a port register from the mean  0.20 ns          0.09 ns          sign-off
 ================================================ ================ ================ ======================
 
 The insertion delays carry the 5% derates, early for the shortest and late for
 the longest. The mean is taken over every register of the block without the
-SRAMs, and the offset is the largest among the 159 port registers.
+SRAMs, and the offset is the largest among the 159 port registers. The tree
+clocks some registers inside the block up to three buffers later to give their
+paths time (useful skew), which widens the range of insertion delay. Registers
+with a port in their input cone or among their loads are left out of it, so
+the port registers stay within the offsets above.
 
 The port budgets count from the mean arrival at the registers, not from the
 ``clk`` pin. The chip must therefore balance its clock tree so that the
 registers of the upconverter, the downconverter and the framer that face the
 block are clocked at that mean arrival, at the slow and at the fast corner
 alike. Any difference between the two comes out of the port budgets. Note that
-the mean arrival changes by 1.63 ns between the corners, so the chip's clock
+the mean arrival changes by 1.62 ns between the corners, so the chip's clock
 path to those registers must track it.
 
 The Liberty views refer their port timing to the ``clk`` pin, so their input
@@ -278,7 +283,7 @@ CTRL is then written with ``run`` set and the forgetting factor K.
 A cancelled sample leaves at most 16 cycles after its uplink sample word
 transfers, when the output is not held (*Nonthaburi-PIMC specification*,
 section *Latency*). The workload measured 14 cycles at the sign-off of run
-f8.
+f10.
 
 Power
 -----
@@ -297,33 +302,33 @@ TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
                                                         VDD and VSS 37.8 apart
 ========== ================================= ========== ========================
 
-In the LEF of run f8 each rail has 28 pin shapes. VSS straps are centred at
+In the LEF of run f10 each rail has 28 pin shapes. VSS straps are centred at
 x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
 about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
 (x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
 segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
 1,595.8 um).
 
-====================================== ===================== =========================
+====================================== ===================== ==========================
 Figure                                 Value                 Source
-====================================== ===================== =========================
-power at the workload, typical corner  89.5 mW               sign-off, run f8
-average current from VDD               74.6 mA               run f8, 89.5 mW at 1.20 V
-static IR drop on VSS                  0.063% (0.76 mV)      sign-off, run f8
-static IR drop on VDD                  0.062% (0.74 mV)      sign-off, run f8
+====================================== ===================== ==========================
+power at the workload, typical corner  90.7 mW               sign-off, run f10
+average current from VDD               75.5 mA               run f10, 90.7 mW at 1.20 V
+static IR drop on VSS                  0.055% (0.66 mV)      sign-off, run f10
+static IR drop on VDD                  0.065% (0.78 mV)      sign-off, run f10
 static IR drop limit of the block      3% per rail (36 mV)   specification
-====================================== ===================== =========================
+====================================== ===================== ==========================
 
 The workload is the testbench's sustained run at full stream rate. Its activity
 comes from a simulation without cell delays, so glitch power is not included.
-The clock network takes 36.2 mW of the total, and two instances draw about
-149 mA.
+The clock network takes 37.6 mW of the total, and two instances draw about
+151 mA.
 
 The static drops of the chip's grid and of the block add. Sign-off held all 28
 pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
 straps between the chip's vias belongs to the chip's share, as does everything
-above them. Against 3% for the whole path on each rail, run f8 leaves 2.94% on
-each rail (35.2 mV on VSS and 35.3 mV on VDD) to the chip's grid.
+above them. Against 3% for the whole path on each rail, run f10 leaves 2.95%
+(35.3 mV) on VSS and 2.93% (35.2 mV) on VDD to the chip's grid.
 
 Keep-out
 --------
@@ -344,11 +349,11 @@ pins or wires in it on any layer, and the chip may use the whole corner. A
 routing obstruction covers it on all routing layers, and the TopMetal1 straps
 below it end at y = 1,203.24 um. The placement rows end about 1 um short of it
 (x = 1,457.76 um and y = 1,202.04 um), so that the wells and implants of the
-cells along its edges stay outside. In run f8 the floorplan check of
+cells along its edges stay outside. In run f10 the floorplan check of
 ``make checks`` passes on it, and the readback of the GDS finds no shape in it
 on any layer.
 
-The LEF of run f8 obstructs the outline less the keep-out on Metal1 to
+The LEF of run f10 obstructs the outline less the keep-out on Metal1 to
 TopMetal1 and on OVERLAP, so the notch is described to the chip's tools. It has
 no obstruction on TopMetal2, and the chip may route over the block on that
 layer.
@@ -369,20 +374,21 @@ Item                    R0                           MY
 keep-out                north-east, x 1,458.9 to     north-west, x 0 to 625.2
                         2,084.2
 uplink and output pins  west edge                    east edge, same heights
-``clk``, ``rst_n``      east edge, y 16.4 and 122.2  west edge, same heights
-carrier pins            north edge, x 427.7 to 502.6 north edge, x 1,581.6 to
+``clk``, ``rst_n``      east edge, y 17.2 and 824.5  west edge, same heights
+carrier pins            north edge, x 427.7 to 525.6 north edge, x 1,558.6 to
                                                      1,656.5
-scan pins               south edge, x 100.3 to 115.7 south edge, x 1,968.5 to
-                                                     1,983.8
+scan pins               south edge, x 35.0 to 50.4   south edge, x 2,033.8 to
+                                                     2,049.1
 first VSS strap         x 23.68                      x 2,060.48
 ======================= ============================ ==============================
 
 When the PLL sits between the two instances, the instance east of it is
 mirrored, so that the two keep-outs meet at the PLL and the uplink and output
-pins of both face outward. The ``clk`` and ``rst_n`` pins of the two instances
-then face each other near the south end, and a channel must be left between
-the instances for their routes. Sign-off ran on the R0 layout only, so a
-mirrored instance is checked by the chip's DRC and LVS.
+pins of both face outward. The ``clk`` pins of the two instances then face
+each other near the south end and the ``rst_n`` pins about halfway up, and a
+channel must be left between the instances for their routes. Sign-off ran on
+the R0 layout only, so a mirrored instance is checked by the chip's DRC and
+LVS.
 
 Scan
 ----
@@ -408,9 +414,9 @@ Chain   Ports                              Flops
 7       ``scan_in[7]`` to ``scan_out[7]``  1,083
 ======= ================================== =======
 
-The chain lengths are those that ``make checks`` traced in run f8, where a
+The chain lengths are those that ``make checks`` traced in run f10, where a
 simulation of the routed netlist at 40 ns shifted through all eight chains
-without a fault. At the sign-off of run f8 the ``shift`` mode meets setup and
+without a fault. At the sign-off of run f10 the ``shift`` mode meets setup and
 hold at all three corners.
 
 Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
