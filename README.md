@@ -79,9 +79,8 @@ stage; the stale pending rows.
 The hand-off views of run f10 were written and read back by `make views`: the
 block's netlist with its SPEF gives +0.080 ns of setup at the slow corner,
 +1.941 ns at typical and +2.749 ns at fast, and +0.048 ns of hold at fast, as
-sign-off does (runs/f10.rst). The figures in doc/integration.rst and
-runs/handoff.rst are still those of runs f8 and f4b; run f10's clock latency
-is wider by the useful skew.
+sign-off does (runs/f10.rst). doc/integration.rst gives run f10's figures;
+the record of the views themselves, runs/handoff.rst, is of run f4b.
 
 ## Release 1.0
 
@@ -112,8 +111,6 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 - No clean-checkout `make signoff` with nothing pulled in has given SIGNOFF
   PASS yet (run f10 took commit aea1961's pending list into its checkout
   before sign-off; run f9, clean, failed on a stale row and the notch).
-- doc/integration.rst still gives run f8's figures (clock insertion delay,
-  power); run f10's are in runs/f10.rst.
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
