@@ -167,7 +167,8 @@ First review
      - Trial synthesis of the MAC (two product stages). Placed at the frozen
        RTL (run f3r), the product stage misses by at most 0.04 ns at the slow
        corner; the worst placed paths (-0.71 ns) are the write-back rounding
-       into the file. Not closed after routing (pending row placed_setup).
+       into the file. Closed after routing: run f10 meets setup at sign-off
+       (+0.080 ns at the slow corner) with every read port positive.
 
 Second review
 -------------

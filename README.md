@@ -116,7 +116,7 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
   operation (design review IF-2).
 - Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
-- `signoff/pending` lists what is recorded beside sign-off (read port slack).
+- `signoff/pending` is empty: nothing is open at sign-off. Each read port's slack is recorded in the targets table and in each run's record.
 
 ## Figures
 
