@@ -1,16 +1,17 @@
 Run f10: the three surviving mutants
 ====================================
 
-The release run of f10 caught every drawn mutant but three, and sign-off's
-proof of equivalence decided none of the three within its time limit::
+``signoff run --release`` on run f10's build (with the pending list emptied)
+caught every drawn mutant but three, and sign-off's proof of equivalence
+decided none of the three within its time limit::
 
   3,all,survived,,rtl/pimc_clock_gate.sv:8: u_basis_gen.u_rotator3.u_gate.test_en inverted at pin SCE of u_mac1.u_gate_s6.u_cell
   24,all,survived,,rtl/pimc_seq.sv:942: u_seq.recip_setup inverted
   27,all,survived,,"rtl/pimc_seq.sv:726: '!inject_busy1' stuck at 0, in the logic of u_seq.inject1_next"
 
-None of them changes an output of the block at N = 6 under any input that the
-interface allows, so no test can catch them. The reasons are given below, one
-mutant at a time. The bench and the cases were left as they were.
+By the arguments below, none of them changes an output of the block at N = 6
+under any input that the interface allows, so no test can catch them. The
+bench and the cases were left as they were.
 
 Mutant 3, scale-stage gate of u_mac1 held open
 ----------------------------------------------

@@ -49,7 +49,7 @@ stage; the stale pending rows.
 | update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
 | bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 9.9 s together (37.5 s with the Verilator build, beside other checks) | sign-off's bench, run f10 |
-| mutants | 85% all, 70% control | passes; 3 survivors listed by sign-off | sign-off, run f10 |
+| mutants | 85% all, 70% control | passes; 3 survivors, each argued to change no output at N = 6 (runs/f10_survivors.rst) | sign-off, run f10 |
 | coverage | 90% lines and branches | passes | sign-off, run f10 |
 | size (sign-off's own count) | within the locked limit | passes, 77,471 logic cells | sign-off, run f10 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
