@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/pimc/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci views checks signoff clean-flow
+.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci views checks signoff release clean-flow
 
 all: place
 
@@ -99,6 +99,10 @@ signoff: finish
 	status=0; $(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/pimc.toml --record --out build/signoff/pimc -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# the release bars on a finished build: every check, nothing open (run after make signoff)
+release:
+	signoff run signoff/pimc.toml --release --out build/signoff/release -j $(NUM_CORES)
 
 clean-flow:
 	$(ORFS) clean_all

@@ -297,8 +297,8 @@ was written. They were not part of a review of the plan.
        In run f8, made before the copies, every enable meets at sign-off's
        parasitics (worst +0.837 ns on ``u_in_ul``'s skid gate, read from the
        final database with the hand-off's slow SPEF), and the worst paths lie
-       elsewhere. Runs f9 and f10 carry the copies through sign-off, and
-       setup passes there (+0.032 and +0.080 ns at the slow corner).
+       elsewhere. Runs f9, f10 and f11 carry the copies through sign-off, and
+       setup passes there (+0.032, +0.080 and +0.080 ns at the slow corner).
    * - IF-4
      - At carrier phase 7 and uplink spacing 9 then 7, a carrier word of the
        sample ahead of the run packet transfers in the same cycle as uplink
@@ -315,4 +315,4 @@ was written. They were not part of a review of the plan.
        odd replays at spacing 9 then 7 (carrier 0 at phase 7 in replay 7).
        Every run checks that no uplink word transfers within 7 cycles of a
        sample with a configuration word between. The port paths meet their
-       budgets at every corner at the sign-off of run f8.
+       budgets at every corner at the sign-offs of runs f8 and f11.

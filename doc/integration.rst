@@ -13,7 +13,7 @@ File                              View
 ================================= ============================================
 ``pimc.gds``                      layout, with the PDK's SRAM and cell layouts
 ``pimc.lef``                      abstract: outline, pins, supply straps and
-                                  obstructions
+                                  obstructions, no antenna areas
 ``pimc.v``, ``pimc_pg.v``         netlist, without and with VDD and VSS
 ``pimc_{slow,typ,fast}.lib``      timing of the ``func`` mode, one file for
                                   each corner
@@ -22,9 +22,11 @@ File                              View
 ``README.txt``                    source database and caveats of the views
 ================================= ============================================
 
-The figures below come from run f10, built from commit e109d84, and the views
-are written from its routed database. The block is signed off by sign-off's
-run of f10, which gives SIGNOFF PASS (run record *Run f10: SIGNOFF PASS*).
+The figures below come from run f11, the release run of version 1.0, built
+from commit 21ada7d, and the views are written from its routed database. The
+block is signed off by sign-off's run of f11, which gives SIGNOFF PASS (run
+record *Run f11: release run, SIGNOFF PASS*). Run f11 repeats the routed
+database of run f10 exactly.
 Setup is met by 0.080 ns at the slow corner and hold by 0.048 ns at the fast
 corner. DRC is clean with no waiver, but the SRAMs are checked as the kit's
 black boxes and density is not checked.
@@ -38,7 +40,7 @@ and west sides and by 11.34 um on the north and south sides. Signals are routed
 on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
 and south edges are on Metal2, and those on the east and west edges are on
-Metal3. The positions are pin centres taken from the LEF of run f10.
+Metal3. The positions are pin centres taken from the LEF of run f11.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +152,7 @@ one period with no hold check. ``scan_en`` is held low in ``func`` and high in
 ``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
 tied low. The VDD and VSS pins are described under `Power`_.
 
-At the sign-off of run f10 every port path meets its budget at the slow,
+At the sign-off of run f11 every port path meets its budget at the slow,
 typical and fast corners. The least setup margin is 0.53 ns, from
 ``m_axis_out_tready`` at the slow corner, and the least hold margin is
 0.058 ns, from ``s_axis_ul_tuser`` at the fast corner.
@@ -164,7 +166,7 @@ crosses a clock domain inside the block, so the upconverter, the downconverter
 and the framer must be clocked from the same clock.
 
 ================================================ ================ ================ ======================
-Figure                                           slow             fast             Source, run f10
+Figure                                           slow             fast             Source, run f11
                                                  (1.08 V, 125 C)  (1.32 V, -40 C)
 ================================================ ================ ================ ======================
 insertion delay over every register and SRAM     2.51 to 3.72 ns  1.12 to 1.65 ns  ``make checks``
@@ -283,7 +285,7 @@ CTRL is then written with ``run`` set and the forgetting factor K.
 A cancelled sample leaves at most 16 cycles after its uplink sample word
 transfers, when the output is not held (*Nonthaburi-PIMC specification*,
 section *Latency*). The workload measured 14 cycles at the sign-off of run
-f10.
+f11.
 
 Power
 -----
@@ -302,7 +304,7 @@ TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
                                                         VDD and VSS 37.8 apart
 ========== ================================= ========== ========================
 
-In the LEF of run f10 each rail has 28 pin shapes. VSS straps are centred at
+In the LEF of run f11 each rail has 28 pin shapes. VSS straps are centred at
 x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
 about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
 (x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
@@ -312,10 +314,10 @@ segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
 ====================================== ===================== ==========================
 Figure                                 Value                 Source
 ====================================== ===================== ==========================
-power at the workload, typical corner  90.7 mW               sign-off, run f10
-average current from VDD               75.5 mA               run f10, 90.7 mW at 1.20 V
-static IR drop on VSS                  0.055% (0.66 mV)      sign-off, run f10
-static IR drop on VDD                  0.065% (0.78 mV)      sign-off, run f10
+power at the workload, typical corner  90.7 mW               sign-off, run f11
+average current from VDD               75.5 mA               run f11, 90.7 mW at 1.20 V
+static IR drop on VSS                  0.055% (0.66 mV)      sign-off, run f11
+static IR drop on VDD                  0.065% (0.78 mV)      sign-off, run f11
 static IR drop limit of the block      3% per rail (36 mV)   specification
 ====================================== ===================== ==========================
 
@@ -327,7 +329,7 @@ The clock network takes 37.6 mW of the total, and two instances draw about
 The static drops of the chip's grid and of the block add. Sign-off held all 28
 pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
 straps between the chip's vias belongs to the chip's share, as does everything
-above them. Against 3% for the whole path on each rail, run f10 leaves 2.95%
+above them. Against 3% for the whole path on each rail, run f11 leaves 2.95%
 (35.3 mV) on VSS and 2.93% (35.2 mV) on VDD to the chip's grid.
 
 Keep-out
@@ -349,11 +351,11 @@ pins or wires in it on any layer, and the chip may use the whole corner. A
 routing obstruction covers it on all routing layers, and the TopMetal1 straps
 below it end at y = 1,203.24 um. The placement rows end about 1 um short of it
 (x = 1,457.76 um and y = 1,202.04 um), so that the wells and implants of the
-cells along its edges stay outside. In run f10 the floorplan check of
+cells along its edges stay outside. In run f11 the floorplan check of
 ``make checks`` passes on it, and the readback of the GDS finds no shape in it
 on any layer.
 
-The LEF of run f10 obstructs the outline less the keep-out on Metal1 to
+The LEF of run f11 obstructs the outline less the keep-out on Metal1 to
 TopMetal1 and on OVERLAP, so the notch is described to the chip's tools. It has
 no obstruction on TopMetal2, and the chip may route over the block on that
 layer.
@@ -414,9 +416,9 @@ Chain   Ports                              Flops
 7       ``scan_in[7]`` to ``scan_out[7]``  1,083
 ======= ================================== =======
 
-The chain lengths are those that ``make checks`` traced in run f10, where a
+The chain lengths are those that ``make checks`` traced in run f11, where a
 simulation of the routed netlist at 40 ns shifted through all eight chains
-without a fault. At the sign-off of run f10 the ``shift`` mode meets setup and
+without a fault. At the sign-off of run f11 the ``shift`` mode meets setup and
 hold at all three corners.
 
 Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
@@ -428,6 +430,25 @@ test the block must be reset before functional use.
 the flow, so a chip-level RTL simulation sees no chains. The SRAMs are not in
 the chains, and their BIST ports are tied inactive inside the block, so they
 cannot be tested from the pins.
+
+Antennas
+--------
+
+The LEF of this release gives no antenna areas on its pins, so the chip's
+antenna check sees neither the gate behind an input pin nor the driver behind
+an output. In run f11's routed database, 84 of the 113 inputs that reach a
+cell drive one ``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 28 drive a
+buffer with 0.1807 to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16``
+with 1.4508 um2. Five inputs (``s_axis_tx0_tdata[11]`` to ``[14]`` and
+``[16]``) also carry an ``sg13g2_antennanp`` diode inside the block, and
+``s_axis_ul_tlast`` reaches no cell. Every output is driven by a buffer with
+0.7068 to 1.4136 um2 of diffusion.
+
+Against the kit's cumulative area ratio of 200, an input with 0.1092 um2 of
+gate allows about 22 um2 of metal, that is about 100 um of minimum-width
+Metal2, and the block's own wire on such a net already takes up to 32 um2.
+The chip must therefore place an ``sg13g2_antennanp`` beside each input pin of
+the block, or check its nets into the block with the gate areas above.
 
 Not yet measured
 ----------------

@@ -516,12 +516,12 @@ TopMetal1. Metal5 carries no straps over the logic and is left to signal
 routing.
 
 The grid is sized by the rail current. At the workload the block draws
-90.8 mW, that is 76 mA at 1.20 V, spread over 1.37 mm^2 of cells, so one strap
+90.7 mW, that is 76 mA at 1.20 V, spread over 1.37 mm^2 of cells, so one strap
 feeds about 2.7 mA and one rail segment between two straps well under 0.1 mA.
 The drop is therefore set by the Metal1 rails over their 37.8 um half-pitch
-and stays far below the limit. Sign-off's static analysis of run f4b, with
-ideal supplies on the 28 TopMetal1 pin shapes of each rail, reads 0.079% on
-VSS and 0.066% on VDD, so more than 2.9% of the budget is left to the chip's
+and stays far below the limit. Sign-off's static analysis of run f11, with
+ideal supplies on the 28 TopMetal1 pin shapes of each rail, reads 0.055% on
+VSS and 0.065% on VDD, so more than 2.9% of the budget is left to the chip's
 grid. Full-core Metal5 straps would add nothing that the limit needs.
 
 Test vectors

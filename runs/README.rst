@@ -60,6 +60,10 @@ f10  e109d84  global routing        -0.018     -7.0       +0.050     0          
 f10  e109d84  routed, extracted     -0.212     -0.77      -0.056     0             0          1,369,458  before the ECO
 f10  e109d84  routed, ECO           +0.080     0.0        +0.048     0             0          1,369,458  ECO estimate, notch filled
 f10  e109d84  sign-off              +0.080     0.0        +0.048     0             0          1,369,458  SIGNOFF PASS, runs/f10.rst
+f11  21ada7d  placement, repaired   -0.364     -12.1      not read   .             .          1,369,458  release run, as f10
+f11  21ada7d  clock tree, repaired  -0.209     -7.8       +0.050     .             .          1,369,458  as f10
+f11  21ada7d  global routing        -0.018     -7.0       +0.050     0             .          1,369,458  as f10
+f11  21ada7d  sign-off              +0.080     0.0        +0.048     0             0          1,369,458  SIGNOFF PASS, runs/f11.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -85,8 +89,10 @@ buffer the net into an SRAM output buffer marked dont_touch (RSZ-3006). Since
 Other records: runs/f4b/correlation.rst (the flow's parasitics against
 sign-off's), runs/cg1.rst (clock gates cloned beside their registers),
 runs/cg2.rst (clock gates with short enables cloned, on run f8's placement),
-runs/sk1.rst (useful skew after the tree, probed on cg2's tree-stage database) and
-runs/handoff.rst (the hand-off views of run f4b's database, read back).
+runs/sk1.rst (useful skew after the tree, probed on cg2's tree-stage database),
+runs/f10_survivors.rst (the three surviving mutants), runs/f11.rst (the
+release run) and runs/handoff.rst (the hand-off views of run f4b's database,
+read back).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
@@ -191,7 +197,7 @@ png_file=runs/f4/placed_units.png sdc_file=flow/pimc_func.sdc paths=5
 paths_file=runs/f4/placed_units_paths.txt``.
 
 runs/signoff.csv is written by ``signoff run --record``; it now holds run
-f10's figures.
+f11's figures, which equal run f10's.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree

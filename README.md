@@ -8,89 +8,91 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f10/routed.png)
+![routed layout](runs/f11/routed.png)
 
-The picture is the routed GDS of run f10, Metal1 to TopMetal1 in the kit's
-colours: the carrier SRAMs on the north edge, the basis SRAMs on the south
-edge, the empty keep-out in the north-east corner, and the TopMetal1 straps
-over the whole core.
+The picture is the routed GDS of run f11, the release run, Metal1 to TopMetal1
+in the kit's colours: the carrier SRAMs on the north edge, the basis SRAMs on
+the south edge, the empty keep-out in the north-east corner, and the TopMetal1
+straps over the whole core.
 
 ## Status
 
-Signed off in run f10: SIGNOFF PASS, 28 checks passed, and every project check
-passed. Run f10 is `make signoff` from a clean checkout of commit e109d84
-(runs/f10.rst). One commit was pulled into its checkout while it ran, before
-`signoff run` started: aea1961, which only removes the two pending rows
-(pimc:slack, pimc:drc) that its flow was built to close; every flow stage ran
-from e109d84, and the commits since change records and documents only. A
-`make signoff` from a clean checkout of one commit with nothing pulled in has
-therefore not yet given SIGNOFF PASS; that run is the proof that release 1.0
-waits for (section Release 1.0).
-
-Run f9, a clean checkout of 1bf5317 with nothing pulled in (runs/f9.rst), met
-setup at sign-off (+0.032 ns) and failed only on the stale pending row and on
-run f8's Metal2 notch, which the flow now fills.
+Released as version 1.0 (tag v1.0). Run f11 is `make signoff NUM_CORES=8`
+from a clean checkout of commit 21ada7d with nothing pulled in while it ran
+(runs/f11.rst): SIGNOFF PASS, 28 checks passed, and every project check
+passed. `signoff run --release` on the same build (`make release`) gave
+SIGNOFF PASS too. Run f11 repeated the routed database of run f10 exactly
+(same DEF), and its `--record` wrote runs/signoff.csv. The commits after
+21ada7d up to the release tag change documents and records, and the target
+`make release`, and no flow input.
 
 Closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
 write-back shift registered with its offset (placement TNS -29.6 to
 -12.1 ns) and useful skew after the tree (tree stage -0.479 to -0.209 ns,
 global route -1.122 to -0.018 ns); the Metal2 notch, filled in the route
-stage; the stale pending rows.
+stage; the pending rows.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | sign-off's bench, run f10 |
-| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f10; scripts/run_taps.sh, commit babf28d |
-| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f10 |
+| sample interval | 8 cycles | 8 | sign-off's bench, run f11 |
+| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f11; scripts/run_taps.sh, commit babf28d |
+| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f11 |
 | update at N = 7 | 16 samples, 128 cycles | 114 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
-| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 9.9 s together (37.5 s with the Verilator build, beside other checks) | sign-off's bench, run f10 |
-| mutants | 85% all, 70% control | passes; 3 survivors, each argued to change no output at N = 6 (runs/f10_survivors.rst) | sign-off, run f10 |
-| coverage | 90% lines and branches | passes | sign-off, run f10 |
-| size (sign-off's own count) | within the locked limit | passes, 77,471 logic cells | sign-off, run f10 |
+| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (46.0 s with the Verilator build, beside other checks) | sign-off's bench, run f11 |
+| mutants | 85% all, 70% control | passes; 3 survivors, each argued to change no output at N = 6 (runs/f10_survivors.rst) | sign-off, run f11 |
+| coverage | 90% lines and branches | passes | sign-off, run f11 |
+| size (sign-off's own count) | within the locked limit | passes, 77,471 logic cells | sign-off, run f11 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
-| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.7% | run f10 floorplan |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.364 ns after repair (TNS -12.1 ns), on the corrected estimate | run f10 |
-| setup at the slow corner, routed | 0 ns | -0.212 ns before the ECO, +0.080 ns after it (flow's extraction at sign-off's scale) | run f10 |
-| setup at the slow corner, signed off | 0 ns | +0.080 ns; typical +1.941 ns, fast +2.749 ns; shift mode passes | run f10 |
-| hold at every corner | 0 ns | +0.048 ns at the fast corner | run f10 |
-| worst slow-corner slack of each read port | recorded | R0 +0.206, R1 +0.208, R2 +0.162, R3 +0.840 ns (flow's extraction at sign-off's scale) | run f10, flow/report_final.tcl |
-| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f10 |
-| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f10 |
-| routing | clean | passes; the router left 0 violations | run f10 |
-| antennas | clean | passes | run f10 |
-| LVS | clean | passes (SRAMs as black boxes) | run f10 |
-| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f10 |
-| static IR drop | 3% per rail | 0.065% (0.78 mV) | run f10 |
-| equivalence with the synthesized netlist | equal | passes | run f10 |
-| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f10 |
-| gate-level simulation | every bench run | passes | run f10 |
-| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f10's routed database |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f10's synthesized netlist |
-| clock latency over registers and SRAMs | recorded | 2.51 to 3.72 ns slow, 1.12 to 1.65 ns fast (useful skew included) | run f10, flow/report_final.tcl |
-| port skew | sign-off's clocks check | passes, 0.196 ns | run f10 |
-| power at the typical corner, workload activity | recorded | 90.7 mW (clock 37.6 mW) | run f10, runs/signoff.csv |
-| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.3% of the core at 50.0% density | run f10 |
+| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.7% | run f11 floorplan |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.364 ns after repair (TNS -12.1 ns), on the corrected estimate | run f11 |
+| setup at the slow corner, routed | 0 ns | -0.212 ns before the ECO, +0.080 ns after it (flow's extraction at sign-off's scale) | run f11 |
+| setup at the slow corner, signed off | 0 ns | +0.080 ns; typical +1.941 ns, fast +2.749 ns; shift mode passes | run f11 |
+| hold at every corner | 0 ns | +0.048 ns at the fast corner | run f11 |
+| worst slow-corner slack of each read port | recorded | R0 +0.206, R1 +0.208, R2 +0.162, R3 +0.840 ns (flow's extraction at sign-off's scale) | run f11, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f11 |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f11 |
+| routing | clean | passes; the router left 0 violations | run f11 |
+| antennas | clean | passes | run f11 |
+| LVS | clean | passes (SRAMs as black boxes) | run f11 |
+| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f11 |
+| static IR drop | 3% per rail | 0.065% (0.78 mV) | run f11 |
+| equivalence with the synthesized netlist | equal | passes | run f11 |
+| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f11 |
+| gate-level simulation | every bench run | passes | run f11 |
+| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f11's routed database |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f11's synthesized netlist |
+| clock latency over registers and SRAMs | recorded | 2.51 to 3.72 ns slow, 1.12 to 1.65 ns fast (useful skew included) | run f11, flow/report_final.tcl |
+| port skew | sign-off's clocks check | passes, 0.196 ns | run f11 |
+| power at the typical corner, workload activity | recorded | 90.7 mW (clock 37.6 mW) | run f11, runs/signoff.csv |
+| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.3% of the core at 50.0% density | run f11 |
 
-The hand-off views of run f10 were written and read back by `make views`: the
+The hand-off views of run f11 were written and read back by `make views`: the
 block's netlist with its SPEF gives +0.080 ns of setup at the slow corner,
 +1.941 ns at typical and +2.749 ns at fast, and +0.048 ns of hold at fast, as
-sign-off does (runs/f10.rst). doc/integration.rst gives run f10's figures;
-the record of the views themselves, runs/handoff.rst, is of run f4b.
+sign-off does (runs/f11.rst). doc/integration.rst gives run f11's figures;
+the record of the views themselves, runs/handoff.rst, is of runs f4b and f8.
 
 ## Release 1.0
 
-Not yet released. The release commit is one whose clean checkout gives
-SIGNOFF PASS with `make signoff` and nothing pulled in. Run f10 gave SIGNOFF
-PASS on the design of this commit (flow stages from e109d84, pending list from
-aea1961), so the next clean run of the current commit is expected to repeat
-it; runs f8 and f9 repeated their placement exactly. Closed: every sign-off
-check, the project's checks, the hand-off views read back. Open: that clean
-run, and the items below.
+Version 1.0 is tag v1.0. Its flow inputs are those of commit 21ada7d, and
+its figures come from run f11, `make signoff` from a clean checkout of
+21ada7d with nothing pulled in (runs/f11.rst, runs/signoff.csv). The tagged
+commit adds the release records and documents, and the target
+`make release`, and changes no flow input, so `make signoff` from a clean
+checkout of the tag repeats run f11; the flow repeats at a fixed thread count
+(runs f10 and f11 gave the same routed DEF at 7 and 8 threads).
+
+Closed: every sign-off check (SIGNOFF PASS, 28 passed, the rest not
+applicable with their reasons), `signoff run --release` on run f11's build
+(SIGNOFF PASS), every project check, the hand-off views written from the
+signed-off database and read back, the integration notes, and the design
+review with a covering test or run for every entry except IF-2, which stays a
+listed finding. Open: the items below.
 
 ## RTL freeze
 
@@ -108,23 +110,28 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
-- No clean-checkout `make signoff` with nothing pulled in has given SIGNOFF
-  PASS yet (run f10 took commit aea1961's pending list into its checkout
-  before sign-off; run f9, clean, failed on a stale row and the notch).
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
   operation (design review IF-2).
 - Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
-- `signoff/pending` is empty: nothing is open at sign-off. Each read port's slack is recorded in the targets table and in each run's record.
+- The LEF of version 1.0 carries no antenna areas on its pins; the integration
+  notes give the gate areas behind the inputs and the diode that the chip must
+  place (section Antennas).
+- Three mutants survive (3, 24, 27). Each is argued from the RTL to change no
+  output at N = 6, with side-by-side simulation but no formal proof; the
+  argument for mutant 27 covers N = 6 and was not worked out above N = 8
+  (runs/f10_survivors.rst).
+- `signoff/pending` is empty: nothing is open at sign-off. Each read port's
+  slack is recorded in the targets table and in each run's record.
 
 ## Figures
 
-Sign-off, routed and placed figures come from run f10 (runs/f10.rst,
-runs/README.rst), whose `signoff run --record` wrote runs/signoff.csv; flow
-stages from commit e109d84, sign-off with the pending list of aea1961. Test
-figures at other tap counts, the basis latency and the random-start runs come
-from the scripts named in each row, run at commit babf28d.
+Sign-off, routed and placed figures come from run f11 (runs/f11.rst,
+runs/README.rst), `make signoff` from a clean checkout of commit 21ada7d,
+whose `signoff run --record` wrote runs/signoff.csv. Test figures at other tap
+counts, the basis latency and the random-start runs come from the scripts
+named in each row, run at commit babf28d.
 
 ## Building and testing
 
@@ -137,6 +144,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
+| `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
 | `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
