@@ -77,7 +77,7 @@ foreach layer [$tech getLayers] {
 }
 append obstructions "  END\n"
 
-# pins from the abstract writer, obstructions of our own
+# pins from the abstract writer, obstructions and antenna data of our own
 set lef $::env(HANDOFF_WORK)/pimc_abstract.lef
 write_abstract_lef -bloat_occupied_layers $lef
 set channel [open $lef]
@@ -86,6 +86,38 @@ close $channel
 if {![regsub {\n  OBS\n.*?\n  END\n(END pimc\n)} $text "\n$obstructions\\1" text]} {
   error "no OBS section in $lef"
 }
+
+# antenna data of every signal pin (handoff_antenna.py), after its USE statement
+set channel [open $::env(HANDOFF_WORK)/pimc_antenna.lef]
+set antenna {}
+foreach line [split [string trimright [read $channel] \n] \n] {
+  if {[regexp {^PIN (\S+)$} $line -> pin]} {
+    dict set antenna $pin ""
+  } elseif {![string match "END *" $line]} {
+    dict append antenna $pin "$line\n"
+  }
+}
+close $channel
+set merged ""
+foreach line [split [string trimright $text \n] \n] {
+  append merged "$line\n"
+  regexp {^  PIN (\S+)$} $line -> pin
+  regexp {^    DIRECTION (\S+) ;$} $line -> direction
+  if {$line eq "    USE SIGNAL ;"} {
+    if {![dict exists $antenna $pin]} {
+      error "no antenna data for pin $pin"
+    }
+    if {$direction eq "INPUT" && ![string match "*ANTENNAGATEAREA*" [dict get $antenna $pin]]} {
+      puts "pin $pin: input with no load inside the block, written without ANTENNAGATEAREA"
+    }
+    append merged [dict get $antenna $pin]
+    dict unset antenna $pin
+  }
+}
+if {[dict size $antenna]} {
+  error "antenna data for pins that the abstract does not have: [dict keys $antenna]"
+}
+set text $merged
 set channel [open $::env(HANDOFF_DIR)/pimc.lef w]
 puts -nonewline $channel $text
 close $channel

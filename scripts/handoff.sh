@@ -50,6 +50,7 @@ cp "$results"/6_final.gds "$out"/pimc.gds
 cp "$root"/flow/pimc_func.sdc "$root"/flow/pimc_shift.sdc "$out"/
 step extract env RCX_RULES="$platform"/rcx_patterns.rules HANDOFF_CORNERS="$corners" \
   "${openroad_run[@]}" "$root"/flow/handoff_extract.tcl
+step antenna "${openroad_run[@]}" -python "$root"/flow/handoff_antenna.py
 step abstract "${openroad_run[@]}" "$root"/flow/handoff_abstract.tcl
 for corner in $corners; do
   step "timing_$corner" env HANDOFF_CORNER="$corner" HANDOFF_SDC="$root"/flow/pimc_func.sdc \
@@ -68,9 +69,10 @@ Written from $results/6_final.odb,
 the routed database that sign-off reads, in a checkout at commit $commit.
 
 pimc.gds            layout, the flow's merged GDS with the kit's SRAM and cell layouts
-pimc.lef            abstract: outline, signal pins on the block's edges, VDD and VSS on
-                    TopMetal1, obstructions on Metal1 to TopMetal1 and OVERLAP over the
-                    block less the keep-out at the north-east corner, none on TopMetal2
+pimc.lef            abstract: outline, signal pins on the block's edges with their antenna
+                    areas, VDD and VSS on TopMetal1, obstructions on Metal1 to TopMetal1
+                    and OVERLAP over the block less the keep-out at the north-east corner,
+                    none on TopMetal2
 pimc_slow.lib       timing views, functional mode, one corner each
 pimc_typ.lib        (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C)
 pimc_fast.lib
@@ -92,6 +94,15 @@ model, and its slack is an estimate. The arcs of the timing views run from ports
 registers and from registers to ports, and no worst path through a port crosses an SRAM.
 The fast views use the SRAM's fast model, which the kit gives at -55 C, beside cells at
 -40 C.
+
+Antenna areas
+Every signal pin of pimc.lef carries the antenna areas of its net inside the block, read
+from the routed database: ANTENNAGATEAREA (OXIDE1) sums the kit's gate areas of the cell
+inputs on the net, ANTENNADIFFAREA those of its driver and antenna diodes, and
+ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA give the net's merged wire, via and pin
+shapes on each layer. The gate and diffusion areas name the highest layer that the net
+reaches inside the block, because the gates are joined to the pin only once that layer
+is made. An input that drives nothing carries the metal area of its pin shape alone.
 
 Timing views
 Each view was written by write_timing_model in an OpenROAD session with only its corner
