@@ -13,7 +13,7 @@ File                              View
 ================================= ============================================
 ``pimc.gds``                      layout, with the PDK's SRAM and cell layouts
 ``pimc.lef``                      abstract: outline, pins, supply straps and
-                                  obstructions, no antenna areas
+                                  obstructions, antenna areas of each pin
 ``pimc.v``, ``pimc_pg.v``         netlist, without and with VDD and VSS
 ``pimc_{slow,typ,fast}.lib``      timing of the ``func`` mode, one file for
                                   each corner
@@ -434,21 +434,31 @@ cannot be tested from the pins.
 Antennas
 --------
 
-The LEF of this release gives no antenna areas on its pins, so the chip's
-antenna check sees neither the gate behind an input pin nor the driver behind
-an output. In run f11's routed database, 84 of the 113 inputs that reach a
-cell drive one ``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 28 drive a
-buffer with 0.1807 to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16``
-with 1.4508 um2. Five inputs (``s_axis_tx0_tdata[11]`` to ``[14]`` and
-``[16]``) also carry an ``sg13g2_antennanp`` diode inside the block, and
-``s_axis_ul_tlast`` reaches no cell. Every output is driven by a buffer with
-0.7068 to 1.4136 um2 of diffusion.
+Every signal pin of ``pimc.lef`` carries the antenna areas of its net inside
+the block, read from the routed database: the gate area of the cell inputs on
+the net (``ANTENNAGATEAREA``, oxide model ``OXIDE1``), the diffusion area of
+its driver and diodes (``ANTENNADIFFAREA``), and the merged area of its wires,
+vias and pin shape on each layer (``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAPARTIALCUTAREA``). The gate and diffusion areas name the highest layer
+that the net reaches inside the block, because the gates are joined to the pin
+only once that layer is made. The LEF of version 1.0 has no antenna areas,
+and a chip that uses it must place a diode beside each input pin.
+
+In run f11's routed database, 84 of the 113 inputs that reach a cell drive one
+``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 28 drive a buffer with
+0.1807 to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16`` with
+1.4508 um2. Five inputs (``s_axis_tx0_tdata[11]`` to ``[14]`` and ``[16]``)
+also carry an ``sg13g2_antennanp`` diode inside the block, and
+``s_axis_ul_tlast`` reaches no cell and carries only its pin's metal area.
+Every output is driven by a buffer with 0.7068 to 1.4136 um2 of diffusion.
 
 Against the kit's cumulative area ratio of 200, an input with 0.1092 um2 of
 gate allows about 22 um2 of metal, that is about 100 um of minimum-width
-Metal2, and the block's own wire on such a net already takes up to 32 um2.
-The chip must therefore place an ``sg13g2_antennanp`` beside each input pin of
-the block, or check its nets into the block with the gate areas above.
+Metal2. OpenROAD's ``check_antennas`` reads the gate and diffusion areas of a
+block pin but leaves its partial metal areas out, so the block's own wire on
+such a net (up to 32 um2) is not counted at the chip. The chip should
+therefore place an ``sg13g2_antennanp`` beside each input pin of the block, or
+keep its nets into the block short on the lower layers.
 
 Not yet measured
 ----------------

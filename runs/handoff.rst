@@ -19,6 +19,24 @@ of 0.443, 0.228 and 0.112 ns, and no port read more than 0.327, 0.204 and
 0.138 ns better than the netlist. The GDS readback found no shape in the
 keep-out on any layer, wells and implants included.
 
+After version 1.0 the LEF also carries the antenna areas of every signal pin
+(flow/handoff_antenna.py, commit a2fe930). ``scripts/handoff.sh`` at that
+commit wrote the views of run f11's routed database again (8 minutes at
+4 threads). The netlists, Liberty views and SDC are byte for byte those of
+run f11's ``make views``, and the LEF differs only by its 1,227 antenna
+lines. The readback is unchanged: two instances through the views read a
+worst port setup of 0.802, 2.112 and 2.863 ns and a worst port hold of 0.518,
+0.273 and 0.142 ns at the slow, typical and fast corners. The antenna step
+reads 113 inputs that reach a cell (gate area 0.1092 to 1.4508 um2) and
+47 outputs (diffusion area 0.7068 to 1.4136 um2). Its figures were compared
+on run f10's identical database with a separate reading of the routed DEF in
+KLayout, which gave the same metal and cut area on all 949 pin layers. An
+OpenROAD session with a small top that routes 293 um of Metal2 into
+``s_axis_tx0_tdata[0]`` reported a cumulative ratio of 537 against 200 with
+the new LEF and no violation with the old one. Given a database with one
+input's load removed, the step stops with ``FAULT: s_axis_tx0_tdata[0]: input
+pin with no cell on its net`` and no LEF is written.
+
 Views and their readback
 ------------------------
 
@@ -29,7 +47,8 @@ pimc.gds           copy of the flow's merged GDS      KLayout: top cell pimc, ou
                                                       the LEF, 4 SRAMs, no metal or via in the
                                                       keep-out, nothing on TopMetal2
 pimc.lef           write_abstract_lef for the pins,   OpenROAD: 161 signal pins on the edges,
-                   own obstructions                   VDD and VSS (29 straps each) on TopMetal1,
+                   own obstructions and antenna       VDD and VSS (29 straps each) on TopMetal1,
+                   areas
                                                       obstructions on Metal1 to TopMetal1 and
                                                       OVERLAP, none in the keep-out or on
                                                       TopMetal2; two instances link and place

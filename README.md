@@ -115,9 +115,10 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 - The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
   operation (design review IF-2).
 - Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
-- The LEF of version 1.0 carries no antenna areas on its pins; the integration
-  notes give the gate areas behind the inputs and the diode that the chip must
-  place (section Antennas).
+- The LEF of version 1.0 carries no antenna areas on its pins. Since commit
+  a2fe930 `make views` adds them, and the views of run f11 were written again
+  with them (runs/handoff.rst); the integration notes give the gate areas and
+  the diode that a chip using the 1.0 LEF must place (section Antennas).
 - Three mutants survive (3, 24, 27). Each is argued from the RTL to change no
   output at N = 6, with side-by-side simulation but no formal proof; the
   argument for mutant 27 covers N = 6 and was not worked out above N = 8
