@@ -66,6 +66,19 @@ f11  21ada7d  global routing        -0.018     -7.0       +0.050     0          
 f11  21ada7d  sign-off              +0.080     0.0        +0.048     0             0          1,369,458  SIGNOFF PASS, runs/f11.rst
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
+Sign-off's static IR drop on each rail, with ideal supplies on the 28
+TopMetal1 pin shapes of each rail (limit 3%):
+
+===  =================  =================
+Run  VSS                VDD
+===  =================  =================
+f4b  0.079% (0.95 mV)   0.066% (0.80 mV)
+f8   0.063% (0.76 mV)   0.062% (0.74 mV)
+f9   0.084% (1.01 mV)   0.060% (0.71 mV)
+f10  0.055% (0.66 mV)   0.065% (0.78 mV)
+f11  0.055% (0.66 mV)   0.065% (0.78 mV)
+===  =================  =================
+
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
 flow's parasitics correlated with sign-off's (runs/f4b/correlation.rst): each
 corner's layer capacitance raised by 1.21 times sign-off's corner scale, and a
