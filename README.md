@@ -146,7 +146,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
-| `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
+| `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF with the antenna areas of each pin, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
