@@ -666,6 +666,9 @@ module pimc #(
   logic               coef_keep;
 
   logic               mac_flush;
+  logic               chain_clear0;
+  logic               pi_written0;
+  logic               pi_written1;
   logic               inject_valid0;
   logic               inject_valid1;
   logic [5:0]         inject_tag;
@@ -703,8 +706,8 @@ module pimc #(
   logic signed [39:0] acc1_im;
   logic signed [39:0] acc2_re;
   logic signed [39:0] acc2_im;
-  logic signed [39:0] unused_acc2_re;
-  logic signed [39:0] unused_acc2_im;
+  logic signed [39:0] pi_acc_re;
+  logic signed [39:0] pi_acc_im;
 
   logic               chain_valid0;
   logic [2:0]         chain_kind0;
@@ -830,6 +833,11 @@ module pimc #(
     .divide_step1(divide_step1),
     .write_shift0(write_shift0),
     .write_shift1(write_shift1),
+    .chain_clear0(chain_clear0),
+    .chain_valid0(chain_valid0),
+    .chain_kind0(chain_kind0),
+    .chain_tag0(chain_tag0),
+    .pi_sat0(pi_sat0),
     .chain_valid1(chain_valid1),
     .chain_kind1(chain_kind1),
     .chain_tag1(chain_tag1),
@@ -888,8 +896,10 @@ module pimc #(
     .coef_value0(coef_value0),
     .coef_select1(coef_select1),
     .coef_value1(coef_value1),
-    .pi_select(pi_select1),
-    .pi_value(pi_value1),
+    .pi_select0(pi_select0),
+    .pi_value0(pi_value0),
+    .pi_select1(pi_select1),
+    .pi_value1(pi_value1),
     .gain_select0(gain_select0),
     .gain_value0(gain_value0),
     .gain_select1(gain_select1),
@@ -948,14 +958,22 @@ module pimc #(
     .write_data1(write_data1)
   );
 
+  // a pi element written by one unit squashes the other unit's copy of its row
+  assign pi_written0 = chain_valid0 && chain_kind0 == 3'd1;
+  assign pi_written1 = chain_valid1 && chain_kind1 == 3'd1;
+
   pimc_cmac #(
     .N(N),
-    .SECOND_ACC(1'b0)
+    .SECOND_ACC(1'b0),
+    .PI_ACC(1'b1)
   ) u_mac0 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .flush(mac_flush),
+    .squash(pi_written1),
+    .squash_tag(chain_tag1),
+    .chain_clear(chain_clear0),
     .issue_valid(issue_valid0),
     .issue_kind(issue_kind0),
     .issue_first(issue_first0),
@@ -979,8 +997,8 @@ module pimc #(
     .write_shift(write_shift0),
     .acc_re(acc0_re),
     .acc_im(acc0_im),
-    .acc2_re(unused_acc2_re),
-    .acc2_im(unused_acc2_im),
+    .acc2_re(pi_acc_re),
+    .acc2_im(pi_acc_im),
     .chain_valid(chain_valid0),
     .chain_kind(chain_kind0),
     .chain_tag(chain_tag0),
@@ -1006,12 +1024,16 @@ module pimc #(
 
   pimc_cmac #(
     .N(N),
-    .SECOND_ACC(N > 8)
+    .SECOND_ACC(N > 8),
+    .PI_ACC(1'b0)
   ) u_mac1 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
     .flush(mac_flush),
+    .squash(pi_written0),
+    .squash_tag(chain_tag0),
+    .chain_clear(1'b0),
     .issue_valid(issue_valid1),
     .issue_kind(issue_kind1),
     .issue_first(issue_first1),

@@ -1,11 +1,15 @@
 module pimc_cmac #(
   parameter int N = 8,
-  parameter bit SECOND_ACC = 1'b0
+  parameter bit SECOND_ACC = 1'b0,
+  parameter bit PI_ACC = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               flush,
+  input  logic               squash,
+  input  logic [5:0]         squash_tag,
+  input  logic               chain_clear,
 
   input  logic               issue_valid,
   input  logic [2:0]         issue_kind,
@@ -257,6 +261,16 @@ module pimc_cmac #(
     compress49 = {x ^ y ^ z, carry[47:0], 1'b0};
   endfunction
 
+  // the filter remainder above eight taps, or the pi chains of u_mac0, run in the second accumulator
+  function automatic logic second_acc(input logic [2:0] kind);
+    second_acc = (SECOND_ACC && kind == KIND_FILTER) || (PI_ACC && kind == KIND_PI);
+  endfunction
+
+  // a pi op is dropped when the other unit writes its row first, and on u_mac0 at every chain clear
+  function automatic logic squashed(input logic [2:0] kind, input logic [5:0] tag);
+    squashed = kind == KIND_PI && (chain_clear || (squash && tag == squash_tag));
+  endfunction
+
   // operand stage, one copy for each half of the complex product
   logic              s0_valid;
   logic [2:0]        s0_kind;
@@ -404,7 +418,7 @@ module pimc_cmac #(
   logic              s2_clk;
   logic              s2_im_clk;
   logic              s2_is_chain;
-  logic              s2_is_filter2;
+  logic              s2_is_second;
   logic              s2_is_single;
   logic              s2_is_gain;
   logic              s2_re_first;
@@ -453,9 +467,8 @@ module pimc_cmac #(
     s2_last <= s1_last;
     s2_tag <= s1_tag;
     s2_re <= 37'(prefix_add(64'(s1_re[73:37]), 64'(s1_re[36:0]), 1'b0));
-    s2_is_filter2 <= SECOND_ACC && s1_kind == KIND_FILTER;
-    s2_is_chain <= !(SECOND_ACC && s1_kind == KIND_FILTER)
-                   && (s1_kind == KIND_FILTER || s1_kind == KIND_PI || s1_kind == KIND_GAMMA);
+    s2_is_second <= second_acc(s1_kind);
+    s2_is_chain <= !second_acc(s1_kind) && (s1_kind == KIND_FILTER || s1_kind == KIND_PI || s1_kind == KIND_GAMMA);
     s2_is_single <= s1_kind == KIND_DIAG || s1_kind == KIND_ENTRY || s1_kind == KIND_COEF;
     s2_is_gain <= s1_kind == KIND_GAIN;
     s2_re_first <= s1_first;
@@ -475,6 +488,8 @@ module pimc_cmac #(
 
   // accumulate, or align a single op
   logic        s2_chain;
+  logic        s2_second;
+  logic        s2_pi_second;
   logic        s2_single;
   logic        s3_valid;
   logic [2:0]  s3_kind;
@@ -497,7 +512,9 @@ module pimc_cmac #(
   logic signed [6:0]  align_shift_re;
   logic signed [6:0]  align_shift_im;
 
-  assign s2_chain = s2_valid && s2_is_chain;
+  assign s2_chain = s2_valid && s2_is_chain && !squashed(s2_kind, s2_tag);
+  assign s2_second = s2_valid && s2_is_second && !squashed(s2_kind, s2_tag);
+  assign s2_pi_second = PI_ACC && s2_second;
   assign s2_single = s2_valid && s2_is_single;
 
   pimc_clock_gate u_gate_acc (
@@ -522,7 +539,7 @@ module pimc_cmac #(
 
     pimc_clock_gate u_gate_acc2 (
       .clk(clk),
-      .en(s2_valid && s2_is_filter2),
+      .en(s2_second),
       .test_en(scan_en),
       .gclk(acc2_clk)
     );
@@ -533,6 +550,39 @@ module pimc_cmac #(
     always_ff @(posedge acc2_clk) begin
       acc2_re <= 40'(prefix_add(64'(acc2_start_re), 64'(s2_re), 1'b0));
       acc2_im <= 40'(prefix_add(64'(acc2_start_im), 64'(s2_im), 1'b0));
+    end
+  end else if (PI_ACC) begin : g_pi_acc
+    logic acc2_clk;
+    logic clear_q;
+    logic signed [39:0] acc2_start_re;
+    logic signed [39:0] acc2_start_im;
+    logic signed [36:0] acc2_term_re;
+    logic signed [36:0] acc2_term_im;
+
+    // the clear lands a cycle after its request, when no pi op of the unit is left in the combine stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clear_q <= 1'b0;
+      end else begin
+        clear_q <= chain_clear || flush;
+      end
+    end
+
+    pimc_clock_gate u_gate_acc2 (
+      .clk(clk),
+      .en(s2_second || clear_q),
+      .test_en(scan_en),
+      .gclk(acc2_clk)
+    );
+
+    assign acc2_start_re = clear_q ? '0 : s2_re_first ? s2_re_bias : acc2_re;
+    assign acc2_start_im = clear_q ? '0 : s2_im_first ? s2_im_bias : acc2_im;
+    assign acc2_term_re = clear_q ? '0 : s2_re;
+    assign acc2_term_im = clear_q ? '0 : s2_im;
+
+    always_ff @(posedge acc2_clk) begin
+      acc2_re <= 40'(prefix_add(64'(acc2_start_re), 64'(acc2_term_re), 1'b0));
+      acc2_im <= 40'(prefix_add(64'(acc2_start_im), 64'(acc2_term_im), 1'b0));
     end
   end else begin : g_no_acc2
     assign acc2_re = '0;
@@ -590,8 +640,8 @@ module pimc_cmac #(
   logic [18:0] gain_im_round;
 
   assign chain_valid = chain_done;
-  assign pi_re_round = round18(64'(acc_re), 14);
-  assign pi_im_round = round18(64'(acc_im), 14);
+  assign pi_re_round = round18(64'(PI_ACC ? acc2_re : acc_re), 14);
+  assign pi_im_round = round18(64'(PI_ACC ? acc2_im : acc_im), 14);
   assign pi_value = {pi_im_round[17:0], pi_re_round[17:0]};
   assign pi_sat = pi_re_round[18] | pi_im_round[18];
 
@@ -740,20 +790,20 @@ module pimc_cmac #(
       gain_select <= '0;
       coef_select <= '0;
     end else begin
-      s0_valid <= issue_valid && !(flush && issue_kind != KIND_FILTER);
-      s1_valid <= s0_valid && !(flush && s0_kind != KIND_FILTER);
-      s2_valid <= s1_valid && !(flush && s1_kind != KIND_FILTER);
+      s0_valid <= issue_valid && !(flush && issue_kind != KIND_FILTER) && !squashed(issue_kind, issue_tag);
+      s1_valid <= s0_valid && !(flush && s0_kind != KIND_FILTER) && !squashed(s0_kind, s0_tag);
+      s2_valid <= s1_valid && !(flush && s1_kind != KIND_FILTER) && !squashed(s1_kind, s1_tag);
       s3_valid <= s2_single && !flush;
       s4_valid <= s3_valid && !flush;
       s5_valid <= s4_entry && !flush;
       s6_valid <= (s5_valid || inject_valid) && !flush;
-      chain_done <= s2_chain && s2_last && s2_kind != KIND_FILTER && !flush;
-      if (s2_chain && s2_last) begin
+      chain_done <= (s2_chain || s2_pi_second) && s2_last && s2_kind != KIND_FILTER && !flush;
+      if ((s2_chain || s2_pi_second) && s2_last) begin
         chain_kind <= s2_kind;
         chain_tag <= s2_tag;
       end
       for (int i = 0; i < N; i++) begin
-        pi_select[i] <= s2_chain && s2_last && s2_kind == KIND_PI && s2_tag == 6'(i) && !flush;
+        pi_select[i] <= (s2_chain || s2_pi_second) && s2_last && s2_kind == KIND_PI && s2_tag == 6'(i) && !flush;
         gain_select[i] <= s1_valid && s1_kind == KIND_GAIN && s1_tag == 6'(i) && !flush;
         coef_select[i] <= s3_valid && s3_kind == KIND_COEF && s3_tag == 6'(i) && !flush;
       end

@@ -81,6 +81,11 @@ module pimc_seq #(
   output logic [5:0]         write_shift0,
   output logic [5:0]         write_shift1,
 
+  output logic               chain_clear0,
+  input  logic               chain_valid0,
+  input  logic [2:0]         chain_kind0,
+  input  logic [5:0]         chain_tag0,
+  input  logic               pi_sat0,
   input  logic               chain_valid1,
   input  logic [2:0]         chain_kind1,
   input  logic [5:0]         chain_tag1,
@@ -206,17 +211,7 @@ module pimc_seq #(
   function automatic op_t successor(input op_t op);
     successor = op;
     case (op.phase)
-      PHASE_PI: begin
-        if (op.j != LAST) begin
-          successor.j = op.j + ONE;
-        end else if (op.i != LAST) begin
-          successor.i = op.i + ONE;
-          successor.j = '0;
-        end else begin
-          successor = '{phase: PHASE_GAMMA, i: '0, j: '0};
-        end
-      end
-      PHASE_GAMMA, PHASE_GAIN, PHASE_DIAG: begin
+      PHASE_GAIN, PHASE_DIAG: begin
         if (op.i != LAST) begin
           successor.i = op.i + ONE;
         end else begin
@@ -252,24 +247,6 @@ module pimc_seq #(
     describe.b_index = op.i;
     describe.addend_index = op.i;
     case (op.phase)
-      PHASE_PI: begin
-        describe.kind = KIND_PI;
-        describe.first = op.j == '0;
-        describe.last = op.j == LAST;
-        describe.conj = op.i > op.j;
-        describe.from_file = 1'b1;
-        describe.a_source = A_SNAPSHOT;
-        describe.a_index = op.j;
-        describe.read_addr = entry_index(4'(op.i), 4'(op.j));
-      end
-      PHASE_GAMMA: begin
-        describe.kind = KIND_GAMMA;
-        describe.first = op.i == '0;
-        describe.last = op.i == LAST;
-        describe.conj = 1'b1;
-        describe.a_source = A_PI;
-        describe.b_source = B_SNAPSHOT;
-      end
       PHASE_GAIN: begin
         describe.kind = KIND_GAIN;
         describe.a_source = A_PI;
@@ -298,6 +275,38 @@ module pimc_seq #(
         describe.addend_addr = entry_index(4'(op.i), 4'(op.j));
       end
     endcase
+  endfunction
+
+  // P_ij u_j, or conj(P_ji) u_j below the diagonal
+  function automatic issue_t pi_op(input logic [INDEX_BITS-1:0] row, input logic [INDEX_BITS-1:0] col);
+    pi_op = '0;
+    pi_op.valid = 1'b1;
+    pi_op.kind = KIND_PI;
+    pi_op.first = col == '0;
+    pi_op.last = col == LAST;
+    pi_op.conj = row > col;
+    pi_op.tag = 6'(row);
+    pi_op.from_file = 1'b1;
+    pi_op.a_source = A_SNAPSHOT;
+    pi_op.a_index = col;
+    pi_op.b_index = row;
+    pi_op.addend_index = row;
+    pi_op.read_addr = entry_index(4'(row), 4'(col));
+  endfunction
+
+  function automatic issue_t gamma_op(input logic [INDEX_BITS-1:0] index, input logic first, input logic last);
+    gamma_op = '0;
+    gamma_op.valid = 1'b1;
+    gamma_op.kind = KIND_GAMMA;
+    gamma_op.first = first;
+    gamma_op.last = last;
+    gamma_op.conj = 1'b1;
+    gamma_op.tag = 6'(index);
+    gamma_op.a_source = A_PI;
+    gamma_op.a_index = index;
+    gamma_op.b_source = B_SNAPSHOT;
+    gamma_op.b_index = index;
+    gamma_op.addend_index = index;
   endfunction
 
   function automatic issue_t filter_op(input logic [3:0] tap, input logic first, input logic last);
@@ -337,14 +346,12 @@ module pimc_seq #(
   endfunction
 
   localparam op_t    OP_END = '{phase: PHASE_END, i: '0, j: '0};
-  localparam op_t    OP_FIRST = '{phase: PHASE_PI, i: '0, j: '0};
+  localparam op_t    OP_FIRST = '{phase: PHASE_GAIN, i: '0, j: '0};
   localparam op_t    OP_SECOND = successor(OP_FIRST);
-  localparam issue_t ISSUE_FIRST = describe(OP_FIRST);
-  localparam issue_t ISSUE_SECOND = describe(OP_SECOND);
   localparam op_t    OP_THIRD = successor(OP_SECOND);
   localparam op_t    OP_FOURTH = successor(OP_THIRD);
-  localparam op_t    OP_FIFTH = successor(OP_FOURTH);
-  localparam issue_t ISSUE_THIRD = describe(OP_THIRD);
+  localparam issue_t ISSUE_FIRST = describe(OP_FIRST);
+  localparam issue_t ISSUE_SECOND = describe(OP_SECOND);
 
   // run edges abort everything in flight except the filter
   logic run_q;
@@ -504,6 +511,12 @@ module pimc_seq #(
   logic         updating;
   logic [N-1:0] pi_ready_now;
   logic [N-1:0] gain_ready_now;
+  logic         pi_write0;
+  logic         pi_write1;
+
+  // when both copies of a row write in one cycle, u_mac1's write is the one taken
+  assign pi_write1 = chain_valid1 && chain_kind1 == KIND_PI;
+  assign pi_write0 = chain_valid0 && chain_kind0 == KIND_PI && !(pi_write1 && chain_tag1 == chain_tag0);
 
   assign start_exponent = reload_q ? cfg_init_e : exponent;
   assign fifth = successor(fourth);
@@ -514,7 +527,10 @@ module pimc_seq #(
   always_comb begin
     pi_ready_now = pi_ready;
     gain_ready_now = gain_ready;
-    if (chain_valid1 && chain_kind1 == KIND_PI) begin
+    if (pi_write0) begin
+      pi_ready_now[chain_tag0[3:0]] = 1'b1;
+    end
+    if (pi_write1) begin
       pi_ready_now[chain_tag1[3:0]] = 1'b1;
     end
     if (gain_valid0) begin
@@ -526,11 +542,9 @@ module pimc_seq #(
   end
 
   // entries wait three cycles after the last diagonal op, for the exponent decision and its copies
-  function automatic logic op_ready(input op_t op, input logic [N-1:0] pis, input logic [N-1:0] gains,
-                                    input logic reciprocal, input logic diag_done, input logic [1:0] age);
+  function automatic logic op_ready(input op_t op, input logic [N-1:0] gains, input logic reciprocal,
+                                    input logic diag_done, input logic [1:0] age);
     case (op.phase)
-      PHASE_PI: op_ready = 1'b1;
-      PHASE_GAMMA: op_ready = pis[op.i];
       PHASE_GAIN: op_ready = reciprocal;
       PHASE_DIAG: op_ready = gains[op.i];
       PHASE_COEF: op_ready = gains[op.i];
@@ -546,8 +560,8 @@ module pimc_seq #(
   assign recip_ready_now = recip_ready || (recip_next && !recip_floor);
   assign single_now = head.phase >= PHASE_GAIN && head.phase != PHASE_END;
   assign single_second = ahead.phase >= PHASE_GAIN && ahead.phase != PHASE_END;
-  assign ready_now = op_ready(head, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
-  assign ready_second = op_ready(ahead, pi_ready_now, gain_ready_now, recip_ready_now, diag_issued, diag_age);
+  assign ready_now = op_ready(head, gain_ready_now, recip_ready_now, diag_issued, diag_age);
+  assign ready_second = op_ready(ahead, gain_ready_now, recip_ready_now, diag_issued, diag_age);
 
   // exponent decision, and the entry ops it cancels when P is not positive
   logic positive;
@@ -556,6 +570,113 @@ module pimc_seq #(
 
   assign exponent_now = busy && diag_count == 4'(N) && !exponent_ready;
   assign indefinite_now = suppress || (exponent_now && !positive);
+
+  // pi rows, handed out in order. u_mac1 takes the next row whenever it is free and u_mac0 only when it holds
+  // none; u_mac1, finding no row left, takes over the row that u_mac0 still holds, and the copy that writes
+  // second is squashed.
+  logic [3:0]            next_row;
+  logic                  row0_held;
+  logic [INDEX_BITS-1:0] row0;
+  logic [INDEX_BITS-1:0] col0;
+  logic                  row0_copied;
+  logic                  row1_held;
+  logic [INDEX_BITS-1:0] row1;
+  logic [INDEX_BITS-1:0] col1;
+  logic                  copy_live;
+  logic [INDEX_BITS-1:0] copy_row;
+  logic                  pi_open;
+  logic [N-1:0]          gamma_issued;
+  logic [3:0]            gamma_count;
+
+  logic                  pi_run;
+  logic                  squash0;
+  logic                  squash1;
+  logic                  phase1_end;
+  logic [3:0]            rows_left;
+  logic                  held0_now;
+  logic                  copied0_now;
+  logic                  held1_now;
+  logic                  mac1_pi;
+  logic                  take1;
+  logic                  take_over_row;
+  logic                  take_over;
+  logic [INDEX_BITS-1:0] op1_row;
+  logic [INDEX_BITS-1:0] op1_col;
+  logic [3:0]            rows_after1;
+  logic                  mac0_pi;
+  logic                  take0;
+  logic                  advance0;
+  logic [INDEX_BITS-1:0] op0_row;
+  logic [INDEX_BITS-1:0] op0_col;
+  logic                  chains_done;
+  logic                  gamma_go;
+  logic [INDEX_BITS-1:0] gamma_index;
+  logic                  gamma_found;
+
+  // the take cycle sees the state of a fresh update
+  assign pi_run = take_q || (busy && !ended);
+  assign squash0 = copy_live && pi_write1 && chain_tag1 == 6'(copy_row);
+  assign squash1 = copy_live && pi_write0 && chain_tag0 == 6'(copy_row);
+  assign phase1_end = pi_open && &pi_ready_now;
+  assign rows_left = take_q ? 4'd0 : next_row;
+  assign held0_now = !take_q && row0_held && !(squash0 && row0 == copy_row);
+  assign copied0_now = row0_copied;
+  assign held1_now = !take_q && row1_held && !(squash1 && row1 == copy_row);
+  assign chains_done = !take_q && gamma_count == 4'(N);
+  assign chain_clear0 = squash0 || phase1_end || take_q;
+
+  // u_mac1: its own row, the next row, or a take-over
+  always_comb begin
+    take1 = 1'b0;
+    take_over_row = 1'b0;
+    op1_row = row1;
+    op1_col = col1;
+    if (!held1_now) begin
+      op1_col = '0;
+      if (rows_left != 4'(N)) begin
+        take1 = 1'b1;
+        op1_row = INDEX_BITS'(rows_left);
+      end else if (held0_now && !copied0_now) begin
+        take_over_row = 1'b1;
+        op1_row = row0;
+      end
+    end
+  end
+
+  assign mac1_pi = pi_run && mac1_free && (held1_now || take1 || take_over_row);
+  assign take_over = mac1_pi && take_over_row;
+  assign rows_after1 = rows_left + 4'(mac1_pi && take1);
+
+  // u_mac0's op is formed without knowing whether a pass starts in this cycle. Its address goes to R0 in any
+  // case, and a pass start takes the op register for the filter and holds the pointers.
+  always_comb begin
+    take0 = 1'b0;
+    op0_row = row0;
+    op0_col = col0;
+    if (!held0_now) begin
+      op0_row = INDEX_BITS'(rows_after1);
+      op0_col = '0;
+      take0 = rows_after1 != 4'(N);
+    end
+  end
+
+  assign mac0_pi = pi_run && !filter0_more && (held0_now || take0);
+  assign advance0 = mac0_pi && !pass_start;
+
+  // gamma takes the rows in the order their pi values are written, since a row taken over is written last
+  always_comb begin
+    gamma_found = 1'b0;
+    gamma_index = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (pi_ready_now[i] && !gamma_issued[i]) begin
+        gamma_found = 1'b1;
+        gamma_index = INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign gamma_go = pi_run && !take_q && mac1_free && !(held1_now || take1 || take_over_row) && gamma_count != 4'(N)
+                    && gamma_found;
 
   // dual issue: chains only on u_mac1, single ops on u_mac0 when the filter leaves it idle
   issue_t issue0_next;
@@ -567,7 +688,7 @@ module pimc_seq #(
   logic   issue_go;
   logic   issued_diag_last;
 
-  assign issue_go = updating && !floor_now && ready_now;
+  assign issue_go = updating && chains_done && !floor_now && ready_now;
 
   always_comb begin
     issue0_next = '0;
@@ -580,9 +701,16 @@ module pimc_seq #(
     ahead_op_next = ahead_op;
     if (filter0_next) begin
       issue0_next = filter0_op;
+    end else if (mac0_pi) begin
+      issue0_next = pi_op(op0_row, op0_col);
     end
+    issue0_next.read_addr = entry_index(4'(op0_row), 4'(op0_col));
     if (filter1_next) begin
       issue1_next = filter1_op;
+    end else if (mac1_pi) begin
+      issue1_next = pi_op(op1_row, op1_col);
+    end else if (gamma_go) begin
+      issue1_next = gamma_op(gamma_index, gamma_count == 4'd0, gamma_count == 4'(N - 1));
     end
     if (issue_go && mac1_free) begin
       issue1_next = head_op;
@@ -619,7 +747,7 @@ module pimc_seq #(
     end
     issued_diag_last = head.phase == PHASE_DIAG && head_next.phase != PHASE_DIAG;
 
-    // the update registers load one cycle after the snapshot, and that cycle already issues the first op
+    // the update registers load one cycle after the snapshot, and that cycle already issues the first pi op
     if (take_q) begin
       head_next = OP_FIRST;
       ahead_next = OP_SECOND;
@@ -627,19 +755,88 @@ module pimc_seq #(
       fourth_next = OP_FOURTH;
       head_op_next = ISSUE_FIRST;
       ahead_op_next = ISSUE_SECOND;
-      if (mac1_free) begin
-        issue1_next = ISSUE_FIRST;
-        head_next = OP_SECOND;
-        ahead_next = OP_THIRD;
-        third_next = OP_FOURTH;
-        fourth_next = OP_FIFTH;
-        head_op_next = ISSUE_SECOND;
-        ahead_op_next = ISSUE_THIRD;
-      end
     end
     if (abort) begin
       issue0_next.valid = issue0_next.valid && issue0_next.kind == KIND_FILTER;
       issue1_next.valid = issue1_next.valid && issue1_next.kind == KIND_FILTER;
+    end
+  end
+
+  // pi rows and gamma order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row <= 4'(N);
+      row0_held <= 1'b0;
+      row0 <= '0;
+      col0 <= '0;
+      row0_copied <= 1'b0;
+      row1_held <= 1'b0;
+      row1 <= '0;
+      col1 <= '0;
+      copy_live <= 1'b0;
+      copy_row <= '0;
+      pi_open <= 1'b0;
+      gamma_issued <= '0;
+      gamma_count <= 4'(N);
+    end else begin
+      next_row <= rows_after1 + 4'(mac0_pi && take0);
+
+      row1_held <= held1_now;
+      if (mac1_pi) begin
+        row1 <= op1_row;
+        col1 <= op1_col + ONE;
+        row1_held <= op1_col != LAST;
+      end
+
+      row0_held <= held0_now;
+      if (take_over) begin
+        row0_copied <= 1'b1;
+      end
+      if (mac0_pi && take0) begin
+        row0 <= op0_row;
+        col0 <= '0;
+        row0_held <= 1'b1;
+        row0_copied <= 1'b0;
+      end
+      if (advance0) begin
+        col0 <= op0_col + ONE;
+        if (op0_col == LAST) begin
+          row0_held <= 1'b0;
+        end
+      end
+
+      if (take_over) begin
+        copy_live <= 1'b1;
+        copy_row <= row0;
+      end else if (squash0 || squash1) begin
+        copy_live <= 1'b0;
+      end
+
+      if (gamma_go) begin
+        gamma_issued[gamma_index] <= 1'b1;
+        gamma_count <= gamma_count + 4'd1;
+      end
+
+      // the chain state of u_mac0 ends with phase 1, and a snapshot starts it afresh
+      if (phase1_end) begin
+        pi_open <= 1'b0;
+        row0_held <= 1'b0;
+        copy_live <= 1'b0;
+      end
+      if (take_q) begin
+        pi_open <= 1'b1;
+        copy_live <= 1'b0;
+        gamma_issued <= '0;
+        gamma_count <= '0;
+      end
+      if (abort) begin
+        next_row <= 4'(N);
+        row0_held <= 1'b0;
+        row1_held <= 1'b0;
+        copy_live <= 1'b0;
+        pi_open <= 1'b0;
+        gamma_count <= 4'(N);
+      end
     end
   end
 
@@ -920,7 +1117,7 @@ module pimc_seq #(
       coef_saturated <= 1'b0;
       cov_saturated <= 1'b0;
     end else begin
-      pi_saturated <= chain_valid1 && chain_kind1 == KIND_PI && pi_sat1;
+      pi_saturated <= (pi_write0 && pi_sat0) || (pi_write1 && pi_sat1);
       coef_saturated <= (coef_valid0 && coef_sat0) || (coef_valid1 && coef_sat1);
       cov_saturated <= !suppress && ((write_valid0 && write_sat0) || (write_valid1 && write_sat1));
     end
@@ -1133,5 +1330,28 @@ module pimc_seq #(
   assign recip_start = busy && !abort && chain_valid1 && chain_kind1 == KIND_GAMMA;
   assign recip_exponent = exponent;
   assign recip_k = update_k;
+
+  // chain ops stay inside their update, every pi element is written once, and the filter keeps u_mac0
+  pi_issue_open0 : assert property (@(posedge clk) disable iff (!rst_n)
+    issue0.valid && issue0.kind == KIND_PI |-> pi_open && !pi_ready[issue0.tag[3:0]]);
+  pi_issue_open1 : assert property (@(posedge clk) disable iff (!rst_n)
+    issue1.valid && issue1.kind == KIND_PI |-> pi_open && !pi_ready[issue1.tag[3:0]]);
+  pi_write_open : assert property (@(posedge clk) disable iff (!rst_n) pi_write0 || pi_write1 |-> pi_open);
+  pi_write_once0 : assert property (@(posedge clk) disable iff (!rst_n) pi_write0 |-> !pi_ready[chain_tag0[3:0]]);
+  pi_write_once1 : assert property (@(posedge clk) disable iff (!rst_n) pi_write1 |-> !pi_ready[chain_tag1[3:0]]);
+  pi_all_written : assert property (@(posedge clk) disable iff (!rst_n) ended_now |-> !pi_open && &pi_ready);
+  filter_first0 : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(filter0_next) |-> issue0.valid && issue0.kind == KIND_FILTER);
+  filter_first1 : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(filter1_next) |-> issue1.valid && issue1.kind == KIND_FILTER);
+
+  r0_pi_read : cover property (@(posedge clk) disable iff (!rst_n) issue0.valid && issue0.kind == KIND_PI);
+  row_take_over : cover property (@(posedge clk) disable iff (!rst_n) take_over);
+  copy_squash0 : cover property (@(posedge clk) disable iff (!rst_n) squash0);
+  copy_squash1 : cover property (@(posedge clk) disable iff (!rst_n) squash1);
+  for (genvar c = 0; c < N; c++) begin : g_pass_in_row
+    pass_in_row : cover property (@(posedge clk) disable iff (!rst_n)
+      pass_start && row0_held && col0 == INDEX_BITS'(c));
+  end
 
 endmodule

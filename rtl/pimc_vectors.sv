@@ -31,8 +31,10 @@ module pimc_vectors #(
   input  logic [N-1:0]       coef_select1,
   input  logic [35:0]        coef_value1,
 
-  input  logic [N-1:0]       pi_select,
-  input  logic [35:0]        pi_value,
+  input  logic [N-1:0]       pi_select0,
+  input  logic [35:0]        pi_value0,
+  input  logic [N-1:0]       pi_select1,
+  input  logic [35:0]        pi_value1,
 
   input  logic [N-1:0]       gain_select0,
   input  logic [35:0]        gain_value0,
@@ -268,15 +270,20 @@ module pimc_vectors #(
 
     assign staged[i] = staged_value;
 
+    // both copies of a row can finish together, and then u_mac1's value is taken
     pimc_clock_gate u_gate_pi (
       .clk(clk),
-      .en(pi_select[i]),
+      .en(pi_select0[i] || pi_select1[i]),
       .test_en(scan_en),
       .gclk(pi_clk)
     );
 
     always_ff @(posedge pi_clk) begin
-      pi_entry <= pi_value;
+      if (pi_select1[i]) begin
+        pi_entry <= pi_value1;
+      end else begin
+        pi_entry <= pi_value0;
+      end
     end
 
     assign pi[i] = pi_entry;
