@@ -37,6 +37,17 @@ given in the Nonthaburi-PIMC specification, section "Test vectors". A read
 request that expects a reply follows the previous reply's request by at least
 four sample words. A read request placed directly behind another one is
 discarded by the block (READ_DROPPED), and the expected replies leave it out.
+
+The schedule cases are replayed by tb/pimc_schedule_tb.sv through
+scripts/run_schedule.sh, which paces the uplink around the pi phase of each
+update and times configuration words to the state of the sequencer.
+schedule_n6 and schedule_n8 hold a workload of ten update intervals, and
+schedule_stop_n6 to schedule_stop_n10 one of six intervals at each size. At
+N = {taps}, schedule_restart clears and sets run behind snapshot samples (half
+of them with the write header ahead of the snapshot sample),
+schedule_reinit writes re-initialize behind snapshot samples, and
+schedule_floor sets a negative INIT_M, which reaches the gamma floor, before a
+restart with the default setup.
 """
 
 
@@ -669,7 +680,96 @@ def idle(taps=TAPS):
     case.read_results()
     return case
 
+
+SCHEDULE_INTERVALS = 10
+STOP_INTERVALS = 6
+SCHEDULE_TURNS = 4
+
+
+def ctrl_words(run=1, k=8):
+    return ((pm.OP_WRITE << 24) | (1 << 16) | pm.ADDR_CTRL, run | (k << 4))
+
+
+def schedule_start(case, lead=16, **setup):
+    case.sample(lead)
+    case.setup(**setup)
+    case.ctrl(k=8)
+
+
+def schedule_sweep(taps):
+    case = CaseBuilder("schedule_n%d" % taps, taps, seed=11)
+    schedule_start(case)
+    case.sample(SCHEDULE_INTERVALS * case.model.interval)
+    case.read_results()
+    return case
+
+
+def schedule_stop(taps):
+    case = CaseBuilder("schedule_stop_n%d" % taps, taps, seed=12)
+    schedule_start(case)
+    case.sample(STOP_INTERVALS * case.model.interval)
+    case.read_results()
+    return case
+
+
+def schedule_restart(taps=TAPS):
+    case = CaseBuilder("schedule_restart", taps, seed=13)
+    interval = case.model.interval
+    schedule_start(case)
+    case.sample(3 * interval)
+    for _ in range(SCHEDULE_TURNS):
+        # run cleared and set right behind a snapshot sample
+        case.wait_phase(0)
+        case.ctrl(run=0)
+        case.ctrl(k=8)
+        case.sample(2 * interval)
+
+        # the header goes ahead of the snapshot sample, so that run falls while its filter holds u_mac0
+        header, data = ctrl_words(run=0)
+        case.wait_phase(interval - 1)
+        case.config(3, header)
+        case.sample()
+        case.config(1, data, tlast=1)
+        case.ctrl(k=8)
+        case.sample(2 * interval)
+    case.read_results()
+    return case
+
+
+def schedule_reinit(taps=TAPS):
+    case = CaseBuilder("schedule_reinit", taps, seed=14)
+    interval = case.model.interval
+    schedule_start(case)
+    case.sample(3 * interval)
+    for turn in range(SCHEDULE_TURNS):
+        case.wait_phase(0)
+        case.ctrl(k=8, reinit=1)
+        case.sample(interval + turn)
+        if turn % 2:
+            case.read(pm.ADDR_COEF, 2 * case.taps)
+        case.sample(interval)
+    case.read_results()
+    return case
+
+
+def schedule_floor(taps=TAPS):
+    case = CaseBuilder("schedule_floor", taps, seed=15)
+    interval = case.model.interval
+    schedule_start(case, init_m=-0x4000)
+    case.sample(8 * interval)
+    case.read_results()
+    case.ctrl(run=0)
+    case.clear_status()
+    case.setup()
+    case.ctrl(k=8)
+    case.sample(6 * interval)
+    case.read_results()
+    return case
+
+
 MAIN_CASES = (workload, readback, modes, phases, restart, reset_packet, reset_traffic, limits, idle)
+SCHEDULE_CASES = (schedule_restart, schedule_reinit, schedule_floor)
+SWEEP_SIZES = (6, 8)
 
 
 def case_table(taps=TAPS):
@@ -679,6 +779,12 @@ def case_table(taps=TAPS):
     for size in SIZES:
         if size != taps:
             table["workload_n%d" % size] = functools.partial(workload_short, size)
+    for size in SWEEP_SIZES:
+        table["schedule_n%d" % size] = functools.partial(schedule_sweep, size)
+    for size in SIZES:
+        table["schedule_stop_n%d" % size] = functools.partial(schedule_stop, size)
+    for build in SCHEDULE_CASES:
+        table[build.__name__] = functools.partial(build, taps)
     return table
 
 
@@ -711,7 +817,7 @@ def main():
         case = table[name]()
         case.check()
         write_case(case, args.out)
-        print("%-14s ul %6d  samples %6d  out %6d  rb %5d" % (
+        print("%-18s ul %6d  samples %6d  out %6d  rb %5d" % (
             name, len(case.ul), len(case.tx0), len(case.out), len(case.rb)))
 
 
