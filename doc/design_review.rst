@@ -271,14 +271,16 @@ was written. They were not part of a review of the plan.
        sample at the spacings of 8 and 9 and 7.
    * - IF-2
      - Read port R0 feeds only the file operand of ``u_mac0``, which only pi
-       operations select, and the sequencer issues those to ``u_mac1`` alone.
-       The port's 36-to-1 multiplexer therefore serves no operation.
+       operations select, and the sequencer of release 1.0 issues those to
+       ``u_mac1`` alone. The port's 36-to-1 multiplexer therefore serves no
+       operation, and with the stream stopped the whole update runs on
+       ``u_mac1`` (95 of 96 cycles at N = 6).
      - minor
-     - None yet. Issuing pi operations to ``u_mac0`` in the cycles that the
-       filter leaves free would use the port and shorten the update.
-     - no test. Found by reading the sequencer, which sets the file operand
-       only for pi operations. The port is still timed, and its slack is
-       reported with the other three.
+     - Release 1.1 hands pi rows to both units, and R0 gives ``u_mac0`` its
+       multiplicand (specification, section Update schedule, and the review
+       of the change below).
+     - the runs that cover CR-1 to CR-3. Closed for release 1.1 only once a
+       sign-off run of the change passes, and open until then.
    * - IF-3
      - The clock gates' own clock pins lie early in the clock tree, up to
        1.9 ns before the registers that launch their enables, so an enable
@@ -316,3 +318,87 @@ was written. They were not part of a review of the plan.
        Every run checks that no uplink word transfers within 7 cycles of a
        sample with a configuration word between. The port paths meet their
        budgets at every corner at the sign-offs of runs f8 and f11.
+   * - IF-5
+     - A row that ``u_mac1`` takes over is written last, and gamma in index
+       order then waits for it. At N = 8 and full rate, ``u_mac0`` takes row 1
+       in the cycle that the next pass starts and never issues from it,
+       ``u_mac1`` takes row 1 over after row 7, and gamma 1 waits for pi_1.
+       An RTL copy with gamma in index order takes 147 cycles in workload_n8
+       at spacings 8 and 9 then 7, against 144 in release 1.0.
+     - minor
+     - Gamma takes the rows in the order in which their pi values are
+       written. The sum is exact, so q does not change.
+     - workload_n8 at spacing 9 then 7 through ``scripts/run_taps.sh`` (144
+       cycles) and every workload of ``scripts/run_schedule.sh``, which fails
+       a run whose longest update exceeds release 1.0's figure.
+
+Review of the change after release 1.0
+--------------------------------------
+
+The change that shares phase 1 between the MAC units was reviewed before it was
+written, against the requirements, the plan and the specification and interface
+description of release 1.0. Its three faults are fixed in the specification
+(section Update schedule). Each is covered by a run of
+``scripts/run_schedule.sh`` on ``tb/pimc_schedule_tb.sv``, against the model's
+cases, with the sequencer's assertions (``pi_issue_open0``,
+``pi_issue_open1``, ``pi_write_open``, ``pi_write_once0``, ``pi_write_once1``,
+``pi_all_written``, ``filter_first0`` and ``filter_first1``) checked in every
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - N = 8 with uplink spacing 9 then 7. ``u_mac0`` takes row 1 in its only
+       free cycle and issues (1,0), ``u_mac1`` takes row 1 over and writes
+       pi_1, and ``u_mac0`` keeps the row with seven operations left. The
+       update then waits for the stale copy, or the copy survives into the
+       next update and writes a sum that mixes two updates.
+     - serious
+     - The first copy of a row to write squashes the other, with its
+       operations in flight and not yet issued, and releases its unit. The
+       chain state of ``u_mac0`` is also cleared at the end of phase 1 and at
+       every snapshot.
+     - run cr1: schedule_n8 at N = 8, full rate with one 10-cycle gap, then
+       two update intervals at full rate and a pause. A 9-cycle gap gives
+       ``u_mac0`` no free cycle, because every pass after the run packet
+       starts one cycle late (specification, section Latency). Update 3 shows
+       the case (one pi operation on ``u_mac0``, the row taken over, the copy
+       of ``u_mac0`` squashed). The assertions fail on an RTL copy without the
+       squash (``pi_write_open``) and without the clear at the end of phase 1
+       (``pi_all_written``).
+   * - CR-2
+     - N = 6 at spacing 8 with ``u_mac0`` holding a row. The operation (1,2)
+       is set up on R0 in the cycle in which the next sample transfers, and
+       its pass starts in the next cycle. Counted as issued, P_12 u_2 is lost
+       and pi_1 is wrong in every update; if the pass waited, the latency at
+       N = 8 would reach 17.
+     - serious
+     - Every pi operation of ``u_mac0`` is speculative. Its pointers advance
+       only when it is issued, and a pass that starts takes the operation
+       register for the filter and holds them.
+     - runs cr2: schedule_n6 and schedule_n8 at spacings 8 and 9 then 7, with
+       the stream shifted 0 to 7 cycles against each update, 32 runs. A pass
+       starts at every column of a held row (at N = 6: 72, 72, 118, 117, 119
+       and 117 times), and the latency stays at 14 (N = 6) and 16 (N = 8).
+       An RTL copy whose pointers advance under a pass start differs from the
+       model from sample 40 on.
+   * - CR-3
+     - N = 6 with the stream stopped after the snapshot pass. The pass holds
+       ``u_mac0`` for cycles 0 to 5, so the rows alternate from cycle 6 and
+       phase 1 cannot end near half of release 1.0's 36 cycles.
+     - minor
+     - The figure is the one worked out for each N (specification, section
+       Update schedule): phase 1 ends in cycle 29, 34, 45, 52 and 63 at
+       N = 6 to 10, against 42, 55, 70, 88 and 108.
+     - runs cr3_n6 to cr3_n10: schedule_stop_n6 to schedule_stop_n10 with the
+       stream stopped after a snapshot pass. Each run fails unless the end of
+       phase 1 and UPDATE_CYCLES equal the derived figures (83, 97, 120, 138
+       and 166 cycles, against 95, 118, 144, 174 and 207).
+

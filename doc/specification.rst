@@ -284,25 +284,101 @@ each size.
 
 The sequencer decides the snapshot and the commit from registers and loads the
 update state in the cycle after the snapshot pass starts, and the first pi
-operation issues in that cycle. ``u_mac0`` takes an update operation only in a
-cycle where no pass can start, so that the issue never waits for the uplink.
-At full stream rate this costs nothing, because the cycles that the filter
-leaves free come before the next pass may start. Once the stream stops, the
-last update runs on ``u_mac1`` alone, and at N = 6 it is the longest in the
-workload (95 cycles, with the reciprocal's 8 stages). The covariance entries issue at
-least three cycles after the last diagonal operation, which covers the
-leading-one and maximum stages of the exponent decision and the copies of the
-write-back shift held beside each MAC unit.
+operation issues on ``u_mac1`` in that cycle.
+
+Phase 1 runs on both MAC units, one row of P at a time, and rows are handed out
+in order. ``u_mac1`` takes the next row whenever it has issued the last
+operation of its own. ``u_mac0`` takes the next row only when it holds none and
+the filter has no tap left to issue in that cycle. Each unit sums a row in its
+own chain accumulator. On ``u_mac0`` that is a second accumulator beside the
+filter's, and the kind that every operation carries through the pipeline
+selects the accumulator, so a filter operation never touches a chain sum and a
+pi operation never touches the filter's. R0 gives ``u_mac0`` the multiplicand
+P_ij, or conj(P_ji) below the diagonal, as R2 does for ``u_mac1``. The
+conjugate is applied after the operand register, so the read path is the
+address register, the 36-to-1 multiplexer and the operand register.
+
+A pass start is known only in its own cycle, so the next pi operation of
+``u_mac0`` is formed in every cycle without it, and its address is loaded into
+R0's address register in any case. A pass that starts in that cycle takes the
+operation register for the filter, and the row and column pointers of
+``u_mac0`` hold. They advance only when the pi operation is issued, so the
+operation is issued in the next cycle that the filter leaves free. The filter
+never waits, and its timing and the latency are those of release 1.0.
+
+A row is finished by the unit that started it, with one exception. When
+``u_mac1`` finds no row left while ``u_mac0`` still holds one, it takes that
+row over and issues it again from its first operation. The first of the two
+copies to write its result squashes the other: the other copy's operations in
+flight and those not yet issued are dropped, and that unit is released. When
+both copies write in the same cycle, the value of ``u_mac1`` is written and the
+copy of ``u_mac0`` is squashed. The chain accumulator of ``u_mac0`` is cleared
+when its copy is squashed, when the last pi element of the update is written
+(the end of phase 1) and at every snapshot, so no row outlives its update.
+``u_mac1`` never issues more than the N^2 pi operations of release 1.0, and
+every cycle that ``u_mac0`` gives can only shorten phase 1. The accumulator of
+``u_mac1`` is not cleared, because a squashed copy is its last pi row and its
+next chain operation starts a gamma chain, which loads the accumulator afresh.
+
+Gamma issues on ``u_mac1`` once that unit has no row left to issue. It takes
+the rows in the order in which their pi values are written, not in index
+order, because a row taken over is written last and would otherwise hold up the
+chain. The sum is exact, so the order does not change q. Gain, covariance and
+coefficient operations keep the rules of release 1.0: ``u_mac0`` takes them only
+in a cycle where no pass can start, so that their issue never waits for the
+uplink. The covariance entries issue at least three cycles after the last
+diagonal operation, which covers the leading-one and maximum stages of the
+exponent decision and the copies of the write-back shift held beside each MAC
+unit.
 
 ==== ====== ======================== ============ ============
 N    ops    cycles, RTL schedule     M, samples   8M, cycles
 ==== ====== ======================== ============ ============
-6    75     95                       12           96
+6    75     89                       12           96
 7    98     114                      16           128
 8    124    144                      20           160
 9    153    195                      27           216
 10   185    269                      35           280
 ==== ====== ======================== ============ ============
+
+At full stream rate ``u_mac0`` has 8 - N free cycles a pass below N = 8 and
+none from N = 8 on, so the longest update of the workload is that of release
+1.0 at N = 7 to 10. At N = 6 it is 89 cycles, at full rate, where release 1.0
+had the stopped stream's 95. At N = 8 and above ``u_mac0``
+takes a row in every pass-start cycle, the pass displaces it, and ``u_mac1``
+takes that row over at the end of phase 1, so the take-over then costs nothing
+against release 1.0.
+
+With the stream stopped after the snapshot pass, the filter of that pass holds
+``u_mac0`` for its first min(N, 8) cycles (cycles 0 to min(N, 8) - 1, counted
+from the first cycle of the snapshot pass), and above N = 8 the filter's
+remainder holds ``u_mac1`` in cycles 1 to N - 8. ``u_mac1`` starts row 0 in
+cycle 1, or in cycle N - 7 above N = 8, and ``u_mac0`` takes the next row in
+cycle min(N, 8). From then on the rows alternate between the units. A pi value
+is written 5 cycles after its last operation is formed (operation register,
+operand, product, combine and accumulate), and the figures below count to the
+cycle after that write, in which the last pi element reads as written. At
+N = 6, ``u_mac1`` runs rows 0, 2 and 4 and ``u_mac0`` rows 1, 3 and 5 from
+cycle 6. The last operation of row 5 is formed in cycle 23, ``u_mac1`` takes
+row 5 over in cycle 19 and is squashed when ``u_mac0`` writes pi_5 in cycle 28,
+and gamma issues in cycles 25 to 30 against 37 to 42 in release 1.0. The later
+phases are those of release 1.0, so the update shortens by exactly the cycles
+that gamma gains.
+
+==== ================== ================== ============= ===================
+N    rows on u_mac1     rows on u_mac0     end of        UPDATE_CYCLES,
+                                           phase 1       stopped stream
+==== ================== ================== ============= ===================
+6    0 2 4              1 3 5              29 (42)       83 (95)
+7    0 2 4 6            1 3 5              34 (55)       97 (118)
+8    0 2 4 6            1 3 5 7            45 (70)       120 (144)
+9    0 2 4 6 8          1 3 5 7            52 (88)       138 (174)
+10   0 2 4 6 8          1 3 5 7 9          63 (108)      166 (207)
+==== ================== ================== ============= ===================
+
+Release 1.0's figures are in parentheses. The stopped stream at N = 7 took
+118 cycles in release 1.0, more than the 114 of its workload, and stayed
+within 8M. ``scripts/run_schedule.sh`` holds the RTL to both columns.
 
 The workload prints the longest update as ``FIGURE update_cycles``. It is read
 from UPDATE_CYCLES, which counts from the first cycle of the snapshot pass to
@@ -360,9 +436,17 @@ both file write ports on one entry           never issued by the sequencer, and 
 file read and write of one entry, one cycle  the read returns the old value
 file read port claimed twice                 cannot happen, because every MAC owns its two
                                              read ports and its write port
-filter and update on ``u_mac0``              the filter wins, and the update issues single
-                                             operations only in cycles where the filter is
-                                             idle and no pass can start
+filter and update on ``u_mac0``              the filter wins. Pi operations take any cycle
+                                             that the filter leaves free, and gain,
+                                             covariance and coefficient operations only
+                                             cycles where no pass can start
+pass start against a pi operation on         the pass takes the operation register for the
+``u_mac0``                                   filter, R0 is read for nothing, and the pi
+                                             pointers hold, so the operation issues in the
+                                             next free cycle
+both copies of a pi row write in one cycle   the value of ``u_mac1`` is written, the copy of
+                                             ``u_mac0`` is squashed, and pi_i is written
+                                             once
 configuration word and an update in flight   a register write takes effect at its word.
                                              K, freeze and reinit wait for the next snapshot,
                                              run-locked registers are refused while ``run`` is
@@ -412,9 +496,11 @@ output register                              1
 total in steady state                        min(N, 8) + 7
 ============================================ ==================
 
-A pass cannot start in the cycle that ``CTRL.run`` changes, so the first
-sample after a configuration write can take one cycle more. The testbench
-reports the longest latency in the workload, which includes that case.
+A pass cannot start in the cycle that ``CTRL.run`` changes, so the sample
+that meets that cycle takes one cycle more. Passes start at least 8 cycles
+apart, so at a spacing of exactly 8 cycles every later sample is one cycle
+late as well, until a longer gap takes up the lag. The testbench reports the
+longest latency in the workload, which includes that case.
 
 ==== ======================== =====================
 N    steady state, counted    longest, measured
