@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/pimc/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci views checks signoff release clean-flow
+.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci-side ci views checks signoff release clean-flow
 
 all: place
 
@@ -54,20 +54,30 @@ check-floorplan: check-place
 early: place
 	signoff run signoff/pimc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
+# early and check-floorplan side by side on the placed database
 ci-flow: place
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-floorplan
 
-# the mutants take about six minutes on four cores, so they run beside the flow
-ci:
-	mkdir -p build && rm -f build/mutants.rc
+# The model tests, bench, coverage, mutants and the schedule runs take every core but one while synthesis runs on that one, and
+# normally end before it, so placement then has the whole machine. Their output is printed at the end.
+# The flow builds its own variant (ci) and skips the stage reports, which no check here reads. In variant base
+# the changed stage keys would throw away the sign-off build.
+CI_CORES := $(shell nproc)
+CI_SIDE_CORES := $(shell expr $(CI_CORES) - 1)
+
+ci-side:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j 4 --out build/signoff-ci
-	signoff run signoff/pimc.toml --only mutants -j 4 --out build/signoff-mutants > build/mutants.log 2>&1; echo $$? > build/mutants.rc &
-	$(MAKE) --no-print-directory ci-flow NUM_CORES=8
-	while [ ! -s build/mutants.rc ]; do sleep 10; done
-	cat build/mutants.log
-	test "$$(cat build/mutants.rc)" = 0
+	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j $(CI_SIDE_CORES) --out build/signoff-ci
+	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
+	scripts/run_schedule.sh
+
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-side > build/ci-side.log 2>&1 & side=$$!; \
+	$(MAKE) --no-print-directory ci-flow FLOW_VARIANT=ci FLOW_VARIABLES=SKIP_REPORT_METRICS=1 NUM_CORES=$(CI_CORES); \
+	flow=$$?; wait $$side; side=$$?; \
+	cat build/ci-side.log; \
+	test $$flow = 0 && test $$side = 0
 
 # hand-off views in build/handoff from the routed database as it stands, each read back in the tool that
 # consumes it (build/handoff-readback)

@@ -142,7 +142,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, mutants beside the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole takes about 20 minutes on 15 cores |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
