@@ -669,3 +669,23 @@ workload_n8    8    short workload
 workload_n9    9    short workload
 workload_n10   10   short workload
 ============== ==== ===============================================================
+
+The cases below are replayed by ``tb/pimc_schedule_tb.sv`` through
+``scripts/run_schedule.sh``, which paces the uplink around the pi phase of each
+update and times configuration words to the state of the sequencer.
+
+================= ======= ============================================================
+Case              N       Content
+================= ======= ============================================================
+schedule_n6       6       workload of ten update intervals, replayed at spacings 8 and
+                          9 then 7 with the stream shifted 0 to 7 cycles
+schedule_n8       8       the same at N = 8, and the take-over case with one 10-cycle
+                          gap
+schedule_stop_n6  6 to 10 workload of six intervals, stopped after a snapshot pass
+to _n10
+schedule_restart  6       run cleared and set behind snapshot samples, half of them
+                          with the write header ahead of the snapshot sample
+schedule_reinit   6       re-initialize written behind snapshot samples
+schedule_floor    6       a negative INIT_M, which reaches the gamma floor, then a
+                          restart with the default setup
+================= ======= ============================================================

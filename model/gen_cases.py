@@ -37,17 +37,6 @@ given in the Nonthaburi-PIMC specification, section "Test vectors". A read
 request that expects a reply follows the previous reply's request by at least
 four sample words. A read request placed directly behind another one is
 discarded by the block (READ_DROPPED), and the expected replies leave it out.
-
-The schedule cases are replayed by tb/pimc_schedule_tb.sv through
-scripts/run_schedule.sh, which paces the uplink around the pi phase of each
-update and times configuration words to the state of the sequencer.
-schedule_n6 and schedule_n8 hold a workload of ten update intervals, and
-schedule_stop_n6 to schedule_stop_n10 one of six intervals at each size. At
-N = {taps}, schedule_restart clears and sets run behind snapshot samples (half
-of them with the write header ahead of the snapshot sample),
-schedule_reinit writes re-initialize behind snapshot samples, and
-schedule_floor sets a negative INIT_M, which reaches the gamma floor, before a
-restart with the default setup.
 """
 
 
