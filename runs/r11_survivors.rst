@@ -1,0 +1,61 @@
+Release 1.1 change: the five surviving mutants
+==============================================
+
+``signoff run --only coverage,mutants`` on commit 5999087, the first commit
+with pi rows on both MAC units, caught 25 of the 30 mutants of the general
+draw (83.3% against the bar of 85%) and 100% of the control draw. It ran twice
+more, once with ``patience = 3`` in a copy of the configuration, with the
+same five survivors::
+
+  2,all,survived,,"rtl/pimc_seq.sv:205: bit 0 of a constant inverted in 'value + N', in the logic of u_seq.ahead_op_next (Yosys's $add, pin B, bit 0 of 4)"
+  3,all,survived,,rtl/pimc_clock_gate.sv:8: u_basis_gen.u_rotator3.u_gate.test_en inverted at pin SCE of u_mac1.u_gate_s6.u_cell
+  20,all,survived,,"rtl/pimc_seq.sv:801: bit 0 of the value after 'if (mac0_pi && take0) begin' inverted in 'if (advance0) begin', in the logic of u_seq.col0 (Yosys's $mux, pin A, bit 0 of 3)"
+  27,all,survived,,rtl/pimc_seq.sv:1139: u_seq.recip_setup inverted
+  30,all,survived,,"rtl/pimc_seq.sv:923: '!inject_busy1' stuck at 0, in the logic of u_seq.inject1_next"
+
+Mutants 3, 27 and 30 are release 1.0's survivors 3, 24 and 27 under new
+numbers, and runs/f10_survivors.rst argues each of them. Mutant 2 is the same
+change as release 1.0's mutant 2, which sign-off proved equivalent then. Each
+proof runs under ``prlimit --cpu=20`` (mutants/proofs/proof2.log.cmd), and
+``patience = 3`` left that limit at 20 s, although sign-off's help says that
+patience multiplies every tool's time-out. Mutant 20 is new. By the arguments
+below, neither changes an output of the block at N = 6, so no test at the
+top's size can catch them. The bench and the design were left as they were.
+
+Mutant 2
+--------
+
+The mutated sum feeds ``ahead_op_next = describe(third)`` in the branch that
+issues a single operation to ``u_mac0`` alone. That branch is reached only when
+``issue_go`` holds and ``mac1_free`` does not. ``mac1_free`` is
+``!filter1_next``, and ``filter1_next`` is ``(N > 8) && ...``, a constant 0 at
+N = 6, so the branch is never taken. An RTL copy with the same change in both
+``describe(third)`` calls fails all 12 bench runs, and with it in this branch
+alone passes them and all 54 runs of ``scripts/run_schedule.sh``.
+
+Mutant 20
+---------
+
+With the mutant, bit 0 of ``col0`` inverts in every cycle in which ``u_mac0``
+does not advance its pointers, and a row taken in a cycle in which a pass
+starts begins at column 1. While ``u_mac0`` holds a row it fails to advance
+only in the cycles that the filter takes: the pass-start cycle and the
+``filter0_more`` cycles behind it, NF0 = min(N, 8) cycles in all, and passes
+start at least 8 cycles apart, so these blocks never overlap. A change of
+``run``, a squash, the end of phase 1 and a snapshot release the row. At N = 6
+every block is 6 cycles long, so bit 0 inverts an even number of times and the
+pointer is right again at the next issue, and a row taken at a pass start
+(column 1 after the take) is back at column 0 after the 5 cycles that follow.
+When ``u_mac0`` holds no row, ``col0`` is not read. The same holds at N = 8 to
+10, where a block is 8 cycles long, but not at N = 7, where it is 7. An RTL copy with the change
+passes the 12 bench runs and all 54 runs of ``scripts/run_schedule.sh``
+against the model, and fails only the schedule script's count of pass starts
+at column 0 of a held row, which it no longer sees.
+
+Status
+------
+
+With five survivors against four allowed, the mutants check fails, and it is
+listed in ``signoff/pending`` with a reason that starts with 'tool:'. The
+arguments above and those of runs/f10_survivors.rst stand in for the proofs.
+No formal proof was run for any of the five.
