@@ -59,7 +59,7 @@ build_size() {
 
   # the runs are short, so the C++ is compiled without optimization to save build time
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 2 \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 2 --coverage-user \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module pimc_schedule_tb --Mdir "$work/obj" -o bench \
     "$build/clock_gate.sv" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     $sources tb/pimc_schedule_tb.sv > "$work/build.log" 2>&1 || return 1
@@ -127,7 +127,8 @@ done
 # runs, four at a time
 count=0
 while read -r name taps case options; do
-  "$build/n$taps/obj/bench" "+case=$case" $options > "$build/$name.log" 2>&1 &
+  rm -f "$build/$name.dat"
+  "$build/n$taps/obj/bench" "+case=$case" $options "+verilator+coverage+file+$build/$name.dat" > "$build/$name.log" 2>&1 &
   count=$((count + 1))
   if [ $((count % 4)) -eq 0 ]; then
     wait
@@ -200,6 +201,29 @@ for release in 95 114 144 195 269; do
     missed "cr3 at N = $taps: stopped-stream figures missing or above release 1.0" "cr3_n$taps"
   fi
   index=$((index + 1))
+done
+
+# the sequencer's cover points, summed over the runs of each size. Verilator counts the cover of each column of a
+# held row as one point, whose columns the bench counts itself (CR-2 above).
+for taps in 6 7 8 9 10; do
+  files=$(while read -r name size case options; do
+    if [ "$size" -eq "$taps" ]; then echo "$build/$name.dat"; fi
+  done < "$runs")
+  counts=$(cat $files 2>/dev/null | tr '\001\002' '|=' | sed -n "s/^C '.*|o=\([^|']*\)|h=[^|']*u_seq\.[^']*' \([0-9]*\)$/\1 \2/p" \
+    | awk '{total[$1] += $2} END {for (point in total) print point, total[point]}' | sort)
+  needed="r0_pi_read row_take_over copy_squash0"
+  if [ "$taps" -eq 6 ] || [ "$taps" -eq 8 ]; then
+    needed="$needed copy_squash1 pass_in_row"
+  fi
+  line="covers N = $taps:"
+  for point in $needed; do
+    hits=$(echo "$counts" | awk -v point="$point" '$1 == point {print $2}')
+    line="$line $point ${hits:-0}"
+    if [ "${hits:-0}" -eq 0 ]; then
+      missed "cover point $point never hit at N = $taps" "cover_n$taps/$point"
+    fi
+  done
+  echo "$line"
 done
 
 if [ -n "$failed" ]; then
