@@ -17,14 +17,28 @@ straps over the whole core.
 
 ## Status
 
-Released as version 1.0 (tag v1.0). Run f11 is `make signoff NUM_CORES=8`
-from a clean checkout of commit 21ada7d with nothing pulled in while it ran
-(runs/f11.rst): SIGNOFF PASS, 28 checks passed, and every project check
-passed. `signoff run --release` on the same build (`make release`) gave
-SIGNOFF PASS too. Run f11 repeated the routed database of run f10 exactly
-(same DEF), and its `--record` wrote runs/signoff.csv. The commits after
-21ada7d up to the release tag change documents and records, and the target
-`make release`, and no flow input.
+Release 1.0 is commit f08866f, whose flow inputs are those of commit 21ada7d.
+Run f11 is `make signoff NUM_CORES=8` from a clean checkout of 21ada7d with
+nothing pulled in while it ran (runs/f11.rst): SIGNOFF PASS, 28 checks
+passed, and every project check passed. `signoff run --release` on the same
+build (`make release`) gave SIGNOFF PASS too. Run f11 repeated the routed
+database of run f10 exactly (same DEF), and its `--record` wrote
+runs/signoff.csv. The repository holds no tag: releases are named by commit.
+
+Release 1.1 is in progress on main. It gives `u_mac0` a share of the pi phase
+through read port R0 (specification, section Update schedule), with the
+results, the cases and the locked bench unchanged. Since commit 5999087 the
+12 bench runs, coverage, `scripts/run_taps.sh` and the 54 directed runs of
+`scripts/run_schedule.sh` pass. The longest update at N = 6 falls from 95 to
+89 cycles, and with the stream stopped after a snapshot pass from 95 to 83.
+The mutants check catches 25 of the 30 drawn mutants against 26 needed; the
+five survivors are argued to change no output at N = 6
+(runs/r11_survivors.rst), and the item is in `signoff/pending` as a tool item
+because one of them was proved equivalent at release 1.0 and the proofs'
+time limit no longer decides it. The first full run of the change, f12, is
+`make signoff NUM_CORES=8` from a clean checkout of commit 3f75840. Until it
+ends, the figures below are those of release 1.0 (run f11) unless a row says
+otherwise.
 
 Closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
@@ -79,13 +93,13 @@ the record of the views themselves, runs/handoff.rst, is of runs f4b and f8.
 
 ## Release 1.0
 
-Version 1.0 is tag v1.0. Its flow inputs are those of commit 21ada7d, and
-its figures come from run f11, `make signoff` from a clean checkout of
-21ada7d with nothing pulled in (runs/f11.rst, runs/signoff.csv). The tagged
-commit adds the release records and documents, and the target
-`make release`, and changes no flow input, so `make signoff` from a clean
-checkout of the tag repeats run f11; the flow repeats at a fixed thread count
-(runs f10 and f11 gave the same routed DEF at 7 and 8 threads).
+Release 1.0 is commit f08866f. Its flow inputs are those of commit 21ada7d,
+and its figures come from run f11, `make signoff` from a clean checkout of
+21ada7d with nothing pulled in (runs/f11.rst, runs/signoff.csv). Commit
+f08866f adds the release records and documents, and the target `make
+release`, and changes no flow input, so `git checkout f08866f` in a fresh
+clone followed by `make signoff` repeats run f11; the flow repeats at a fixed
+thread count (runs f10 and f11 gave the same routed DEF at 7 and 8 threads).
 
 Closed: every sign-off check (SIGNOFF PASS, 28 passed, the rest not
 applicable with their reasons), `signoff run --release` on run f11's build
@@ -112,8 +126,16 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
-- The update at N = 6 takes 95 of its 96 cycles, and read port R0 serves no
-  operation (design review IF-2).
+- Release 1.1: the change is in and its tests pass, and run f12 is its first
+  full run. Design review IF-2 (R0 serves no operation in release 1.0) closes
+  only with a sign-off run of the change.
+- The mutants check catches 25 of 30 after the change, against 26 needed. The
+  five survivors (2, 3, 20, 27 and 30) are argued to change no output at
+  N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with side-by-side
+  simulation but no formal proof. Mutant 2 was proved equivalent by sign-off
+  at release 1.0. Each proof stops at 20 s of CPU, and `patience = 3` does not
+  raise that limit, so the item stands in `signoff/pending` as a tool item.
+  `make release` therefore cannot pass until the proofs decide it.
 - Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
 - The LEF of version 1.0 carries no antenna areas on its pins. Since commit
   a2fe930 `make views` adds them, and the views of run f11 were written again
@@ -123,8 +145,8 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6, with side-by-side simulation but no formal proof; the
   argument for mutant 27 covers N = 6 and was not worked out above N = 8
   (runs/f10_survivors.rst).
-- `signoff/pending` is empty: nothing is open at sign-off. Each read port's
-  slack is recorded in the targets table and in each run's record.
+- `signoff/pending` holds the mutants row above and nothing else. Each read
+  port's slack is recorded in the targets table and in each run's record.
 
 ## Figures
 
@@ -150,6 +172,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
+| `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
@@ -176,7 +199,7 @@ file formats, and tb/pimc_tb.sv is a complete example.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file; the top is `pimc` |
-| tb/ | the self-checking testbench `pimc_tb` |
+| tb/ | the self-checking testbench `pimc_tb` (locked since release 1.0), the schedule testbench `pimc_schedule_tb` and the scan, four-state, basis-latency and random-start benches |
 | model/ | the bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated test vectors |
 | doc/ | specification, interface, integration notes and the design review |
