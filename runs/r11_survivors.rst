@@ -14,7 +14,12 @@ same five survivors::
   30,all,survived,,"rtl/pimc_seq.sv:923: '!inject_busy1' stuck at 0, in the logic of u_seq.inject1_next"
 
 Mutants 3, 27 and 30 are release 1.0's survivors 3, 24 and 27 under new
-numbers, and runs/f10_survivors.rst argues each of them. Mutant 2 is the same
+numbers, and runs/f10_survivors.rst argues each of them. The arguments hold
+after the change. Mutant 27's needs only that the gamma chain issues well
+after the cycle S + 1 that follows the snapshot, and with phase 1 shortened it
+still starts 24 cycles after S at the earliest (N = 6, stream stopped).
+Mutant 30's counts the single operations of ``u_mac0``, whose rules are those
+of release 1.0. Mutant 2 is the same
 change as release 1.0's mutant 2, which sign-off proved equivalent then. Each
 proof runs under ``prlimit --cpu=20`` (mutants/proofs/proof2.log.cmd), and
 ``patience = 3`` left that limit at 20 s, although sign-off's help says that
