@@ -16,8 +16,9 @@ same five survivors::
 Mutants 3, 27 and 30 are release 1.0's survivors 3, 24 and 27 under new
 numbers, and runs/f10_survivors.rst argues each of them. The arguments hold
 after the change. Mutant 27's needs only that the gamma chain issues well
-after the cycle S + 1 that follows the snapshot, and with phase 1 shortened it
-still starts 24 cycles after S at the earliest (N = 6, stream stopped).
+after the cycle S + 1 that follows the snapshot. With phase 1 shortened it
+still starts in cycle 25 of the update with the stream stopped at N = 6, where
+``u_mac0`` gives phase 1 the most cycles.
 Mutant 30's counts the single operations of ``u_mac0``, whose rules are those
 of release 1.0. Mutant 2 is the same
 change as release 1.0's mutant 2, which sign-off proved equivalent then. Each
