@@ -92,6 +92,13 @@ handoff:
 views: finish
 	$(MAKE) --no-print-directory handoff
 
+# the placed database as it stands, by unit, with its worst setup paths at the slow corner
+PLACED_PICTURE ?= build/placed.png
+
+.PHONY: placed-picture
+placed-picture:
+	openroad -python -exit -threads 4 scripts/placed_picture.py $(RESULTS)/3_place.odb $(PLACED_PICTURE) --run $(FLOW_VARIANT)
+
 # the project's own checks and measures on the routed design; every one runs, and any failure fails the target
 FINAL := $(RESULTS)/6_final.odb
 checks:
