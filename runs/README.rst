@@ -64,6 +64,18 @@ f11  21ada7d  placement, repaired   -0.364     -12.1      not read   .          
 f11  21ada7d  clock tree, repaired  -0.209     -7.8       +0.050     .             .          1,369,458  as f10
 f11  21ada7d  global routing        -0.018     -7.0       +0.050     0             .          1,369,458  as f10
 f11  21ada7d  sign-off              +0.080     0.0        +0.048     0             0          1,369,458  SIGNOFF PASS, runs/f11.rst
+f12  3f75840  placement, repaired   -0.262     -16.1      not read   .             .          1,392,550  pi rows on both MACs
+f12  3f75840  clock tree, repaired  -0.431     -8.5       +0.050     .             .          1,392,550  gate enable of the active set
+f12  3f75840  global routing        -0.176     -10.9      +0.050     0             .          1,392,550  corrected estimate
+f12  3f75840  routed, extracted     -1.579     not read   -0.054     0             0          1,392,550  before the ECO, 138 slew misses
+f12  3f75840  routed, ECO           -0.450     -1.175     +0.042     0             0          1,392,550  after the ECO's new route
+f12  3f75840  sign-off              -0.450     -1.175     +0.042     0             0          1,392,550  SIGNOFF FAIL, runs/f12.rst
+s2   3f75840  placement, repaired   -0.011     -3.7       not read   .             .          1,392,550  seeded start, runs/s2.rst
+s2   3f75840  clock tree, repaired  -0.868     -15.6      +0.050     .             .          1,392,550  useful skew, 1,013 registers
+s2   3f75840  global routing        -0.356     -16.1      +0.034     0             .          1,392,550  corrected estimate
+s3   3f75840  clock tree, repaired  -0.397     -8.3       +0.050     .             .          1,392,550  s2 without useful skew
+s3   3f75840  global routing        -0.324     -19.7      not read   0             .          1,392,550  corrected estimate
+e2   3f75840  routed, ECO           -0.568     -3.129     +0.044     0             .          1,392,550  second ECO on f12's route
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -77,6 +89,7 @@ f8   0.063% (0.76 mV)   0.062% (0.74 mV)
 f9   0.084% (1.01 mV)   0.060% (0.71 mV)
 f10  0.055% (0.66 mV)   0.065% (0.78 mV)
 f11  0.055% (0.66 mV)   0.065% (0.78 mV)
+f12  0.13% (1.55 mV)    0.08% (0.97 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the

@@ -25,22 +25,25 @@ build (`make release`) gave SIGNOFF PASS too. Run f11 repeated the routed
 database of run f10 exactly (same DEF), and its `--record` wrote
 runs/signoff.csv. The repository holds no tag: releases are named by commit.
 
-Release 1.1 is in progress on main. It gives `u_mac0` a share of the pi phase
-through read port R0 (specification, section Update schedule), with the
-results, the cases and the locked bench unchanged. Since commit 5999087 the
-12 bench runs, coverage, `scripts/run_taps.sh` and the 54 directed runs of
-`scripts/run_schedule.sh` pass. The longest update at N = 6 falls from 95 to
-89 cycles, and with the stream stopped after a snapshot pass from 95 to 83.
-The mutants check catches 25 of the 30 drawn mutants against 26 needed; the
-five survivors are argued to change no output at N = 6
-(runs/r11_survivors.rst), and the item is in `signoff/pending` as a tool item
-because one of them was proved equivalent at release 1.0 and the proofs'
-time limit no longer decides it. The first full run of the change, f12, is
-`make signoff NUM_CORES=8` from a clean checkout of commit 3f75840. Until it
-ends, the figures below are those of release 1.0 (run f11) unless a row says
-otherwise.
+Release 1.1 is in progress on main and is not yet released. It gives
+`u_mac0` a share of the pi phase through read port R0 (specification, section
+Update schedule), with the results, the cases and the locked bench unchanged.
+Since commit 5999087 the 12 bench runs, coverage, `scripts/run_taps.sh` and
+the 54 directed runs of `scripts/run_schedule.sh` pass. The longest update at
+N = 6 falls from 95 to 89 cycles, and with the stream stopped after a snapshot
+pass from 95 to 83. Run f12, `make signoff NUM_CORES=8` from a clean checkout
+of commit 3f75840 with nothing pulled in (runs/f12.rst), is the change's first
+full run: SIGNOFF FAIL, 25 checks passed, slack and clocks failed and
+mutants open, and every project check passed. Setup misses by 0.450 ns at the slow corner on five
+operand registers of `u_mac0` behind its multiplicand select, and three clock
+pins behind a gated clock of `u_mac1` are at 194 ps against 150 ps at the
+typical corner. The mutants check catches 25 of the 30 drawn mutants against 26
+needed; the five survivors are argued to change no output at N = 6
+(runs/r11_survivors.rst), and the item is in `signoff/pending` as a tool item.
+All three items stand in `signoff/pending`. The figures below are those of
+release 1.0 (run f11) unless a row names another run.
 
-Closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
+For release 1.0, closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
 write-back shift registered with its offset (placement TNS -29.6 to
 -12.1 ns) and useful skew after the tree (tree stage -0.479 to -0.209 ns,
@@ -126,9 +129,14 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
-- Release 1.1: the change is in and its tests pass, and run f12 is its first
-  full run. Design review IF-2 (R0 serves no operation in release 1.0) closes
-  only with a sign-off run of the change.
+- Release 1.1 does not close yet. Run f12 misses setup by 0.450 ns and the
+  typical-corner clock slew on 3 pins (runs/f12.rst). Two seeded placements
+  that keep each multiply-accumulate unit in one part of the fence did better
+  at placement and worse at global routing (runs s2 and s3, runs/s2.rst), and
+  a second round of the ECO on run f12's routed database read -0.568 ns after
+  its new route (trial e2, runs/f12.rst).
+  Design review IF-2 (R0 serves no operation in release 1.0) closes only with
+  a sign-off run of the change.
 - The mutants check catches 25 of 30 after the change, against 26 needed. The
   five survivors (2, 3, 20, 27 and 30) are argued to change no output at
   N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with side-by-side
@@ -145,14 +153,18 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6, with side-by-side simulation but no formal proof; the
   argument for mutant 27 covers N = 6 and was not worked out above N = 8
   (runs/f10_survivors.rst).
-- `signoff/pending` holds the mutants row above and nothing else. Each read
-  port's slack is recorded in the targets table and in each run's record.
+- `signoff/pending` holds the mutants row and run f12's setup and clock-slew
+  rows. Each read port's slack is recorded in the targets table and in each
+  run's record.
 
 ## Figures
 
 Sign-off, routed and placed figures come from run f11 (runs/f11.rst,
 runs/README.rst), `make signoff` from a clean checkout of commit 21ada7d,
-whose `signoff run --record` wrote runs/signoff.csv. Test figures at other tap
+whose `signoff run --record` wrote runs/signoff.csv. The change of release 1.1
+has its figures in runs/f12.rst (run f12, commit 3f75840) and its test
+figures from the scripts at commit 3f75840; runs/signoff.csv stays that of run
+f11, because run f12's record is not written into the repository. Test figures at other tap
 counts, the basis latency and the random-start runs come from the scripts
 named in each row, run at commit babf28d.
 
