@@ -25,23 +25,23 @@ build (`make release`) gave SIGNOFF PASS too. Run f11 repeated the routed
 database of run f10 exactly (same DEF), and its `--record` wrote
 runs/signoff.csv. The repository holds no tag: releases are named by commit.
 
-Release 1.1 is in progress on main and is not yet released. It gives
-`u_mac0` a share of the pi phase through read port R0 (specification, section
-Update schedule), with the results, the cases and the locked bench unchanged.
-Since commit 5999087 the 12 bench runs, coverage, `scripts/run_taps.sh` and
-the 54 directed runs of `scripts/run_schedule.sh` pass. The longest update at
-N = 6 falls from 95 to 89 cycles, and with the stream stopped after a snapshot
-pass from 95 to 83. Run f12, `make signoff NUM_CORES=8` from a clean checkout
-of commit 3f75840 with nothing pulled in (runs/f12.rst), is the change's first
-full run: SIGNOFF FAIL, 25 checks passed, slack and clocks failed and
-mutants open, and every project check passed. Setup misses by 0.450 ns at the slow corner on five
-operand registers of `u_mac0` behind its multiplicand select, and three clock
-pins behind a gated clock of `u_mac1` are at 194 ps against 150 ps at the
-typical corner. The mutants check catches 25 of the 30 drawn mutants against 26
-needed; the five survivors are argued to change no output at N = 6
-(runs/r11_survivors.rst), and the item is in `signoff/pending` as a tool item.
-All three items stand in `signoff/pending`. The figures below are those of
-release 1.0 (run f11) unless a row names another run.
+Release 1.1 is in progress on main and is not yet released. It gives `u_mac0`
+a share of the pi phase through read port R0 (specification, section Update
+schedule), with the results, the cases and the locked bench unchanged. Since
+commit 5999087 the 12 bench runs, coverage, `scripts/run_taps.sh` and the 54
+directed runs of `scripts/run_schedule.sh` pass. The longest update at N = 6
+falls from 95 to 89 cycles, and with the stream stopped after a snapshot pass
+from 95 to 83. Run f12, `make signoff NUM_CORES=8` from a clean checkout of
+commit 3f75840 with nothing pulled in (runs/f12.rst), is the change's first
+full run: SIGNOFF FAIL, 25 checks passed, slack and clocks failed and mutants
+open, and every project check passed. Setup misses by 0.450 ns at the slow
+corner on five operand registers of `u_mac0` behind its multiplicand select,
+and three clock pins behind a gated clock of `u_mac1` are at 194 ps against
+150 ps at the typical corner. The mutants check catches 25 of the 30 drawn
+mutants against 26 needed; the five survivors are argued to change no output
+at N = 6 (runs/r11_survivors.rst), and the item is in `signoff/pending` as a
+tool item. All three items stand in `signoff/pending`. The figures below are
+those of release 1.0 (run f11) unless a row names another run.
 
 For release 1.0, closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
