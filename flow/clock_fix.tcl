@@ -42,6 +42,10 @@ proc pimc_buffer_group {net iterms cell tag} {
   set x [expr {$sx / $n / $dbu}]
   set y [expr {$sy / $n / $dbu}]
   set name "pimc_clkfix_${tag}_$::pimc_clkfix_count"
+  while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    incr ::pimc_clkfix_count
+    set name "pimc_clkfix_${tag}_$::pimc_clkfix_count"
+  }
   incr ::pimc_clkfix_count
   set made [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name \
     -net_name ${name}_net]
@@ -137,20 +141,20 @@ proc pimc_split_groups {iterms k} {
   return $groups
 }
 
-proc pimc_clock_fix {{max_slew_ns 0.13} {group_um 150} {max_fanout 8} {cell sg13g2_buf_16}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set ::pimc_clkfix_count 0
-  estimate_parasitics -placement
-  set clock_nets {}
-  foreach net [$block getNets] {
+proc pimc_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} {
-      lappend clock_nets $net
+      lappend nets $net
     }
   }
-  # sinks over the slew bound, by net, all read before the first buffer goes in
+  return $nets
+}
+
+# clock pins of registers, gates and macros over the slew bound, by net name
+proc pimc_clock_slow_sinks {max_slew_ns} {
   set slow_sinks [dict create]
-  foreach net $clock_nets {
+  foreach net [pimc_clock_nets] {
     if {[pimc_clock_driver $net] eq ""} {
       continue
     }
@@ -164,6 +168,22 @@ proc pimc_clock_fix {{max_slew_ns 0.13} {group_um 150} {max_fanout 8} {cell sg13
       }
     }
   }
+  return $slow_sinks
+}
+
+# parasitics: placement estimates them; loaded keeps what is read already (the routed ECO's extraction)
+proc pimc_clock_fix {{max_slew_ns 0.13} {group_um 150} {max_fanout 8} {cell sg13g2_buf_16} {parasitics placement}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![info exists ::pimc_clkfix_count]} {
+    set ::pimc_clkfix_count 0
+  }
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+  set clock_nets [pimc_clock_nets]
+  # every sink is read before the first buffer goes in
+  set slow_sinks [pimc_clock_slow_sinks $max_slew_ns]
   set slew_buffers 0
   dict for {name sinks} $slow_sinks {
     foreach group [pimc_near_groups $sinks $max_fanout [expr {$group_um * $dbu}]] {

@@ -93,14 +93,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# the last misses after detailed routing are repaired on the extracted database (eco.tcl), with the margins of
-# the earlier repairs, which the route stage's session does not keep
+# the last misses after detailed routing are repaired on the extracted database (eco.tcl). Its repair times the nets
+# that it changes from the global route, and run f12's ECO read +0.045 ns there and -0.450 ns once routed, so its
+# setup margin is wider than the earlier repairs'. The hold margin is theirs, which the route session does not keep.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
-export PIMC_SETUP_MARGIN = 0.05
+export PIMC_SETUP_MARGIN = 0.25
 export PIMC_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# notches that the router leaves inside its own nets, filled on the routed database before the filler cells
-# (notch_fill.tcl; run f8's one Metal2 fault)
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/notch_fill.tcl
+# a last ECO round that routes again only the nets it changes, then the notches that the router leaves inside its own
+# nets, filled on the routed database before the filler cells (notch_fill.tcl; run f8's one Metal2 fault)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/pre_fillcell.tcl

@@ -1,10 +1,12 @@
-# ECO after detailed routing (POST_DETAIL_ROUTE_TCL), in the router's own session.
+# ECO after detailed routing: a first round in the router's own session (POST_DETAIL_ROUTE_TCL) and a late round in
+# the filler stage's session (pre_fillcell.tcl).
 #
-# The routed nets are extracted (OpenRCX, the platform's rules), and where setup, hold, slew or capacitance still
-# miss, repair_design and repair_timing work on the extracted database. Only new and resized cells are legalized
-# (every other cell is locked meanwhile), the global route is updated incrementally, and the signal nets are
-# routed again in detail. The database before the ECO is kept as 5_2_route_pre_eco.odb. Slack and electrical
-# misses are logged before and after.
+# Each round extracts the routed nets (OpenRCX, the platform's rules), and where setup, hold, slew, capacitance or
+# clock slew still miss, it buffers slow clock pins, repairs the design and its timing on the extracted database,
+# legalizes only new and resized cells (every other cell is locked meanwhile) and updates the global route
+# incrementally. The first round routes every signal net again; the late round only the nets whose pins changed.
+# The database before the first round is kept as 5_2_route_pre_eco.odb. Slack and electrical misses are logged
+# before and after each round.
 
 set ::clock_tree_built 1
 source $::env(PIMC_SDC)
@@ -15,6 +17,7 @@ set_propagated_clock [all_clocks]
 # to Metal4. The extraction therefore runs in a process of its own on a copy of the database, and only its SPEF is
 # read here.
 source [file join [file dirname [info script]] read_spef.tcl]
+source [file join [file dirname [info script]] clock_fix.tcl]
 
 proc pimc_eco_extract {name} {
   set base $::env(RESULTS_DIR)/$name
@@ -41,8 +44,10 @@ proc pimc_eco_needed {} {
   set cap [sta::max_capacitance_violation_count]
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  puts "ECO: $slew slew and $cap capacitance misses, setup [sta::format_time $setup 3] ns, hold [sta::format_time $hold 3] ns"
-  return [expr {$slew > 0 || $cap > 0 || $setup < 0 || $hold < 0}]
+  set clock [dict size [pimc_clock_slow_sinks $::pimc_eco_clock_slew]]
+  puts "ECO: $slew slew and $cap capacitance misses, $clock clock nets over $::pimc_eco_clock_slew ns,\
+    setup [sta::format_time $setup 3] ns, hold [sta::format_time $hold 3] ns"
+  return [expr {$slew > 0 || $cap > 0 || $clock > 0 || $setup < 0 || $hold < 0}]
 }
 
 # each instance's master
@@ -62,27 +67,49 @@ proc pimc_eco_lock {insts status} {
   }
 }
 
-proc pimc_eco_run {} {
-  set block [ord::get_db_block]
-  pimc_eco_extract eco_before
-  pimc_eco_report before
-  if {![pimc_eco_needed]} {
-    puts "ECO: nothing to repair"
-    return
+# a net's pins with their cells' masters and places, to tell which nets a round changed
+proc pimc_eco_pins_of {net} {
+  set items {}
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    lappend items "[$inst getName]/[[$it getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]\
+      [$inst getOrient]"
   }
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+  foreach bt [$net getBTerms] {
+    lappend items [$bt getName]
+  }
+  return [lsort $items]
+}
+
+proc pimc_eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [pimc_eco_pins_of $net]
+    }
+  }
+  return $pins
+}
+
+proc pimc_eco_repair {} {
+  set block [ord::get_db_block]
   set insts_before [pimc_eco_masters]
 
   global_route -start_incremental
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  # clock pins that the route left over the bound get a buffer beside them
+  pimc_clock_fix $::pimc_eco_clock_slew 150 8 sg13g2_buf_16 loaded
   # In run f4b the ECO's fanout repair put sg13g2_buf_1 on two nets of a clock-gate enable path that routed to
   # 0.17 and 0.19 pF (1 ns each), and the worst slack went from -1.400 to -1.538 ns though the repair's own
   # estimate was -0.018 ns. Its new buffers are at least twice as strong.
   set_dont_use [get_lib_cells */sg13g2_buf_1]
-  # the route stage's session has no SETUP_SLACK_MARGIN or HOLD_SLACK_MARGIN: config.mk passes them on
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  # repair_design times the nets that it changes with wire load models, which read no wire, so it runs only where
+  # the extracted nets miss a limit, and without margins
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design -verbose
+  }
   repair_timing -setup_margin $::env(PIMC_SETUP_MARGIN) -hold_margin $::env(PIMC_HOLD_MARGIN) -verbose
 
   # only new and resized cells move
@@ -99,31 +126,80 @@ proc pimc_eco_run {} {
   pimc_eco_lock $unchanged PLACED
   check_placement -verbose
   global_route -end_incremental
+}
 
-  # A detailed route that kept the untouched wires stopped at once on a routed database of run f1 (DRT-1010,
-  # non-orthogonal wires at SRAM and port pins after the incremental global route), so every signal wire is
-  # removed and the nets are routed again along the updated guides.
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO: $destroyed signal wires removed for a new detailed route"
-
+proc pimc_eco_route {} {
   detailed_route {*}$::all_args
   # on run f1's database one round of antenna repair left 1 of 69 nets over the ratio
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$::all_args
   }
-  pimc_eco_extract eco_after
-  pimc_eco_report after
 }
 
-pimc_eco_run
+proc pimc_eco_destroy {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# A detailed route that kept the untouched wires stopped at once on a routed database of run f1 (DRT-1010,
+# non-orthogonal wires at SRAM and port pins after the incremental global route), so the first round removes
+# every signal wire and routes the nets again along the updated guides.
+proc pimc_eco_full_round {} {
+  pimc_eco_repair
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  pimc_eco_destroy $nets
+  puts "ECO round 1: [llength $nets] signal nets routed again"
+  pimc_eco_route
+  pimc_eco_extract eco_after
+  pimc_eco_report "round 1"
+}
+
+# A new route of every net moves the slack again (run f12: +0.045 ns in the repair, -0.450 ns after the route), so
+# a later round (pre_fillcell.tcl) routes again only the nets whose pins changed and keeps every other wire and its
+# parasitics.
+proc pimc_eco_incremental_round {round} {
+  set pins_before [pimc_eco_net_pins]
+  pimc_eco_repair
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pimc_eco_pins_of $net]} {
+      lappend nets $net
+    }
+  }
+  pimc_eco_destroy $nets
+  puts "ECO round $round: [llength $nets] signal nets routed again"
+  pimc_eco_route
+  pimc_eco_extract eco_round$round
+  pimc_eco_report "round $round"
+}
+
+proc pimc_eco_run {} {
+  pimc_eco_extract eco_before
+  pimc_eco_report before
+  if {![pimc_eco_needed]} {
+    puts "ECO: nothing to repair"
+    return
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+  pimc_eco_full_round
+}
+
+# sign-off's 150 ps at the typical corner is about 0.17 ns at the slow one (run f1: typical 0.87 times slow)
+set ::pimc_eco_clock_slew 0.16
+if {![info exists ::pimc_eco_procs_only]} {
+  pimc_eco_run
+}

@@ -28,7 +28,7 @@ STAGES = [
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_fix.tcl", "flow/clock_gates.tcl",
                    "flow/useful_skew.tcl", "flow/fence.tcl"]),
     ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "flow/eco.tcl", "flow/read_spef.tcl",
-                     "flow/notch_fill.tcl", "flow/notch_fill.py"]),
+                     "flow/pre_fillcell.tcl", "flow/notch_fill.tcl", "flow/notch_fill.py"]),
     ("finish", "6_", []),
 ]
 
