@@ -76,6 +76,10 @@ s2   3f75840  global routing        -0.356     -16.1      +0.034     0          
 s3   3f75840  clock tree, repaired  -0.397     -8.3       +0.050     .             .          1,392,550  s2 without useful skew
 s3   3f75840  global routing        -0.324     -19.7      not read   0             .          1,392,550  corrected estimate
 e2   3f75840  routed, ECO           -0.568     -3.129     +0.044     0             .          1,392,550  second ECO on f12's route
+e3a  3f75840  routed, late round    -0.588     -2.993     +0.026     0             .          1,392,550  on f12's route, runs/e3.rst
+e3b  3f75840  routed, late round    -0.310     -0.786     +0.032     0             .          1,392,550  on f12's route before its ECO
+e3e  988db5c  routed, late round    +0.049     0.0        +0.031     0             .          1,392,550  on f12's route, new settings
+e3f  988db5c  routed, late round    -0.289     -0.670     +0.038     0             .          1,392,550  f12 before its ECO, new settings
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -117,8 +121,11 @@ sign-off's), runs/cg1.rst (clock gates cloned beside their registers),
 runs/cg2.rst (clock gates with short enables cloned, on run f8's placement),
 runs/sk1.rst (useful skew after the tree, probed on cg2's tree-stage database),
 runs/f10_survivors.rst (the three surviving mutants), runs/f11.rst (the
-release run) and runs/handoff.rst (the hand-off views of run f4b's database,
-read back).
+release run), runs/handoff.rst (the hand-off views of run f4b's database,
+read back), runs/f12.rst (the first full run of the shared pi phase),
+runs/s2.rst (seeded placement), runs/r11_survivors.rst (the mutants that
+survive the change) and runs/e3.rst (an ECO round that keeps the untouched
+wires, on run f12's databases).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
