@@ -91,6 +91,59 @@ proc pimc_eco_net_pins {} {
   return $pins
 }
 
+# Output pins over their slew or capacitance limit on the extracted nets. A buffer is upsized to the largest
+# buffer; any other driver gets a strong buffer beside it that takes all its loads, since the kit's largest cell of
+# a kind can still be too weak (run f13: sg13g2_nor2_2 on a detoured net of 0.36 pF, against 0.3).
+proc pimc_eco_fix_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [[$inst getMaster] getType] eq "CORE"
+        && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set drivers [$inst getName] $iterm
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      replace_cell $name sg13g2_buf_16
+      incr resized
+      continue
+    }
+    set loads {}
+    foreach it [[$iterm getNet] getITerms] {
+      if {[$it isInputSignal]} {
+        lappend loads [pimc_sta_pin $it]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set buffer "pimc_eco_drive_$buffered"
+    while {[$block findInst $buffer] ne "NULL"} {
+      incr buffered
+      set buffer "pimc_eco_drive_$buffered"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name $buffer -net_name ${buffer}_net
+    incr buffered
+  }
+  puts "ECO: [dict size $drivers] drivers over a limit, $resized buffers upsized, $buffered buffers added"
+}
+
 proc pimc_eco_repair {} {
   set block [ord::get_db_block]
   set insts_before [pimc_eco_masters]
@@ -105,11 +158,9 @@ proc pimc_eco_repair {} {
   # 0.17 and 0.19 pF (1 ns each), and the worst slack went from -1.400 to -1.538 ns though the repair's own
   # estimate was -0.018 ns. Its new buffers are at least twice as strong.
   set_dont_use [get_lib_cells */sg13g2_buf_1]
-  # repair_design times the nets that it changes with wire load models, which read no wire, so it runs only where
-  # the extracted nets miss a limit, and without margins
-  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-    repair_design -verbose
-  }
+  # Slew and capacitance misses are mended at their drivers. repair_design would time the nets that it changes with
+  # wire load models, which read no wire here.
+  pimc_eco_fix_drivers
   repair_timing -setup_margin $::env(PIMC_SETUP_MARGIN) -hold_margin $::env(PIMC_HOLD_MARGIN) -verbose
 
   # only new and resized cells move
