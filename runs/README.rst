@@ -80,6 +80,15 @@ e3a  3f75840  routed, late round    -0.588     -2.993     +0.026     0          
 e3b  3f75840  routed, late round    -0.310     -0.786     +0.032     0             .          1,392,550  on f12's route before its ECO
 e3e  988db5c  routed, late round    +0.049     0.0        +0.031     0             .          1,392,550  on f12's route, new settings
 e3f  988db5c  routed, late round    -0.289     -0.670     +0.038     0             .          1,392,550  f12 before its ECO, new settings
+f13  988db5c  placement, repaired   -0.262     -16.1      not read   .             .          1,392,550  as f12, runs/f13.rst
+f13  988db5c  clock tree, repaired  -0.431     -8.5       +0.050     .             .          1,392,550  as f12
+f13  988db5c  global routing        -0.176     -10.9      +0.050     0             .          1,392,550  as f12
+f13  988db5c  routed, extracted     -1.579     -57.1      -0.054     0             0          1,392,550  before the ECO, as f12
+f13  988db5c  routed, first round   -0.282     -0.635     +0.028     0             0          1,392,550  every net routed again
+f13  988db5c  routed, late round    +0.011     0.0        +0.050     0             0          1,392,550  83 nets routed again
+f13  988db5c  sign-off              +0.011     0.0        +0.050     0             0          1,392,550  SIGNOFF FAIL, 1 pin over 300 fF
+e4   988db5c  routed, late round    -0.285     -3.709     +0.050     0             .          1,392,550  second late round on f13
+e5   72801cb  routed, late round    +0.068     0.0        +0.050     0             .          1,392,550  f13, drivers mended
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -94,6 +103,7 @@ f9   0.084% (1.01 mV)   0.060% (0.71 mV)
 f10  0.055% (0.66 mV)   0.065% (0.78 mV)
 f11  0.055% (0.66 mV)   0.065% (0.78 mV)
 f12  0.13% (1.55 mV)    0.08% (0.97 mV)
+f13  0.127% (1.52 mV)   0.081% (0.97 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -124,8 +134,8 @@ runs/f10_survivors.rst (the three surviving mutants), runs/f11.rst (the
 release run), runs/handoff.rst (the hand-off views of run f4b's database,
 read back), runs/f12.rst (the first full run of the shared pi phase),
 runs/s2.rst (seeded placement), runs/r11_survivors.rst (the mutants that
-survive the change) and runs/e3.rst (an ECO round that keeps the untouched
-wires, on run f12's databases).
+survive the change), runs/e3.rst (an ECO round that keeps the untouched
+wires, on run f12's databases) and runs/f13.rst (the ECO in two rounds).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used

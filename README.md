@@ -31,17 +31,24 @@ schedule), with the results, the cases and the locked bench unchanged. Since
 commit 5999087 the 12 bench runs, coverage, `scripts/run_taps.sh` and the 54
 directed runs of `scripts/run_schedule.sh` pass. The longest update at N = 6
 falls from 95 to 89 cycles, and with the stream stopped after a snapshot pass
-from 95 to 83. Run f12, `make signoff NUM_CORES=8` from a clean checkout of
-commit 3f75840 with nothing pulled in (runs/f12.rst), is the change's first
-full run: SIGNOFF FAIL, 25 checks passed, slack and clocks failed and mutants
-open, and every project check passed. Setup misses by 0.450 ns at the slow
-corner on five operand registers of `u_mac0` behind its multiplicand select,
-and three clock pins behind a gated clock of `u_mac1` are at 194 ps against
-150 ps at the typical corner. The mutants check catches 25 of the 30 drawn
-mutants against 26 needed; the five survivors are argued to change no output
-at N = 6 (runs/r11_survivors.rst), and the item is in `signoff/pending` as a
-tool item. All three items stand in `signoff/pending`. The figures below are
-those of release 1.0 (run f11) unless a row names another run.
+from 95 to 83. Two attempts at closure have run. Run f12, `make signoff
+NUM_CORES=8` from a clean checkout of commit 3f75840 (runs/f12.rst), missed
+setup by 0.450 ns at the slow corner and clock slew on three pins. Its ECO's
+repair timed the nets that it changed with wire load models and routed every
+net again, so its result missed its estimate by 0.5 ns (runs/e3.rst). Run f13,
+`make signoff NUM_CORES=8` from a clean checkout of commit 988db5c with nothing
+pulled in (runs/f13.rst), runs the ECO in two rounds, the second routing again
+only the nets that it changes. It met setup (+0.011 ns at the slow corner) and
+hold (+0.050 ns at the fast corner) and the clock slew limit, and passed every
+project check, but one pin in the register file drives 359.2 fF against the
+library's 300 fF on a net that routes 360 um out of its way: SIGNOFF FAIL,
+with electrical failed and mutants open, and slack and clocks failed only on
+the stale pending rows of run f12. The mutants check catches 25 of the 30
+drawn mutants against 26 needed; the five survivors are argued to change no
+output at N = 6 (runs/r11_survivors.rst), and the item is in
+`signoff/pending` as a tool item. `signoff/pending` now holds that row and
+run f13's capacitance rows. The figures below are those of release 1.0 (run
+f11) unless a row names another run.
 
 For release 1.0, closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
@@ -129,14 +136,20 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
-- Release 1.1 does not close yet. Run f12 misses setup by 0.450 ns and the
-  typical-corner clock slew on 3 pins (runs/f12.rst). Two seeded placements
-  that keep each multiply-accumulate unit in one part of the fence did better
-  at placement and worse at global routing (runs s2 and s3, runs/s2.rst), and
-  a second round of the ECO on run f12's routed database read -0.568 ns after
-  its new route (trial e2, runs/f12.rst).
-  Design review IF-2 (R0 serves no operation in release 1.0) closes only with
-  a sign-off run of the change.
+- Release 1.1 does not close yet. Run f12 missed setup by 0.450 ns and the
+  typical-corner clock slew on 3 pins (runs/f12.rst). Run f13, the second
+  attempt, closed both with an ECO in two rounds and missed only the
+  capacitance limit on one pin, `u_cov_file/_08498_/Y`, whose net detours in
+  global routing (runs/f13.rst). Its setup margin at the slow corner is
+  0.011 ns. A third round of the ECO on run f13's database read -0.285 ns
+  (trial e4), so the rounds do not converge by repetition. The third attempt
+  mends extracted slew and capacitance misses at their drivers (commit
+  72801cb); one such round on run f13's database read +0.068 ns with no
+  capacitance miss (trial e5). Seeded
+  placements that keep each multiply-accumulate unit in one part of the fence
+  did better at placement and worse at global routing (runs s2 and s3,
+  runs/s2.rst). Design review IF-2 (R0 serves no operation in release 1.0)
+  closes only with a sign-off run of the change.
 - The mutants check catches 25 of 30 after the change, against 26 needed. The
   five survivors (2, 3, 20, 27 and 30) are argued to change no output at
   N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with side-by-side
@@ -153,18 +166,19 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6, with side-by-side simulation but no formal proof; the
   argument for mutant 27 covers N = 6 and was not worked out above N = 8
   (runs/f10_survivors.rst).
-- `signoff/pending` holds the mutants row and run f12's setup and clock-slew
-  rows. Each read port's slack is recorded in the targets table and in each
-  run's record.
+- `signoff/pending` holds the mutants row and run f13's capacitance rows.
+  Each read port's slack is recorded in the targets table and in each run's
+  record.
 
 ## Figures
 
 Sign-off, routed and placed figures come from run f11 (runs/f11.rst,
 runs/README.rst), `make signoff` from a clean checkout of commit 21ada7d,
 whose `signoff run --record` wrote runs/signoff.csv. The change of release 1.1
-has its figures in runs/f12.rst (run f12, commit 3f75840) and its test
-figures from the scripts at commit 3f75840; runs/signoff.csv stays that of run
-f11, because run f12's record is not written into the repository. Test figures at other tap
+has its figures in runs/f12.rst and runs/f13.rst (runs f12 and f13, commits
+3f75840 and 988db5c) and its test figures from the scripts at commit 3f75840;
+runs/signoff.csv stays that of run f11, because the records of runs f12 and
+f13 are not written into the repository. Test figures at other tap
 counts, the basis latency and the random-start runs come from the scripts
 named in each row, run at commit babf28d.
 
