@@ -89,6 +89,7 @@ f13  988db5c  routed, late round    +0.011     0.0        +0.050     0          
 f13  988db5c  sign-off              +0.011     0.0        +0.050     0             0          1,392,550  SIGNOFF FAIL, 1 pin over 300 fF
 e4   988db5c  routed, late round    -0.285     -3.709     +0.050     0             .          1,392,550  second late round on f13
 e5   72801cb  routed, late round    +0.068     0.0        +0.050     0             .          1,392,550  f13, drivers mended
+e6   72801cb  routed, first round   -0.069     -0.115     +0.038     0             .          1,392,550  f13 before its ECO, 6 threads
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28

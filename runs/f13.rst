@@ -136,8 +136,12 @@ found the one driver, added the buffer, upsized two cells in repair_timing,
 routed 11 nets again and read +0.068 ns of setup, +0.050 ns of hold and no
 capacitance miss. Four input pins stay between 1.22 and 1.26 ns of slew, over
 the flow's own bound of 1.2 ns and well inside the library's 2.5 ns that
-sign-off holds. The third attempt is ``make signoff`` from a clean checkout
-with this ECO.
+sign-off holds. Trial e6 ran the first round with the same change on run
+f13's database before its ECO (6 threads): 21 drivers over a limit, 17
+buffers upsized to sg13g2_buf_16 and 4 buffers added, every net routed again,
+and -0.069 ns (TNS -0.115 ns) against f13's -0.282 ns, with one capacitance
+miss and one clock net left for the late round. The third attempt is
+``make signoff`` from a clean checkout with this ECO.
 
 The detours themselves come from the register file's routing demand: Metal2
 and Metal3 are 70.9% and 67.3% used over the core at global routing, against
