@@ -65,3 +65,8 @@ With five survivors against four allowed, the mutants check fails, and it is
 listed in ``signoff/pending`` with a reason that starts with 'tool:'. The
 arguments above and those of runs/f10_survivors.rst stand in for the proofs.
 No formal proof was run for any of the five.
+
+Signoff 1.6d ran the check again twice, ``signoff run signoff/pimc.toml
+--only mutants`` on the sources of commits d45e573 (run m3) and fb00c1c
+(run m4): 25 of 30 caught each time, with the same five survivors and the
+same 20 s limit on each proof (mutants/proofs/proof2.log.cmd).
