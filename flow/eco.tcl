@@ -105,13 +105,20 @@ proc pimc_eco_fix_drivers {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
+    # the report prints bus indices without the escapes that the database's names carry
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "ECO: no pin named $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [[$inst getMaster] getType] eq "CORE"
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getType] in {CORE BLOCK}
         && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       dict set drivers [$inst getName] $iterm
     }
@@ -131,7 +138,10 @@ proc pimc_eco_fix_drivers {} {
         lappend loads [pimc_sta_pin $it]
       }
     }
-    lassign [$inst getLocation] x y
+    # an SRAM's origin lies far from its data pins, so the buffer goes to the pin
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set buffer "pimc_eco_drive_$buffered"
     while {[$block findInst $buffer] ne "NULL"} {
       incr buffered
