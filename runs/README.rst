@@ -90,6 +90,14 @@ f13  988db5c  sign-off              +0.011     0.0        +0.050     0          
 e4   988db5c  routed, late round    -0.285     -3.709     +0.050     0             .          1,392,550  second late round on f13
 e5   72801cb  routed, late round    +0.068     0.0        +0.050     0             .          1,392,550  f13, drivers mended
 e6   72801cb  routed, first round   -0.069     -0.115     +0.038     0             .          1,392,550  f13 before its ECO, 6 threads
+f14  145acd7  placement, repaired   -0.262     -16.1      not read   .             .          1,392,550  as f13, runs/f14.rst
+f14  145acd7  clock tree, repaired  -0.431     -8.5       +0.050     .             .          1,392,550  as f13
+f14  145acd7  global routing        -0.176     -10.9      +0.050     0             .          1,392,550  as f13
+f14  145acd7  routed, extracted     -1.579     -57.1      -0.054     0             0          1,392,550  before the ECO, as f13
+f14  145acd7  routed, first round   +0.089     0.0        +0.045     0             0          1,392,550  21 drivers mended
+f14  145acd7  routed, late round    +0.072     0.0        +0.050     0             0          1,392,550  42 nets routed again
+f14  145acd7  sign-off              +0.072     0.0        +0.051     0             0          1,392,550  SIGNOFF FAIL, SRAM pin 67.95 fF
+e7   60adc52  routed, late round    +0.083     0.0        +0.050     0             .          1,392,550  f14, SRAM pins mended
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -105,6 +113,7 @@ f10  0.055% (0.66 mV)   0.065% (0.78 mV)
 f11  0.055% (0.66 mV)   0.065% (0.78 mV)
 f12  0.13% (1.55 mV)    0.08% (0.97 mV)
 f13  0.127% (1.52 mV)   0.081% (0.97 mV)
+f14  0.128% (1.53 mV)   0.081% (0.97 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -136,7 +145,8 @@ release run), runs/handoff.rst (the hand-off views of run f4b's database,
 read back), runs/f12.rst (the first full run of the shared pi phase),
 runs/s2.rst (seeded placement), runs/r11_survivors.rst (the mutants that
 survive the change), runs/e3.rst (an ECO round that keeps the untouched
-wires, on run f12's databases) and runs/f13.rst (the ECO in two rounds).
+wires, on run f12's databases), runs/f13.rst (the ECO in two rounds) and
+runs/f14.rst (the drivers mended in both rounds, with trial e7).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used

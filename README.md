@@ -25,30 +25,36 @@ build (`make release`) gave SIGNOFF PASS too. Run f11 repeated the routed
 database of run f10 exactly (same DEF), and its `--record` wrote
 runs/signoff.csv. The repository holds no tag: releases are named by commit.
 
-Release 1.1 is in progress on main and is not yet released. It gives `u_mac0`
-a share of the pi phase through read port R0 (specification, section Update
-schedule), with the results, the cases and the locked bench unchanged. Since
-commit 5999087 the 12 bench runs, coverage, `scripts/run_taps.sh` and the 54
-directed runs of `scripts/run_schedule.sh` pass. The longest update at N = 6
-falls from 95 to 89 cycles, and with the stream stopped after a snapshot pass
-from 95 to 83. Two attempts at closure have run. Run f12, `make signoff
-NUM_CORES=8` from a clean checkout of commit 3f75840 (runs/f12.rst), missed
-setup by 0.450 ns at the slow corner and clock slew on three pins. Its ECO's
-repair timed the nets that it changed with wire load models and routed every
-net again, so its result missed its estimate by 0.5 ns (runs/e3.rst). Run f13,
-`make signoff NUM_CORES=8` from a clean checkout of commit 988db5c with nothing
-pulled in (runs/f13.rst), runs the ECO in two rounds, the second routing again
-only the nets that it changes. It met setup (+0.011 ns at the slow corner) and
-hold (+0.050 ns at the fast corner) and the clock slew limit, and passed every
-project check, but one pin in the register file drives 359.2 fF against the
-library's 300 fF on a net that routes 360 um out of its way: SIGNOFF FAIL,
-with electrical failed and mutants open, and slack and clocks failed only on
-the stale pending rows of run f12. The mutants check catches 25 of the 30
-drawn mutants against 26 needed; the five survivors are argued to change no
-output at N = 6 (runs/r11_survivors.rst), and the item is in
-`signoff/pending` as a tool item. `signoff/pending` now holds that row and
-run f13's capacitance rows. The figures below are those of release 1.0 (run
-f11) unless a row names another run.
+Release 1.1 is not released, and release 1.0 stays the release. The change
+gives `u_mac0` a share of the pi phase through read port R0 (specification,
+section Update schedule), with the results, the cases and the locked bench
+unchanged, and it stays on main. Since commit 5999087 the 12 bench runs,
+coverage, `scripts/run_taps.sh` and the 54 directed runs of
+`scripts/run_schedule.sh` pass. The longest update at N = 6 falls from 95 to
+89 cycles, and with the stream stopped after a snapshot pass from 95 to 83.
+
+Three attempts at closing the change, each `make signoff NUM_CORES=8` from a
+clean checkout with nothing pulled in, missed SIGNOFF PASS:
+
+| run | commit | result | what limits it |
+|---|---|---|---|
+| f12 (runs/f12.rst) | 3f75840 | setup -0.450 ns at the slow corner, clock slew over 150 ps on 3 pins | the ECO's repair timed changed nets with wire load models |
+| f13 (runs/f13.rst) | 988db5c | setup +0.011 ns, one cell output at 359.2 fF against 300 | a detoured net that the ECO's repair could not see |
+| f14 (runs/f14.rst) | 145acd7 | setup +0.072 ns, hold +0.051 ns, one SRAM output at 67.95 fF against 64 | the ECO's driver step left out SRAM pins and bracketed names |
+
+Run f14 is the best of them. Sign-off gave SIGNOFF FAIL with 26 checks
+passed: electrical failed on the capacitance of
+`u_dl_b3.u_macro/A_DOUT[29]` at the slow corner, and mutants stayed open as
+the tool item. Every other check passed, and so did every project check.
+Commit 60adc52 mends the ECO's driver step, and on run f14's database it
+cleared that pin with +0.083 ns of setup and +0.050 ns of hold by sign-off's
+own slack, clocks and electrical checks (trial e7). The mutants check
+catches 25 of the 30 drawn mutants against 26 needed; the five survivors
+are argued to change no output at N = 6 (runs/r11_survivors.rst), and the
+item is in `signoff/pending` as a tool item, so even a closed layout gives at
+best SIGNOFF OPEN. `signoff/pending` holds that row and run f14's
+capacitance row. The figures below are those of release 1.0 (run f11)
+unless a row names another run.
 
 For release 1.0, closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
 clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
@@ -134,20 +140,16 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
-- The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
-  against about 32,000), although sign-off's own size check passes.
-- Release 1.1 does not close yet. Run f12 missed setup by 0.450 ns and the
-  typical-corner clock slew on 3 pins (runs/f12.rst). Run f13, the second
-  attempt, closed both with an ECO in two rounds and missed only the
-  capacitance limit on one pin, `u_cov_file/_08498_/Y`, whose net detours in
-  global routing (runs/f13.rst). Its setup margin at the slow corner is
-  0.011 ns. A third round of the ECO on run f13's database read -0.285 ns
-  (trial e4), so the rounds do not converge by repetition. The third attempt
-  mends extracted slew and capacitance misses at their drivers (commit
-  72801cb); one such round on run f13's database read +0.068 ns with no
-  capacitance miss (trial e5). Seeded
-  placements that keep each multiply-accumulate unit in one part of the fence
-  did better at placement and worse at global routing (runs s2 and s3,
+- Release 1.1 is not closed after three attempts (runs f12, f13 and f14), and
+  release 1.0 (f08866f) stays the release. Run f14 missed only the
+  capacitance limit on one SRAM data output, `u_dl_b3.u_macro/A_DOUT[29]`,
+  67.95 fF against 64 at the slow corner (runs/f14.rst). A fourth run from a
+  clean checkout of commit 60adc52 or later is the next step; it takes
+  about 4.7 hours. Under sign-off's extraction the SRAM outputs keep less
+  than 4 fF of margin (60.27 fF of 64 on `u_dl_b3.u_macro/A_DOUT[15]` in
+  trial e7), and the setup margin at the slow corner is 0.072 ns. Seeded
+  placements that keep each multiply-accumulate unit in one part of the
+  fence did better at placement and worse at global routing (runs s2 and s3,
   runs/s2.rst). Design review IF-2 (R0 serves no operation in release 1.0)
   closes only with a sign-off run of the change.
 - The mutants check catches 25 of 30 after the change, against 26 needed. The
@@ -156,31 +158,34 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   simulation but no formal proof. Mutant 2 was proved equivalent by sign-off
   at release 1.0. Each proof stops at 20 s of CPU, and `patience = 3` does not
   raise that limit, so the item stands in `signoff/pending` as a tool item.
-  `make release` therefore cannot pass until the proofs decide it.
-- Setup margin at the slow corner is 0.080 ns, and read port R2 has 0.162 ns.
+  Sign-off 1.6d gave the same result in runs f13 and f14 and on its own in
+  runs m3 and m4. `make release` therefore cannot pass until the proofs
+  decide it.
+- The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
+  against about 32,000), although sign-off's own size check passes.
 - The LEF of version 1.0 carries no antenna areas on its pins. Since commit
   a2fe930 `make views` adds them, and the views of run f11 were written again
   with them (runs/handoff.rst); the integration notes give the gate areas and
   the diode that a chip using the 1.0 LEF must place (section Antennas).
-- Three mutants survive (3, 24, 27). Each is argued from the RTL to change no
-  output at N = 6, with side-by-side simulation but no formal proof; the
-  argument for mutant 27 covers N = 6 and was not worked out above N = 8
-  (runs/f10_survivors.rst).
-- `signoff/pending` holds the mutants row and run f13's capacitance rows.
-  Each read port's slack is recorded in the targets table and in each run's
-  record.
+- Release 1.0 has a setup margin of 0.080 ns at the slow corner, and read port
+  R2 has 0.162 ns. Three of its mutants survive (3, 24, 27); each is argued
+  from the RTL to change no output at N = 6, with side-by-side simulation but
+  no formal proof, and the argument for mutant 27 covers N = 6 and was not
+  worked out above N = 8 (runs/f10_survivors.rst).
+- CI (`.ci/run`) took 1,420 s on a clean clone of 60adc52 pinned to 6 cores,
+  against an aim of 20 minutes; global placement takes 14.5 minutes of it.
 
 ## Figures
 
 Sign-off, routed and placed figures come from run f11 (runs/f11.rst,
 runs/README.rst), `make signoff` from a clean checkout of commit 21ada7d,
 whose `signoff run --record` wrote runs/signoff.csv. The change of release 1.1
-has its figures in runs/f12.rst and runs/f13.rst (runs f12 and f13, commits
-3f75840 and 988db5c) and its test figures from the scripts at commit 3f75840;
-runs/signoff.csv stays that of run f11, because the records of runs f12 and
-f13 are not written into the repository. Test figures at other tap
-counts, the basis latency and the random-start runs come from the scripts
-named in each row, run at commit babf28d.
+has its figures in runs/f12.rst, runs/f13.rst and runs/f14.rst (runs f12, f13
+and f14, commits 3f75840, 988db5c and 145acd7) and its test figures from the
+scripts at commit 3f75840; runs/signoff.csv stays that of run f11, because
+the records of the runs of the change are not written into the repository.
+Test figures at other tap counts, the basis latency and the random-start runs
+come from the scripts named in each row, run at commit babf28d.
 
 ## Building and testing
 
@@ -190,7 +195,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole takes about 20 minutes on 15 cores |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,420 s on a clean clone of 60adc52 pinned to 6 cores |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
