@@ -147,4 +147,9 @@ A tighter bound on the SRAM outputs in the ECO was tried on that database as
 well: ``set_max_capacitance`` on the 128 SRAM output pins, even at 20 fF,
 added no violation to report_check_types, so the rounds cannot be given a
 margin that way, and the SRAM outputs keep the Liberty's 64 fF in the flow.
-A fourth run from a clean checkout of 60adc52 is the next step.
+The driver step of 60adc52 was also run alone on f14's database before its
+ECO, with the extraction of the first round and nothing routed (trial e8):
+it found 23 drivers against 21, upsized the same 17 buffers and added 6
+buffers against 4, and every pin was found. A fourth run from a clean
+checkout with the mended step comes next, and its first round will differ
+from f14's.
