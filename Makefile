@@ -67,6 +67,7 @@ CI_SIDE_CORES := $(shell expr $(CI_CORES) - 1)
 
 ci-side:
 	python3 -m pytest -q model/test_model.py
+	scripts/op_bound.sh
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j $(CI_SIDE_CORES) --out build/signoff-ci
 	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
 	scripts/run_schedule.sh

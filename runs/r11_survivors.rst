@@ -31,13 +31,33 @@ top's size can catch them. The bench and the design were left as they were.
 Mutant 2
 --------
 
-The mutated sum feeds ``ahead_op_next = describe(third)`` in the branch that
-issues a single operation to ``u_mac0`` alone. That branch is reached only when
-``issue_go`` holds and ``mac1_free`` does not. ``mac1_free`` is
-``!filter1_next``, and ``filter1_next`` is ``(N > 8) && ...``, a constant 0 at
-N = 6, so the branch is never taken. An RTL copy with the same change in both
-``describe(third)`` calls fails all 12 bench runs, and with it in this branch
-alone passes them and all 54 runs of ``scripts/run_schedule.sh``.
+Signoff's mutated netlist of run m6 (mutants/mutated.v) places the change in
+step r = 6 of the loop of ``entry_index()``, ``value + N - r``. That sum is
+selected only when ``6 < low``, and ``low`` there is a register of three bits
+loaded from bits 5:3 of an operation, the index ``i``, which the same netlist
+compares with 5 and 4 and increments by 1 and 2, as ``successor()`` does. It
+is therefore the index of one of the operation queue's registers (``head``,
+``ahead``, ``third`` and ``fourth``, the only registers of type ``op_t``), and
+``entry_index(i, i)`` of a diagonal operation, whose ``low`` is ``i``.
+
+``scripts/op_bound.sh`` proves with Yosys's ``sat -tempinduct`` that the four
+queue registers only ever hold indices from 0 to N - 1 = 5 at N = 6, with
+i < j in the entry phase and j = 0 in the others, from the zero state and from
+reset, with every input of ``pimc_seq`` free (formal/pimc_seq_ops.sv). The
+property is inductive in one step, and the proof takes about 10 s. With
+``low`` at most 5, ``6 < low`` never holds, the mutated sum is never selected,
+and mutant 2 changes no output. The same script with a bound of 4
+(``scripts/op_bound.sh 4``) fails with a counterexample, as it must, since
+indices reach 5; that run took 236 s.
+
+This proof stands in for the one that sign-off could not decide in its 20 s.
+With mutant 2 counted as equivalent, the general draw would read 25 caught of
+29 (86.2%, at least 85 needed). An earlier argument, that the change sat in
+the branch of ``describe(third)`` that issues to ``u_mac0`` alone, was a
+reading of the RTL and not of the netlist; the proof above does not rest on
+it. An RTL copy with the change in both ``describe(third)`` calls fails all 12
+bench runs, and with it in that branch alone passes them and all 54 runs of
+``scripts/run_schedule.sh``.
 
 Mutant 20
 ---------
@@ -63,10 +83,11 @@ Status
 
 With five survivors against four allowed, the mutants check fails, and it is
 listed in ``signoff/pending`` with a reason that starts with 'tool:'. The
-arguments above and those of runs/f10_survivors.rst stand in for the proofs.
-No formal proof was run for any of the five.
+proof of ``scripts/op_bound.sh`` stands in for sign-off's proof of mutant 2,
+and the arguments above and those of runs/f10_survivors.rst for the other
+four, for which no formal proof was run.
 
-Signoff 1.6d ran the check again three times, ``signoff run signoff/pimc.toml
+Signoff 1.6d ran the check again four times, ``signoff run signoff/pimc.toml
 --only mutants`` on the sources of commits d45e573 (run m3), fb00c1c
-(run m4) and 3933639 (run m5): 25 of 30 caught each time, with the same five
-survivors and the same 20 s limit on each proof (mutants/proofs/proof2.log.cmd).
+(run m4), 3933639 (run m5) and fc526d1 (run m6): 25 of 30 caught each
+time, with the same five survivors and the same 20 s limit on each proof (mutants/proofs/proof2.log.cmd).

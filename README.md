@@ -170,15 +170,20 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   fence did better at placement and worse at global routing (runs s2 and s3,
   runs/s2.rst). Design review IF-2 (R0 serves no operation in release 1.0)
   closes only with a sign-off run of the change.
-- The mutants check catches 25 of 30 after the change, against 26 needed. The
-  five survivors (2, 3, 20, 27 and 30) are argued to change no output at
-  N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with side-by-side
-  simulation but no formal proof. Mutant 2 was proved equivalent by sign-off
-  at release 1.0. Each proof stops at 20 s of CPU, and `patience = 3` does not
-  raise that limit, so the item stands in `signoff/pending` as a tool item.
+- The mutants check catches 25 of 30 after the change, against 26 needed.
+  Mutant 2 was proved equivalent by sign-off at release 1.0; now each of
+  sign-off's proofs stops at 20 s of CPU, and `patience = 3` does not raise
+  that limit, so the item stands in `signoff/pending` as a tool item. The
+  project's own proof stands in for mutant 2: `scripts/op_bound.sh` shows by
+  induction that the operation queue never holds an index above N - 1, so the
+  mutated sum, read only for an index above 6, is never read (about 10 s;
+  with a bound of 4 it fails, as it must). With mutant 2 equivalent the draw
+  would read 25 of 29 (86.2%). The other four survivors (3, 20, 27 and 30)
+  are argued to change no output at N = 6 (runs/r11_survivors.rst,
+  runs/f10_survivors.rst), with side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14 and e10 and on its own
-  in runs m3, m4 and m5. `make release` therefore cannot pass until the proofs
-  decide it.
+  in runs m3 to m6. `make release` therefore cannot pass until sign-off's
+  proofs decide it.
 - The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
   against about 32,000), although sign-off's own size check passes.
 - The LEF of version 1.0 carries no antenna areas on its pins. Since commit
@@ -215,7 +220,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,500 s on a clean clone of 6bd4e72 pinned to 6 cores |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,500 s on a clean clone of 6bd4e72 pinned to 6 cores |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
@@ -224,6 +229,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
 | `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
+| `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 4` must fail |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
@@ -250,6 +256,7 @@ file formats, and tb/pimc_tb.sv is a complete example.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file; the top is `pimc` |
+| formal/ | the wrapper of the queue-index proof |
 | tb/ | the self-checking testbench `pimc_tb` (locked since release 1.0), the schedule testbench `pimc_schedule_tb` and the scan, four-state, basis-latency and random-start benches |
 | model/ | the bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated test vectors |
