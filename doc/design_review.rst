@@ -279,8 +279,11 @@ was written. They were not part of a review of the plan.
      - Release 1.1 hands pi rows to both units, and R0 gives ``u_mac0`` its
        multiplicand (specification, section Update schedule, and the review
        of the change below).
-     - the runs that cover CR-1 to CR-3. Closed for release 1.1 only once a
-       sign-off run of the change passes, and open until then.
+     - the runs that cover CR-1 to CR-3, and run f16, the release run of
+       1.1, where R0 carries the pi operations of ``u_mac0`` (read port R0
+       +0.605 ns at the slow corner). Closed by run f16: every sign-off check
+       of the design passes, and its verdict is SIGNOFF OPEN only for the
+       mutants check, a tool item.
    * - IF-3
      - The clock gates' own clock pins lie early in the clock tree, up to
        1.9 ns before the registers that launch their enables, so an enable

@@ -22,12 +22,17 @@ File                              View
 ``README.txt``                    source database and caveats of the views
 ================================= ============================================
 
-The figures below come from run f11, the release run of version 1.0, built
-from commit 21ada7d, and the views are written from its routed database. The
-block is signed off by sign-off's run of f11, which gives SIGNOFF PASS (run
-record *Run f11: release run, SIGNOFF PASS*). Run f11 repeats the routed
-database of run f10 exactly.
-Setup is met by 0.080 ns at the slow corner and hold by 0.048 ns at the fast
+The figures below come from run f16, the release run of version 1.1, built
+from commit fc526d1, and the views are written from its routed database.
+Sign-off's run of f16 gives SIGNOFF OPEN (run record *Run f16: release run of
+version 1.1, SIGNOFF OPEN*): every check of the design and its layout passes,
+and only the mutants check, which grades the testbench rather than the block,
+stays open as a listed tool item (README, section Open items). Version 1.1
+changes the update schedule inside the block (the update at N = 6 takes 89
+cycles instead of 95) and no port or mode, and the output words are those of
+version 1.0; the pin positions, port margins, clock figures, power and
+antenna areas below are those of the new layout and differ from version 1.0's.
+Setup is met by 0.096 ns at the slow corner and hold by 0.049 ns at the fast
 corner. DRC is clean with no waiver, but the SRAMs are checked as the kit's
 black boxes and density is not checked.
 
@@ -40,7 +45,7 @@ and west sides and by 11.34 um on the north and south sides. Signals are routed
 on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
 and south edges are on Metal2, and those on the east and west edges are on
-Metal3. The positions are pin centres taken from the LEF of run f11.
+Metal3. The positions are pin centres taken from the LEF of run f16.
 
 .. list-table::
    :header-rows: 1
@@ -55,69 +60,69 @@ Metal3. The positions are pin centres taken from the LEF of run f11.
    * - north
      - ``s_axis_tx0_tdata[31:0]``, ``s_axis_tx0_tvalid``
      - in
-     - x 427.7 to 484.3
+     - x 427.7 to 477.6
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx0_tready``
      - out
-     - x 479.5
+     - x 471.8
      - 4.4
      - 10.0
    * - north
      - ``s_axis_tx1_tdata[31:0]``, ``s_axis_tx1_tvalid``
      - in
-     - x 445.9 to 525.6
+     - x 452.6 to 526.6
      - 2.9
      - 10.0
    * - north
      - ``s_axis_tx1_tready``
      - out
-     - x 438.2
+     - x 475.7
      - 4.4
      - 10.0
    * - west
      - ``s_axis_ul_tdata[31:0]``, ``s_axis_ul_tuser[1:0]``,
        ``s_axis_ul_tvalid``
      - in
-     - y 845.5 to 1,383.1
+     - y 485.1 to 1,140.3
      - 3.7
      - 10.0
    * - west
      - ``s_axis_ul_tlast``
      - in
-     - y 1,378.0
+     - y 1,383.1
      - 3.7
      - 10.0
    * - west
      - ``s_axis_ul_tready``
      - out
-     - y 1,320.9
+     - y 1,149.5
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tdata[31:0]``, ``m_axis_out_tuser[1:0]``,
        ``m_axis_out_tlast``, ``m_axis_out_tvalid``
      - out
-     - y 1,153.7 to 1,350.3
+     - y 449.0 to 598.5
      - 4.4
      - 10.0
    * - west
      - ``m_axis_out_tready``
      - in
-     - y 1,284.8
+     - y 595.1
      - 3.7
      - 10.0
    * - east
      - ``clk``
      - in
-     - y 17.2
+     - y 16.4
      - period 8.138
      - period 40.0
    * - east
      - ``rst_n``
      - in
-     - y 824.5
+     - y 230.6
      - asynchronous
      - held high
    * - south
@@ -152,10 +157,10 @@ one period with no hold check. ``scan_en`` is held low in ``func`` and high in
 ``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
 tied low. The VDD and VSS pins are described under `Power`_.
 
-At the sign-off of run f11 every port path meets its budget at the slow,
-typical and fast corners. The least setup margin is 0.53 ns, from
+At the sign-off of run f16 every port path meets its budget at the slow,
+typical and fast corners. The least setup margin is 0.83 ns, from
 ``m_axis_out_tready`` at the slow corner, and the least hold margin is
-0.058 ns, from ``s_axis_ul_tuser`` at the fast corner.
+0.075 ns, from ``s_axis_tx0_tdata`` at the fast corner.
 
 Clock
 -----
@@ -166,12 +171,12 @@ crosses a clock domain inside the block, so the upconverter, the downconverter
 and the framer must be clocked from the same clock.
 
 ================================================ ================ ================ ======================
-Figure                                           slow             fast             Source, run f11
+Figure                                           slow             fast             Source, run f16
                                                  (1.08 V, 125 C)  (1.32 V, -40 C)
 ================================================ ================ ================ ======================
-insertion delay over every register and SRAM     2.51 to 3.72 ns  1.12 to 1.65 ns  ``make checks``
-mean arrival at the 8,663 registers              2.92 ns          1.30 ns          sign-off
-largest offset of a port register from the mean  0.20 ns          0.09 ns          sign-off
+insertion delay over every register and SRAM     2.96 to 4.41 ns  1.33 to 1.94 ns  ``make checks``
+mean arrival at the 8,774 registers              3.47 ns          1.54 ns          sign-off
+largest offset of a port register from the mean  0.37 ns          0.19 ns          sign-off
 ================================================ ================ ================ ======================
 
 The insertion delays carry the 5% derates, early for the shortest and late for
@@ -187,7 +192,7 @@ The port budgets count from the mean arrival at the registers, not from the
 registers of the upconverter, the downconverter and the framer that face the
 block are clocked at that mean arrival, at the slow and at the fast corner
 alike. Any difference between the two comes out of the port budgets. Note that
-the mean arrival changes by 1.62 ns between the corners, so the chip's clock
+the mean arrival changes by 1.93 ns between the corners, so the chip's clock
 path to those registers must track it.
 
 The Liberty views refer their port timing to the ``clk`` pin, so their input
@@ -285,7 +290,7 @@ CTRL is then written with ``run`` set and the forgetting factor K.
 A cancelled sample leaves at most 16 cycles after its uplink sample word
 transfers, when the output is not held (*Nonthaburi-PIMC specification*,
 section *Latency*). The workload measured 14 cycles at the sign-off of run
-f11.
+f16.
 
 Power
 -----
@@ -304,7 +309,7 @@ TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
                                                         VDD and VSS 37.8 apart
 ========== ================================= ========== ========================
 
-In the LEF of run f11 each rail has 28 pin shapes. VSS straps are centred at
+In the LEF of run f16 each rail has 28 pin shapes. VSS straps are centred at
 x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
 about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
 (x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
@@ -314,23 +319,23 @@ segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
 ====================================== ===================== ==========================
 Figure                                 Value                 Source
 ====================================== ===================== ==========================
-power at the workload, typical corner  90.7 mW               sign-off, run f11
-average current from VDD               75.5 mA               run f11, 90.7 mW at 1.20 V
-static IR drop on VSS                  0.055% (0.66 mV)      sign-off, run f11
-static IR drop on VDD                  0.065% (0.78 mV)      sign-off, run f11
+power at the workload, typical corner  96.7 mW               sign-off, run f16
+average current from VDD               80.6 mA               run f16, 96.7 mW at 1.20 V
+static IR drop on VSS                  0.127% (1.52 mV)      sign-off, run f16
+static IR drop on VDD                  0.081% (0.97 mV)      sign-off, run f16
 static IR drop limit of the block      3% per rail (36 mV)   specification
 ====================================== ===================== ==========================
 
 The workload is the testbench's sustained run at full stream rate. Its activity
 comes from a simulation without cell delays, so glitch power is not included.
-The clock network takes 37.6 mW of the total, and two instances draw about
-151 mA.
+The clock network takes 40.1 mW of the total, and two instances draw about
+161 mA.
 
 The static drops of the chip's grid and of the block add. Sign-off held all 28
 pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
 straps between the chip's vias belongs to the chip's share, as does everything
-above them. Against 3% for the whole path on each rail, run f11 leaves 2.95%
-(35.3 mV) on VSS and 2.93% (35.2 mV) on VDD to the chip's grid.
+above them. Against 3% for the whole path on each rail, run f16 leaves 2.87%
+(34.5 mV) on VSS and 2.92% (35.0 mV) on VDD to the chip's grid.
 
 Keep-out
 --------
@@ -351,11 +356,11 @@ pins or wires in it on any layer, and the chip may use the whole corner. A
 routing obstruction covers it on all routing layers, and the TopMetal1 straps
 below it end at y = 1,203.24 um. The placement rows end about 1 um short of it
 (x = 1,457.76 um and y = 1,202.04 um), so that the wells and implants of the
-cells along its edges stay outside. In run f11 the floorplan check of
+cells along its edges stay outside. In run f16 the floorplan check of
 ``make checks`` passes on it, and the readback of the GDS finds no shape in it
 on any layer.
 
-The LEF of run f11 obstructs the outline less the keep-out on Metal1 to
+The LEF of run f16 obstructs the outline less the keep-out on Metal1 to
 TopMetal1 and on OVERLAP, so the notch is described to the chip's tools. It has
 no obstruction on TopMetal2, and the chip may route over the block on that
 layer.
@@ -376,8 +381,8 @@ Item                    R0                           MY
 keep-out                north-east, x 1,458.9 to     north-west, x 0 to 625.2
                         2,084.2
 uplink and output pins  west edge                    east edge, same heights
-``clk``, ``rst_n``      east edge, y 17.2 and 824.5  west edge, same heights
-carrier pins            north edge, x 427.7 to 525.6 north edge, x 1,558.6 to
+``clk``, ``rst_n``      east edge, y 16.4 and 230.6  west edge, same heights
+carrier pins            north edge, x 427.7 to 526.6 north edge, x 1,557.6 to
                                                      1,656.5
 scan pins               south edge, x 35.0 to 50.4   south edge, x 2,033.8 to
                                                      2,049.1
@@ -387,7 +392,7 @@ first VSS strap         x 23.68                      x 2,060.48
 When the PLL sits between the two instances, the instance east of it is
 mirrored, so that the two keep-outs meet at the PLL and the uplink and output
 pins of both face outward. The ``clk`` pins of the two instances then face
-each other near the south end and the ``rst_n`` pins about halfway up, and a
+each other near the south end, and so do the ``rst_n`` pins, and a
 channel must be left between the instances for their routes. Sign-off ran on
 the R0 layout only, so a mirrored instance is checked by the chip's DRC and
 LVS.
@@ -406,19 +411,19 @@ by the ``func`` mode.
 ======= ================================== =======
 Chain   Ports                              Flops
 ======= ================================== =======
-0       ``scan_in[0]`` to ``scan_out[0]``  1,082
-1       ``scan_in[1]`` to ``scan_out[1]``  1,083
-2       ``scan_in[2]`` to ``scan_out[2]``  1,082
-3       ``scan_in[3]`` to ``scan_out[3]``  1,083
-4       ``scan_in[4]`` to ``scan_out[4]``  1,083
-5       ``scan_in[5]`` to ``scan_out[5]``  1,082
-6       ``scan_in[6]`` to ``scan_out[6]``  1,083
-7       ``scan_in[7]`` to ``scan_out[7]``  1,083
+0       ``scan_in[0]`` to ``scan_out[0]``  1,096
+1       ``scan_in[1]`` to ``scan_out[1]``  1,097
+2       ``scan_in[2]`` to ``scan_out[2]``  1,096
+3       ``scan_in[3]`` to ``scan_out[3]``  1,097
+4       ``scan_in[4]`` to ``scan_out[4]``  1,096
+5       ``scan_in[5]`` to ``scan_out[5]``  1,097
+6       ``scan_in[6]`` to ``scan_out[6]``  1,096
+7       ``scan_in[7]`` to ``scan_out[7]``  1,097
 ======= ================================== =======
 
-The chain lengths are those that ``make checks`` traced in run f11, where a
+The chain lengths are those that ``make checks`` traced in run f16, where a
 simulation of the routed netlist at 40 ns shifted through all eight chains
-without a fault. At the sign-off of run f11 the ``shift`` mode meets setup and
+without a fault. At the sign-off of run f16 the ``shift`` mode meets setup and
 hold at all three corners.
 
 Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
@@ -441,22 +446,22 @@ its driver and diodes (``ANTENNADIFFAREA``), and the merged area of its wires,
 vias and pin shape on each layer (``ANTENNAPARTIALMETALAREA`` and
 ``ANTENNAPARTIALCUTAREA``). The gate and diffusion areas name the highest layer
 that the net reaches inside the block, because the gates are joined to the pin
-only once that layer is made. The LEF of version 1.0 has no antenna areas,
+only once that layer is made. The LEF of version 1.0 as released has no antenna areas,
 and a chip that uses it must place a diode beside each input pin.
 
-In run f11's routed database, 84 of the 113 inputs that reach a cell drive one
-``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 28 drive a buffer with
-0.1807 to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16`` with
-1.4508 um2. Five inputs (``s_axis_tx0_tdata[11]`` to ``[14]`` and ``[16]``)
-also carry an ``sg13g2_antennanp`` diode inside the block, and
+In run f16's routed database, 81 of the 113 inputs that reach a cell drive one
+``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 31 drive a buffer with 0.1807
+to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16`` with 1.4508 um2. Seven
+inputs (``m_axis_out_tready``, ``s_axis_tx0_tdata[13]`` to ``[16]``, ``[20]``
+and ``[23]``) also carry an ``sg13g2_antennanp`` diode inside the block, and
 ``s_axis_ul_tlast`` reaches no cell and carries only its pin's metal area.
-Every output is driven by a buffer with 0.7068 to 1.4136 um2 of diffusion.
+Every output is driven by a buffer with 0.7086 to 1.4136 um2 of diffusion.
 
 Against the kit's cumulative area ratio of 200, an input with 0.1092 um2 of
 gate allows about 22 um2 of metal, that is about 100 um of minimum-width
 Metal2. OpenROAD's ``check_antennas`` reads the gate and diffusion areas of a
 block pin but leaves its partial metal areas out, so the block's own wire on
-such a net (up to 32 um2) is not counted at the chip. The chip should
+such a net (up to 83 um2) is not counted at the chip. The chip should
 therefore place an ``sg13g2_antennanp`` beside each input pin of the block, or
 keep its nets into the block short on the lower layers.
 

@@ -602,13 +602,14 @@ TopMetal1. Metal5 carries no straps over the logic and is left to signal
 routing.
 
 The grid is sized by the rail current. At the workload the block draws
-90.7 mW, that is 76 mA at 1.20 V, spread over 1.37 mm^2 of cells, so one strap
-feeds about 2.7 mA and one rail segment between two straps well under 0.1 mA.
+96.7 mW, that is 81 mA at 1.20 V, spread over 1.39 mm^2 of cells, so one strap
+feeds about 2.9 mA and one rail segment between two straps well under 0.1 mA.
 The drop is therefore set by the Metal1 rails over their 37.8 um half-pitch
-and stays far below the limit. Sign-off's static analysis of run f11, with
-ideal supplies on the 28 TopMetal1 pin shapes of each rail, reads 0.055% on
-VSS and 0.065% on VDD, so more than 2.9% of the budget is left to the chip's
-grid. Full-core Metal5 straps would add nothing that the limit needs.
+and stays far below the limit. Sign-off's static analysis of run f16, with
+ideal supplies on the 28 TopMetal1 pin shapes of each rail, reads 0.127% on
+VSS and 0.081% on VDD, so more than 2.8% of the budget is left to the chip's
+grid (release 1.0, run f11: 90.7 mW, 0.055% and 0.065%). Full-core Metal5
+straps would add nothing that the limit needs.
 
 Test vectors
 ------------

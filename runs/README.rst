@@ -108,6 +108,13 @@ e9a  3933639  routed, late round    not read   not read   not read   .          
 e9b  3933639  routed, late round    not read   not read   not read   .             .          1,392,550  f15, no buffer removal: RSZ-0074
 e10  6bd4e72  routed, late round    +0.096     0.0        +0.049     0             0          1,392,550  f15, sizing only, 29 nets
 e10  6bd4e72  sign-off              +0.096     0.0        +0.049     0             0          1,392,550  trial, all design checks pass
+f16  fc526d1  placement, repaired   -0.262     -16.1      not read   .             .          1,392,550  as f15, runs/f16.rst
+f16  fc526d1  clock tree, repaired  -0.431     -8.5       +0.050     .             .          1,392,550  as f15
+f16  fc526d1  global routing        -0.176     -10.9      +0.050     0             .          1,392,550  as f15
+f16  fc526d1  routed, extracted     -1.579     -57.1      -0.054     0             0          1,392,550  before the ECO, as f15
+f16  fc526d1  routed, first round   +0.089     0.0        +0.044     0             0          1,392,550  23 drivers mended, as f15
+f16  fc526d1  routed, late round    +0.096     0.0        +0.049     0             0          1,392,550  sizing only, DEF as e10
+f16  fc526d1  sign-off              +0.096     0.0        +0.049     0             0          1,392,550  SIGNOFF OPEN (mutants), 1.1
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -125,6 +132,7 @@ f12  0.13% (1.55 mV)    0.08% (0.97 mV)
 f13  0.127% (1.52 mV)   0.081% (0.97 mV)
 f14  0.128% (1.53 mV)   0.081% (0.97 mV)
 e10  0.127% (1.52 mV)   0.081% (0.97 mV)
+f16  0.127% (1.52 mV)   0.081% (0.97 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -157,8 +165,9 @@ read back), runs/f12.rst (the first full run of the shared pi phase),
 runs/s2.rst (seeded placement), runs/r11_survivors.rst (the mutants that
 survive the change), runs/e3.rst (an ECO round that keeps the untouched
 wires, on run f12's databases), runs/f13.rst (the ECO in two rounds),
-runs/f14.rst (the drivers mended in both rounds, with trial e7) and
-runs/f15.rst (the late round's fault, with trials e9 and e10).
+runs/f14.rst (the drivers mended in both rounds, with trial e7),
+runs/f15.rst (the late round's fault, with trials e9 and e10) and
+runs/f16.rst (the release run of version 1.1).
 
 Cell area is the standard-cell area in um2 that the outline is sized from
 (after synthesis buffers are removed, before scan and repair). Every run used
@@ -263,7 +272,8 @@ png_file=runs/f4/placed_units.png sdc_file=flow/pimc_func.sdc paths=5
 paths_file=runs/f4/placed_units_paths.txt``.
 
 runs/signoff.csv is written by ``signoff run --record``; it now holds run
-f11's figures, which equal run f10's.
+f16's figures (release 1.1). Release 1.0's, from run f11, which equal run
+f10's, are in the file as it stands at commit f08866f.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the
 MAC <dr15_cmac_trial.rst>`_, `placement repair and the first clock tree

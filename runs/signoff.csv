@@ -1,21 +1,21 @@
 name,figure,value
 pimc,bench_latency_cycles,14
 pimc,bench_sample_interval_cycles,8
-pimc,bench_update_cycles,95
+pimc,bench_update_cycles,89
 pimc,bench_update_interval_samples,12
 pimc,bench_workload_end_ns,197566
 pimc,bench_workload_start_ns,154.6
-pimc,cell_area_um2,1.71446e+06
+pimc,cell_area_um2,1.79206e+06
 pimc,core_area_um2,3.269e+06
 pimc,die_area_um2,3.3482e+06
 pimc,excepted_endpoints,260
 pimc,exceptions,7
-pimc,hold_slack_ns,0.048365
+pimc,hold_slack_ns,0.048954
 pimc,max_delays_ns,8.138
 pimc,multicycles,3
 pimc,period_ns,8.138
-pimc,power_mw,90.6542
-pimc,setup_slack_ns,0.080406
-pimc,synth_cells,128588
-pimc,timed_endpoints,37154
-pimc,wire_length_um,5.83246e+06
+pimc,power_mw,96.7095
+pimc,setup_slack_ns,0.095755
+pimc,synth_cells,130227
+pimc,timed_endpoints,37670
+pimc,wire_length_um,6.71417e+06

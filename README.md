@@ -8,33 +8,41 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f11/routed.png)
+![routed layout](runs/f16/routed.png)
 
-The picture is the routed GDS of run f11, the release run, Metal1 to TopMetal1
-in the kit's colours: the carrier SRAMs on the north edge, the basis SRAMs on
-the south edge, the empty keep-out in the north-east corner, and the TopMetal1
-straps over the whole core.
+The picture is the routed GDS of run f16, the release run of version 1.1,
+Metal1 to TopMetal1 in the kit's colours: the carrier SRAMs on the north edge,
+the basis SRAMs on the south edge, the empty keep-out in the north-east
+corner, and the TopMetal1 straps over the whole core.
 
 ## Status
 
-Release 1.0 is commit f08866f, whose flow inputs are those of commit 21ada7d.
-Run f11 is `make signoff NUM_CORES=8` from a clean checkout of 21ada7d with
-nothing pulled in while it ran (runs/f11.rst): SIGNOFF PASS, 28 checks
-passed, and every project check passed. `signoff run --release` on the same
-build (`make release`) gave SIGNOFF PASS too. Run f11 repeated the routed
-database of run f10 exactly (same DEF), and its `--record` wrote
-runs/signoff.csv. The repository holds no tag: releases are named by commit.
+Release 1.1 is the commit that adds runs/f16.rst, whose flow inputs are those
+of commit fc526d1.
+It gives `u_mac0` a share of the pi phase through read port R0
+(specification, section Update schedule), with the results, the cases and
+the locked bench unchanged: the longest update at N = 6 falls from 95 to 89
+cycles, and with the stream stopped after a snapshot pass from 95 to 83. Run
+f16 is `make signoff NUM_CORES=8` from a clean checkout of fc526d1 with
+nothing pulled in while it ran (runs/f16.rst). Sign-off gave **SIGNOFF OPEN**,
+not SIGNOFF PASS: 27 checks passed, every check of the design and its layout
+among them, and the one open check is mutants, which grades the testbench. It
+catches 25 of 30 drawn mutants against 26 needed and stands in
+`signoff/pending` as a tool item, because sign-off's proofs stop at 20 s and
+leave mutant 2, which it proved equivalent at release 1.0, undecided. The
+project's own proof (`scripts/op_bound.sh`) shows mutant 2 equivalent, which
+would give 25 of 29 (86%); the other four survivors are argued, not proved
+(runs/r11_survivors.rst). Every project check passed, the hand-off views were
+written from the run's database and read back, and its `--record` wrote
+runs/signoff.csv. `make release` cannot pass while the mutants item is open
+(section Release 1.1).
 
-Release 1.1 is not released, and release 1.0 stays the release. The change
-gives `u_mac0` a share of the pi phase through read port R0 (specification,
-section Update schedule), with the results, the cases and the locked bench
-unchanged, and it stays on main. Since commit 5999087 the 12 bench runs,
-coverage, `scripts/run_taps.sh` and the 54 directed runs of
-`scripts/run_schedule.sh` pass. The longest update at N = 6 falls from 95 to
-89 cycles, and with the stream stopped after a snapshot pass from 95 to 83.
+Release 1.0 is commit f08866f, whose flow inputs are those of commit 21ada7d;
+its run f11 gave SIGNOFF PASS (section Release 1.0). The repository holds no
+tag: releases are named by commit.
 
-Four attempts at closing the change, each `make signoff NUM_CORES=8` from a
-clean checkout with nothing pulled in, missed SIGNOFF PASS:
+Five runs of `make signoff NUM_CORES=8`, each from a clean checkout with
+nothing pulled in, worked on the change; the first four missed:
 
 | run | commit | result | what limits it |
 |---|---|---|---|
@@ -42,93 +50,95 @@ clean checkout with nothing pulled in, missed SIGNOFF PASS:
 | f13 (runs/f13.rst) | 988db5c | setup +0.011 ns, one cell output at 359.2 fF against 300 | a detoured net that the ECO's repair could not see |
 | f14 (runs/f14.rst) | 145acd7 | setup +0.072 ns, hold +0.051 ns, one SRAM output at 67.95 fF against 64 | the ECO's driver step left out SRAM pins and bracketed names |
 | f15 (runs/f15.rst) | 3933639 | stopped in the late ECO round, with no final database or sign-off | a segmentation fault in repair_timing's buffer removal |
+| f16 (runs/f16.rst) | fc526d1 | SIGNOFF OPEN: every design check passes, setup +0.096 ns, hold +0.049 ns | mutants, the tool item |
 
-Run f14 is the best of them. Sign-off gave SIGNOFF FAIL with 26 checks
-passed: electrical failed on the capacitance of
-`u_dl_b3.u_macro/A_DOUT[29]` at the slow corner, and mutants stayed open as
-the tool item. Every other check passed, and so did every project check.
-Commit 60adc52 mends the ECO's driver step, and on run f14's database it
-cleared that pin with +0.083 ns of setup and +0.050 ns of hold by sign-off's
-own slack, clocks and electrical checks (trial e7). The mutants check
-catches 25 of the 30 drawn mutants against 26 needed; the five survivors
-are argued to change no output at N = 6 (runs/r11_survivors.rst), and the
-item is in `signoff/pending` as a tool item, so even a closed layout gives at
-best SIGNOFF OPEN. `signoff/pending` holds only that row.
+Commit 60adc52 mended the ECO's driver step after f14, and commit 6bd4e72
+limits the late ECO round to sizing and pin swaps after f15. Run f16 repeated
+run f15 byte for byte up to the routed database before the ECO, and its
+routed DEF is byte for byte that of trial e10, which had run 6bd4e72's late
+round on f15's database (runs/f15.rst).
 
-Run f15 repeated run f14 byte for byte up to the routed database before the
-ECO, and its first round, with 60adc52's driver step, read +0.089 ns of setup
-and +0.044 ns of hold with no capacitance miss. Its late round then stopped
-with a segmentation fault in repair_timing's buffer removal, on the same
-database again in trial e9a. Since commit 6bd4e72 the late round repairs
-setup only by sizing and pin swaps. Trial e10 ran the flow on from run f15's
-routed database with that change, then `signoff run`:
-every check of the design passed (setup +0.096 ns at the slow corner, hold
-+0.049 ns at the fast one, the worst SRAM output at 61.05 fF of 64, DRC and
-LVS clean), mutants stayed open as the tool item, and the record check
-failed only because the trial ran without `--record` and was compared with
-release 1.0's runs/signoff.csv (runs/f15.rst).
-It is a trial on a copied build, not a release run; a fifth run of `make
-signoff` from a clean checkout of 6bd4e72 or later is the next step.
+The figures below are those of release 1.1 (run f16) unless a row names
+another run.
 
-The figures below are those of release 1.0 (run f11)
-unless a row names another run.
-
-For release 1.0, closed since run f8: setup at the slow corner, -0.256 ns to +0.080 ns, by the
-clock-gate copies with a second repair in the tree stage (f9: +0.032 ns), the
-write-back shift registered with its offset (placement TNS -29.6 to
--12.1 ns) and useful skew after the tree (tree stage -0.479 to -0.209 ns,
-global route -1.122 to -0.018 ns); the Metal2 notch, filled in the route
-stage; the pending rows.
+For release 1.1, closed since run f12: setup at the slow corner, -0.450 ns
+to +0.096 ns, by an ECO that repairs on the routed database's extracted
+parasitics, first at the drivers of slew and capacitance misses and then in
+a late round of sizing and pin swaps; the capacitance misses of runs f13 and
+f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | sign-off's bench, run f11 |
-| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f11; scripts/run_taps.sh, commit babf28d |
-| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 95 cycles | sign-off's bench, run f11 |
-| update at N = 7 | 16 samples, 128 cycles | 114 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
-| update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
-| update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
-| update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7 | scripts/run_taps.sh, commit babf28d |
+| sample interval | 8 cycles | 8 | sign-off's bench, run f16 |
+| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f16; scripts/run_taps.sh, commit d95b844 |
+| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 89 cycles | sign-off's bench, run f16 |
+| update at N = 7 | 16 samples, 128 cycles | longest 114 cycles, as in release 1.0 (113 at spacing 8, 114 at 9-7) | scripts/run_taps.sh, commit d95b844 |
+| update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
+| update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
+| update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
-| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (46.0 s with the Verilator build, beside other checks) | sign-off's bench, run f11 |
-| mutants | 85% all, 70% control | passes; 3 survivors, each argued to change no output at N = 6 (runs/f10_survivors.rst) | sign-off, run f11 |
-| coverage | 90% lines and branches | passes | sign-off, run f11 |
-| size (sign-off's own count) | within the locked limit | passes, 77,471 logic cells | sign-off, run f11 |
+| bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (36.9 s with the Verilator build, beside other checks) | sign-off's bench, run f16 |
+| mutants | 85% all, 70% control | open, a tool item: 83.3%, 25 of 30 caught; survivors 2, 3, 20, 27 and 30; mutant 2 proved equivalent by the project's own proof, which would give 25 of 29 (86.2%), the other four argued in runs/r11_survivors.rst | sign-off, run f16; scripts/op_bound.sh |
+| coverage | 90% lines and branches | passes | sign-off, run f16 |
+| size (sign-off's own count) | within the locked limit | passes, 78,535 logic cells | sign-off, run f16 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
-| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 51.7% | run f11 floorplan |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.364 ns after repair (TNS -12.1 ns), on the corrected estimate | run f11 |
-| setup at the slow corner, routed | 0 ns | -0.212 ns before the ECO, +0.080 ns after it (flow's extraction at sign-off's scale) | run f11 |
-| setup at the slow corner, signed off | 0 ns | +0.080 ns; typical +1.941 ns, fast +2.749 ns; shift mode passes | run f11 |
-| hold at every corner | 0 ns | +0.048 ns at the fast corner | run f11 |
-| worst slow-corner slack of each read port | recorded | R0 +0.206, R1 +0.208, R2 +0.162, R3 +0.840 ns (flow's extraction at sign-off's scale) | run f11, flow/report_final.tcl |
-| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f11 |
-| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f11 |
-| routing | clean | passes; the router left 0 violations | run f11 |
-| antennas | clean | passes | run f11 |
-| LVS | clean | passes (SRAMs as black boxes) | run f11 |
-| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f11 |
-| static IR drop | 3% per rail | 0.065% (0.78 mV) | run f11 |
-| equivalence with the synthesized netlist | equal | passes | run f11 |
-| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f11 |
-| gate-level simulation | every bench run | passes | run f11 |
-| scan shift through every chain | 8 chains | 8 chains of 1,082 to 1,083 flops pass | scripts/scan_shift.sh on run f11's routed database |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f11's synthesized netlist |
-| clock latency over registers and SRAMs | recorded | 2.51 to 3.72 ns slow, 1.12 to 1.65 ns fast (useful skew included) | run f11, flow/report_final.tcl |
-| port skew | sign-off's clocks check | passes, 0.196 ns | run f11 |
-| power at the typical corner, workload activity | recorded | 90.7 mW (clock 37.6 mW) | run f11, runs/signoff.csv |
-| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 36.3% of the core at 50.0% density | run f11 |
+| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 52.6% of the free core in cells | run f16, floorplan check |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.262 ns after repair (TNS -16.1 ns), on the corrected estimate | run f16 |
+| setup at the slow corner, routed | 0 ns | -1.579 ns before the ECO, +0.096 ns after it (flow's extraction at sign-off's scale) | run f16 |
+| setup at the slow corner, signed off | 0 ns | +0.096 ns; typical +2.038 ns, fast +2.561 ns; shift mode passes | run f16 |
+| hold at every corner | 0 ns | +0.049 ns at the fast corner | run f16 |
+| worst slow-corner slack of each read port | recorded | R0 +0.605, R1 +0.367, R2 +0.726, R3 +0.616 ns (flow's extraction at sign-off's scale) | run f16, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f16 |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f16 |
+| routing | clean | passes; the router left 0 violations | run f16 |
+| antennas | clean | passes | run f16 |
+| LVS | clean | passes (SRAMs as black boxes) | run f16 |
+| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f16 |
+| static IR drop | 3% per rail | 0.127% (1.52 mV) | run f16 |
+| equivalence with the synthesized netlist | equal | passes | run f16 |
+| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f16 |
+| gate-level simulation | every bench run | passes | run f16 |
+| scan shift through every chain | 8 chains | 8 chains of 1,096 to 1,097 flops pass | scripts/scan_shift.sh on run f16's routed database |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f16's synthesized netlist |
+| clock latency over registers and SRAMs | recorded | 2.96 to 4.41 ns slow, 1.33 to 1.94 ns fast (useful skew included) | run f16, flow/report_final.tcl |
+| port skew | sign-off's clocks check | passes, 0.373 ns | run f16 |
+| power at the typical corner, workload activity | recorded | 96.7 mW (clock 40.1 mW) | run f16, runs/signoff.csv |
+| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 37.5% of the core at 50.0% density | run f16 |
 
-The hand-off views of run f11 were written and read back by `make views`: the
-block's netlist with its SPEF gives +0.080 ns of setup at the slow corner,
-+1.941 ns at typical and +2.749 ns at fast, and +0.048 ns of hold at fast, as
-sign-off does (runs/f11.rst). doc/integration.rst gives run f11's figures;
+The hand-off views of run f16 were written and read back by `make views`: the
+block's netlist with its SPEF gives +0.096 ns of setup at the slow corner,
++2.038 ns at typical and +2.561 ns at fast, and +0.049 ns of hold at fast, as
+sign-off does (runs/f16.rst). doc/integration.rst gives run f16's figures;
 the record of the views themselves, runs/handoff.rst, is of runs f4b and f8.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds runs/f16.rst. Its flow inputs are those
+of commit fc526d1,
+and its figures come from run f16, `make signoff` from a clean checkout of
+fc526d1 with nothing pulled in (runs/f16.rst, runs/signoff.csv). The commit
+adds the run's records and documents and changes no flow input, so `git
+checkout` of it in a fresh clone followed by `make signoff NUM_CORES=8`
+repeats run f16 (the flow repeated its routed database before the ECO
+byte for byte in runs f14, f15 and f16).
+
+Closed: every sign-off check of the design and its layout (27 passed, the
+rest not applicable with their reasons), every project check, the hand-off
+views written from the run's database and read back, the integration notes
+from run f16, and the design review, where IF-2 is closed by run f16 and
+CR-1 to CR-3 have their covering tests.
+
+Open: the mutants check (a tool item, above and in section Open items), so
+the verdict is SIGNOFF OPEN and not SIGNOFF PASS, and `make release`
+(`signoff run --release`), which allows nothing open and so cannot pass;
+runs/f16.rst says how far it ran on run f16's build.
 
 ## Release 1.0
 
 Release 1.0 is commit f08866f. Its flow inputs are those of commit 21ada7d,
 and its figures come from run f11, `make signoff` from a clean checkout of
-21ada7d with nothing pulled in (runs/f11.rst, runs/signoff.csv). Commit
+21ada7d with nothing pulled in (runs/f11.rst, and runs/signoff.csv as it
+stands at f08866f). Commit
 f08866f adds the release records and documents, and the target `make
 release`, and changes no flow input, so `git checkout f08866f` in a fresh
 clone followed by `make signoff` repeats run f11; the flow repeats at a fixed
@@ -138,8 +148,8 @@ Closed: every sign-off check (SIGNOFF PASS, 28 passed, the rest not
 applicable with their reasons), `signoff run --release` on run f11's build
 (SIGNOFF PASS), every project check, the hand-off views written from the
 signed-off database and read back, the integration notes, and the design
-review with a covering test or run for every entry except IF-2, which stays a
-listed finding. Open: the items below.
+review with a covering test or run for every entry except IF-2, which stayed
+a listed finding until release 1.1.
 
 ## RTL freeze
 
@@ -157,35 +167,30 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
-- Release 1.1 is not closed after four attempts (runs f12 to f15), and
-  release 1.0 (f08866f) stays the release. Run f14 missed only the
-  capacitance limit on one SRAM data output, `u_dl_b3.u_macro/A_DOUT[29]`,
-  67.95 fF against 64 at the slow corner (runs/f14.rst), and run f15 stopped
-  in the late ECO round on a fault of repair_timing (runs/f15.rst). A fifth
-  run from a clean checkout of commit 6bd4e72 or later is the next step; it
-  takes about 4.7 hours. Under sign-off's extraction the SRAM outputs keep
-  about 3 fF of margin (61.05 fF of 64 on `u_dl_b3.u_macro/A_DOUT[15]` in
-  trial e10), and the setup margin at the slow corner is 0.096 ns there. Seeded
-  placements that keep each multiply-accumulate unit in one part of the
-  fence did better at placement and worse at global routing (runs s2 and s3,
-  runs/s2.rst). Design review IF-2 (R0 serves no operation in release 1.0)
-  closes only with a sign-off run of the change.
+- Release 1.1 (run f16) is SIGNOFF OPEN, not SIGNOFF PASS, for the mutants
+  item below. Its margins are small: setup +0.096 ns at the slow corner, and
+  the SRAM outputs keep about 3 fF of capacitance margin under sign-off's
+  extraction (61.05 fF of 64 on `u_dl_b3.u_macro/A_DOUT[15]`). Read port R1
+  has the least read-port margin, +0.367 ns. Seeded placements that keep each
+  multiply-accumulate unit in one part of the fence did better at placement
+  and worse at global routing (runs s2 and s3, runs/s2.rst).
 - The mutants check catches 25 of 30 after the change, against 26 needed.
   Mutant 2 was proved equivalent by sign-off at release 1.0; now each of
   sign-off's proofs stops at 20 s of CPU, and `patience = 3` does not raise
   that limit, so the item stands in `signoff/pending` as a tool item. The
   project's own proof stands in for mutant 2: `scripts/op_bound.sh` shows by
   induction that the operation queue never holds an index above N - 1, so the
-  mutated sum, read only for an index above 6, is never read (about 10 s;
+  mutated sum, read only when an index exceeds 6, is never read (about 10 s;
   with a bound of 4 it fails, as it must). With mutant 2 equivalent the draw
   would read 25 of 29 (86.2%). The other four survivors (3, 20, 27 and 30)
   are argued to change no output at N = 6 (runs/r11_survivors.rst,
   runs/f10_survivors.rst), with side-by-side simulation but no formal proof.
-  Sign-off 1.6d gave the same result in runs f13, f14 and e10 and on its own
-  in runs m3 to m6. `make release` therefore cannot pass until sign-off's
+  Sign-off 1.6d gave the same result in runs f13, f14, e10 and f16 and on
+  its own in runs m3 to m6. `make release` therefore cannot pass until sign-off's
   proofs decide it.
-- The design is 2.4 times the planned cell count at N = 6 (77,471 logic cells
-  against about 32,000), although sign-off's own size check passes.
+- The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
+  in release 1.1 and 77,471 in release 1.0, against about 32,000), although
+  sign-off's own size check passes.
 - The LEF of version 1.0 carries no antenna areas on its pins. Since commit
   a2fe930 `make views` adds them, and the views of run f11 were written again
   with them (runs/handoff.rst); the integration notes give the gate areas and
@@ -195,22 +200,20 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) took 1,500 s on a clean clone of 6bd4e72 pinned to 6 cores
-  beside trial e10's sign-off, and 1,420 s on 60adc52, against an aim of 20
-  minutes; global placement takes 14.5 minutes of it.
+- CI (`.ci/run`) took 1,370 s on a clean clone of d95b844 pinned to 6 cores
+  beside run f16, and 1,420 to 1,500 s on earlier commits, against an aim of
+  20 minutes; global placement takes about 15 minutes of it.
 
 ## Figures
 
-Sign-off, routed and placed figures come from run f11 (runs/f11.rst,
-runs/README.rst), `make signoff` from a clean checkout of commit 21ada7d,
-whose `signoff run --record` wrote runs/signoff.csv. The change of release 1.1
-has its figures in runs/f12.rst, runs/f13.rst, runs/f14.rst and runs/f15.rst
-(runs f12 to f15, commits 3f75840, 988db5c, 145acd7 and 3933639, and trial e10
-on commit 6bd4e72) and its test figures from the
-scripts at commit 3f75840; runs/signoff.csv stays that of run f11, because
-the records of the runs of the change are not written into the repository.
-Test figures at other tap counts, the basis latency and the random-start runs
-come from the scripts named in each row, run at commit babf28d.
+Sign-off, routed and placed figures come from run f16 (runs/f16.rst,
+runs/README.rst), `make signoff` from a clean checkout of commit fc526d1,
+whose `signoff run --record` wrote runs/signoff.csv. Release 1.0's figures are
+in runs/f11.rst (commit 21ada7d), and the missed attempts at release 1.1 in
+runs/f12.rst to runs/f15.rst. Test figures at other tap counts come from
+`scripts/run_taps.sh` at the commit named in each row, and the basis latency
+and the random-start runs from the scripts named in each row, run at commit
+babf28d.
 
 ## Building and testing
 
@@ -220,7 +223,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,500 s on a clean clone of 6bd4e72 pinned to 6 cores |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,370 s on a clean clone of d95b844 pinned to 6 cores |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
