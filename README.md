@@ -17,8 +17,7 @@ corner, and the TopMetal1 straps over the whole core.
 
 ## Status
 
-Release 1.1 is the commit that adds runs/f16.rst, whose flow inputs are those
-of commit fc526d1.
+Release 1.1 is commit a14fda3, whose flow inputs are those of commit fc526d1.
 It gives `u_mac0` a share of the pi phase through read port R0
 (specification, section Update schedule), with the results, the cases and
 the locked bench unchanged: the longest update at N = 6 falls from 95 to 89
@@ -113,12 +112,11 @@ the record of the views themselves, runs/handoff.rst, is of runs f4b and f8.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds runs/f16.rst. Its flow inputs are those
-of commit fc526d1,
+Release 1.1 is commit a14fda3. Its flow inputs are those of commit fc526d1,
 and its figures come from run f16, `make signoff` from a clean checkout of
-fc526d1 with nothing pulled in (runs/f16.rst, runs/signoff.csv). The commit
-adds the run's records and documents and changes no flow input, so `git
-checkout` of it in a fresh clone followed by `make signoff NUM_CORES=8`
+fc526d1 with nothing pulled in (runs/f16.rst, runs/signoff.csv). Commit
+a14fda3 adds the run's records and documents and changes no flow input, so
+`git checkout a14fda3` in a fresh clone followed by `make signoff NUM_CORES=8`
 repeats run f16 (the flow repeated its routed database before the ECO
 byte for byte in runs f14, f15 and f16).
 
