@@ -161,10 +161,19 @@ Release bars
 ``make signoff`` calls sign-off with ``--record`` and not with
 ``--release``, and ``make release`` (``signoff run --release``) cannot pass
 while the mutants item is open, since the release bars allow nothing open.
-It was started on run f16's finished build in the run's checkout, with its
-own output folder and 8 threads. Every check that it had finished when it
-was stopped, to land the release records between runs, passed: design, size,
-bench, placement, structure, antenna, crossings, grid, macros, equiv,
-coverage, parasitics, electrical, slack, corners, constrained, clocks,
-exceptions, sdc, routing, power, gatesim and ir. The rest (rtl, lvs,
-mutants, drc, goals and record) had not ended, so the release bars were not judged.
+It ran on run f16's finished build in the run's checkout, with its own output
+folder and 8 threads, in 17 minutes (``signoff run signoff/pimc.toml
+--release --out ... -j 8``)::
+
+    PASS  drc          3 of 3 items passed, 796 s
+    FAIL  mutants      1 of 2 items passed, 867 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+    PASS  lvs          10 of 10 items passed, 984 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL pimc (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the pending list does not apply, so the open mutants
+item fails, and that is the only failure. Every other check passed, among
+them record, which compared the run's figures with the runs/signoff.csv that
+its own ``--record`` had written, and DRC with the main rules (the kit's
+extra rules are left out at this size, as at release 1.0).

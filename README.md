@@ -128,8 +128,9 @@ CR-1 to CR-3 have their covering tests.
 
 Open: the mutants check (a tool item, above and in section Open items), so
 the verdict is SIGNOFF OPEN and not SIGNOFF PASS, and `make release`
-(`signoff run --release`), which allows nothing open and so cannot pass;
-runs/f16.rst says how far it ran on run f16's build.
+(`signoff run --release`), which allows nothing open: on run f16's build it
+gave SIGNOFF FAIL with 28 passed, mutants the only failure and record
+passing (runs/f16.rst).
 
 ## Release 1.0
 
@@ -198,9 +199,10 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) took 1,370 s on a clean clone of d95b844 pinned to 6 cores
-  beside run f16, and 1,420 to 1,500 s on earlier commits, against an aim of
-  20 minutes; global placement takes about 15 minutes of it.
+- CI (`.ci/run`) took 1,329 s on a clean clone of 4e55b9f and 1,370 s on
+  d95b844, each pinned to 6 cores beside another run, and 1,420 to 1,500 s on
+  earlier commits, against an aim of 20 minutes; global placement takes about
+  15 minutes of it.
 
 ## Figures
 
