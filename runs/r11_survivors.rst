@@ -91,3 +91,7 @@ Signoff 1.6d ran the check again four times, ``signoff run signoff/pimc.toml
 --only mutants`` on the sources of commits d45e573 (run m3), fb00c1c
 (run m4), 3933639 (run m5) and fc526d1 (run m6): 25 of 30 caught each
 time, with the same five survivors and the same 20 s limit on each proof (mutants/proofs/proof2.log.cmd).
+Runs m7 and m8 repeated it on the sources of d95b844 and 83fbf40, whose RTL,
+bench and cases are those of fc526d1: the same 25 of 30 and the same five
+survivors, in 263 s and 261 s at 4 threads, with each proof still under
+``prlimit --cpu=20``.

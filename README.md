@@ -185,8 +185,8 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   are argued to change no output at N = 6 (runs/r11_survivors.rst,
   runs/f10_survivors.rst), with side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14, e10 and f16 and on
-  its own in runs m3 to m6. `make release` therefore cannot pass until sign-off's
-  proofs decide it.
+  its own in runs m3 to m8 (the last on the sources of 83fbf40). `make
+  release` therefore cannot pass until sign-off's proofs decide it.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
   in release 1.1 and 77,471 in release 1.0, against about 32,000), although
   sign-off's own size check passes.
@@ -199,10 +199,14 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) took 1,329 s on a clean clone of 4e55b9f and 1,370 s on
-  d95b844, each pinned to 6 cores beside another run, and 1,420 to 1,500 s on
-  earlier commits, against an aim of 20 minutes; global placement takes about
-  15 minutes of it.
+- CI (`.ci/run`) took 1,243 s on a clean clone of 83fbf40 with the machine
+  otherwise idle, 1,329 s on 4e55b9f and 1,370 s on d95b844, each pinned to
+  6 cores beside another run, and 1,420 to 1,500 s on earlier commits,
+  against an aim of 20 minutes. Global placement takes 797 s of it (run on
+  83fbf40), most of that in nine routability passes that never reach the
+  placer's congestion target. The CI variant keeps the sign-off variant's
+  placement settings, so that the floorplan check judges a placement made
+  as the signed-off one is.
 
 ## Figures
 
@@ -223,7 +227,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,370 s on a clean clone of d95b844 pinned to 6 cores |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,243 s on a clean clone of 83fbf40 |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
