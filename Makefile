@@ -59,7 +59,8 @@ ci-flow: place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-floorplan
 
 # The model tests, bench, coverage, mutants and the schedule runs take every core but one while synthesis runs on that one, and
-# normally end before it, so placement then has the whole machine. Their output is printed at the end.
+# normally end before it, so placement then has the whole machine but for the column-pointer proof (one core, about 4 minutes),
+# which runs last. Their output is printed at the end.
 # The flow builds its own variant (ci) and skips the stage reports, which no check here reads. In variant base
 # the changed stage keys would throw away the sign-off build.
 CI_CORES := $(shell nproc)
@@ -71,6 +72,7 @@ ci-side:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j $(CI_SIDE_CORES) --out build/signoff-ci
 	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
 	scripts/run_schedule.sh
+	scripts/col0_proof.sh
 
 ci:
 	mkdir -p build

@@ -78,14 +78,35 @@ passes the 12 bench runs and all 54 runs of ``scripts/run_schedule.sh``
 against the model, and fails only the schedule script's count of pass starts
 at column 0 of a held row, which it no longer sees.
 
+``scripts/col0_proof.sh`` proves the part of this argument that lies inside
+the sequencer. Its wrapper (formal/pimc_seq_col0.sv) runs ``pimc_seq`` at
+N = 6 beside a shadow of ``col0`` that follows the mutant's rule, with every
+input of the sequencer free, from the zero state and from reset, and asserts
+that the shadow equals ``col0`` in every cycle in which ``u_mac0`` advances
+while it holds its row. Yosys's ``sat -tempinduct`` proves it with an
+induction of length 21 in 3 min 51 s on one core. The rest was read from the
+RTL and not proved: ``col0`` is read only through ``op0_col``, which is zero
+while ``u_mac0`` holds no row; ``op0_col`` reaches the next state only under
+``advance0`` (the pointer's advance and the end of the row), and the outputs
+through the pi op, which issues only under ``advance0``, and through the R0
+address; ``pi_op()`` is the only operation with ``from_file`` set, ``u_mac0``
+selects the R0 word (``file_word``) only under ``b_from_file`` and loads it
+only at an edge of its stage-0 gate, which a valid issue opens, and the R0
+word has no other load. The mutant therefore issues the same operations and
+takes the same file words. At N = 7 (``scripts/col0_proof.sh 7``) the base
+case fails at step 17, with ``col0`` at 1 and the shadow at 0 as ``u_mac0``
+advances, as it must, since there a pass takes ``u_mac0`` for 7 cycles; that
+run took about 4 minutes.
+
 Status
 ------
 
 With five survivors against four allowed, the mutants check fails, and it is
 listed in ``signoff/pending`` with a reason that starts with 'tool:'. The
 proof of ``scripts/op_bound.sh`` stands in for sign-off's proof of mutant 2,
-and the arguments above and those of runs/f10_survivors.rst for the other
-four, for which no formal proof was run.
+that of ``scripts/col0_proof.sh`` with the reading of the RTL above for
+mutant 20, and the arguments above and those of runs/f10_survivors.rst for
+the other three (3, 27 and 30), for which no formal proof was run.
 
 Signoff 1.6d ran the check again four times, ``signoff run signoff/pimc.toml
 --only mutants`` on the sources of commits d45e573 (run m3), fb00c1c

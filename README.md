@@ -30,11 +30,12 @@ catches 25 of 30 drawn mutants against 26 needed and stands in
 `signoff/pending` as a tool item, because sign-off's proofs stop at 20 s and
 leave mutant 2, which it proved equivalent at release 1.0, undecided. The
 project's own proof (`scripts/op_bound.sh`) shows mutant 2 equivalent, which
-would give 25 of 29 (86%); the other four survivors are argued, not proved
-(runs/r11_survivors.rst). Every project check passed, the hand-off views were
-written from the run's database and read back, and its `--record` wrote
-runs/signoff.csv. `make release` cannot pass while the mutants item is open
-(section Release 1.1).
+would give 25 of 29 (86%). A second proof (`scripts/col0_proof.sh`) covers
+the sequencer's part of the argument for mutant 20, and the other three
+survivors are argued, not proved (runs/r11_survivors.rst). Every project
+check passed, the hand-off views were written from the run's database and
+read back, and its `--record` wrote runs/signoff.csv. `make release` cannot
+pass while the mutants item is open (section Release 1.1).
 
 Release 1.0 is commit f08866f, whose flow inputs are those of commit 21ada7d;
 its run f11 gave SIGNOFF PASS (section Release 1.0). The repository holds no
@@ -77,7 +78,7 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
 | bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (36.9 s with the Verilator build, beside other checks) | sign-off's bench, run f16 |
-| mutants | 85% all, 70% control | open, a tool item: 83.3%, 25 of 30 caught; survivors 2, 3, 20, 27 and 30; mutant 2 proved equivalent by the project's own proof, which would give 25 of 29 (86.2%), the other four argued in runs/r11_survivors.rst | sign-off, run f16; scripts/op_bound.sh |
+| mutants | 85% all, 70% control | open, a tool item: 83.3%, 25 of 30 caught; survivors 2, 3, 20, 27 and 30; mutant 2 proved equivalent by the project's own proof, which would give 25 of 29 (86.2%); the sequencer's part of the argument for mutant 20 proved, and mutants 3, 27 and 30 argued, in runs/r11_survivors.rst | sign-off, run f16; scripts/op_bound.sh; scripts/col0_proof.sh |
 | coverage | 90% lines and branches | passes | sign-off, run f16 |
 | size (sign-off's own count) | within the locked limit | passes, 78,535 logic cells | sign-off, run f16 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
@@ -181,9 +182,14 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   induction that the operation queue never holds an index above N - 1, so the
   mutated sum, read only when an index exceeds 6, is never read (about 10 s;
   with a bound of 4 it fails, as it must). With mutant 2 equivalent the draw
-  would read 25 of 29 (86.2%). The other four survivors (3, 20, 27 and 30)
-  are argued to change no output at N = 6 (runs/r11_survivors.rst,
-  runs/f10_survivors.rst), with side-by-side simulation but no formal proof.
+  would read 25 of 29 (86.2%). For mutant 20, `scripts/col0_proof.sh`
+  proves by induction (about 4 minutes) that the mutated column pointer of
+  `u_mac0` equals the true one in every cycle in which `u_mac0` advances
+  along a row at N = 6 (at N = 7 it fails, as it must); that the pointer
+  reaches the outputs only through those cycles is read from the RTL, not
+  proved. The other three survivors (3, 27 and 30) are argued to change no
+  output at N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with
+  side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14, e10 and f16 and on
   its own in runs m3 to m8 (the last on the sources of 83fbf40). `make
   release` therefore cannot pass until sign-off's proofs decide it.
@@ -227,7 +233,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants and `scripts/run_schedule.sh` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,243 s on a clean clone of 83fbf40 |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,243 s on a clean clone of 83fbf40 |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
@@ -237,6 +243,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
 | `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
 | `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 4` must fail |
+| `scripts/col0_proof.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_col0.sv) that a shadow of `u_mac0`'s column pointer under the rule of mutant 20 of the mutants check equals the pointer in every cycle in which `u_mac0` advances along a row, at N = 6 under free inputs (runs/r11_survivors.rst); `scripts/col0_proof.sh 7` must fail |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
@@ -263,7 +270,7 @@ file formats, and tb/pimc_tb.sv is a complete example.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file; the top is `pimc` |
-| formal/ | the wrapper of the queue-index proof |
+| formal/ | the wrappers of the queue-index proof and the column-pointer proof |
 | tb/ | the self-checking testbench `pimc_tb` (locked since release 1.0), the schedule testbench `pimc_schedule_tb` and the scan, four-state, basis-latency and random-start benches |
 | model/ | the bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated test vectors |
