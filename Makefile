@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/pimc/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci-side ci views checks signoff release clean-flow
+.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci-side ci-side-checks ci-side-proof ci views checks signoff release clean-flow
 
 all: place
 
@@ -58,20 +58,25 @@ early: place
 ci-flow: place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-floorplan
 
-# The model tests, bench, coverage, mutants and the schedule runs take every core but one while synthesis runs on that one, and
-# normally end before it, so placement then has the whole machine but for the column-pointer proof (one core, about 4 minutes),
-# which runs last. Their output is printed at the end.
+# The model tests, bench, coverage, mutants and the schedule runs take every core but two while synthesis runs on one and
+# the column-pointer proof (about 4 minutes) on the other. The proof ends within synthesis, and the mutants and the schedule
+# runs reach into the first minutes of placement. Their output is printed at the end.
 # The flow builds its own variant (ci) and skips the stage reports, which no check here reads. In variant base
 # the changed stage keys would throw away the sign-off build.
 CI_CORES := $(shell nproc)
-CI_SIDE_CORES := $(shell expr $(CI_CORES) - 1)
+CI_SIDE_CORES := $(shell expr $(CI_CORES) - 2)
 
 ci-side:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-side-checks ci-side-proof
+
+ci-side-checks:
 	python3 -m pytest -q model/test_model.py
 	scripts/op_bound.sh
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j $(CI_SIDE_CORES) --out build/signoff-ci
 	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
 	scripts/run_schedule.sh
+
+ci-side-proof:
 	scripts/col0_proof.sh
 
 ci:
