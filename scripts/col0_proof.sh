@@ -8,25 +8,7 @@ set -eu
 cd "$(dirname "$0")/.."
 n=${1:-6}
 steps=${COL0_STEPS:-40}
-work=build/col0_proof
-mkdir -p "$work"
-cat > "$work/col0_$n.ys" <<EOT
-read_slang --top pimc_seq -G N=$n --ignore-timing --ignore-assertions rtl/pimc_seq.sv
-proc
-flatten
-opt_clean
-expose w:col0 w:advance0 w:held0_now w:mac0_pi w:take0
-read_verilog -formal -sv formal/pimc_seq_col0.sv
-chparam -set N $n pimc_seq_col0
-hierarchy -top pimc_seq_col0
-proc
-flatten
-setundef -undriven -anyseq
-async2sync
-dffunmap
-opt -fast
-sat -tempinduct -prove-asserts -set-init-zero -maxsteps $steps -verify -show col0 -show shadow -show advance0 -show held0_now -show mac0_pi -show take0
-EOT
-yosys -q -s "$work/col0_$n.ys" -l "$work/col0_$n.log" > /dev/null
-grep "^Base case for induction length\|^Induction step proven" "$work/col0_$n.log" | tail -2
-echo "col0_proof: proved at N = $n ($work/col0_$n.log)"
+scripts/seq_proof.sh build/col0_proof "col0_$n" "$n" formal/pimc_seq_col0.sv \
+  "w:col0 w:advance0 w:held0_now w:mac0_pi w:take0" "-set N $n" \
+  "-tempinduct -prove-asserts -set-init-zero -maxsteps $steps -verify -show col0 -show shadow -show advance0 -show held0_now -show mac0_pi -show take0"
+echo "col0_proof: proved at N = $n (build/col0_proof/col0_$n.log)"
