@@ -46,9 +46,16 @@ i < j in the entry phase and j = 0 in the others, from the zero state and from
 reset, with every input of ``pimc_seq`` free (formal/pimc_seq_ops.sv). The
 property is inductive in one step, and the proof takes about 10 s. With
 ``low`` at most 5, ``6 < low`` never holds, the mutated sum is never selected,
-and mutant 2 changes no output. The same script with a bound of 4
-(``scripts/op_bound.sh 4``) fails with a counterexample, as it must, since
-indices reach 5; that run took 236 s.
+and mutant 2 changes no output. With a smaller bound the script fails, as
+it must. With a bound of 2 (``scripts/op_bound.sh 2``) the base case fails
+at step 4 from the zero state, where the first snapshot has loaded the queue
+with indices 0 to 3 (34 s). With a bound of 4 and the default of 20 steps
+(``scripts/op_bound.sh 4``), the induction step fails at every length and
+the base case holds, so the script stops without a proof and fails (239 s);
+an earlier version of this record called that a counterexample, which it is
+not. Given 60 steps (``OP_BOUND_STEPS=60 scripts/op_bound.sh 4``) the base
+case fails at step 28, where ``fourth`` holds a gain operation with index 5
+(466 s).
 
 This proof stands in for the one that sign-off could not decide in its 20 s.
 With mutant 2 counted as equivalent, the general draw would read 25 caught of

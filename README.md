@@ -181,7 +181,8 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   project's own proof stands in for mutant 2: `scripts/op_bound.sh` shows by
   induction that the operation queue never holds an index above N - 1, so the
   mutated sum, read only when an index exceeds 6, is never read (about 10 s;
-  with a bound of 4 it fails, as it must). With mutant 2 equivalent the draw
+  with a bound of 2 it fails at once, and with a bound of 4 at step 28 from
+  reset, as it must). With mutant 2 equivalent the draw
   would read 25 of 29 (86.2%). For mutant 20, `scripts/col0_proof.sh`
   proves by induction (about 4 minutes) that the mutated column pointer of
   `u_mac0` equals the true one in every cycle in which `u_mac0` advances
@@ -246,7 +247,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `make check-floorplan` | holds the placed design to the floorplan and scan settings |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
 | `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
-| `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 4` must fail |
+| `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 2` must fail, and so must `OP_BOUND_STEPS=60 scripts/op_bound.sh 4` |
 | `scripts/col0_proof.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_col0.sv) that a shadow of `u_mac0`'s column pointer under the rule of mutant 20 of the mutants check equals the pointer in every cycle in which `u_mac0` advances along a row, at N = 6 under free inputs (runs/r11_survivors.rst); `scripts/col0_proof.sh 7` must fail |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
