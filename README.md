@@ -208,18 +208,17 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   worked out above N = 8 (runs/f10_survivors.rst).
 - CI (`.ci/run`) took 1,547 s on a clean clone of 07a912e, 1,587 s on
   31a4e58, 1,582 s on 8a8deac and 1,243 s on 83fbf40, each with the machine
-  otherwise idle, 1,329 s
-  on 4e55b9f and 1,370 s on d95b844, each pinned to 6 cores beside another
-  run, and 1,420 to 1,500 s on earlier commits, against an aim of 20
-  minutes. Global placement took 1,034 s of it on 07a912e, 1,053 s on
-  31a4e58 and 797 s on 83fbf40, for the same placed database, and synthesis
-  233 s, 247 s and 197 s.
-  Moving the column-pointer proof (added in 8a8deac) from beside placement
-  to beside synthesis (31a4e58) left global placement at 1,061 and 1,053 s.
-  Most of global placement goes to nine routability passes that never reach
-  the placer's congestion target. The CI variant keeps the sign-off
-  variant's placement settings, so that the floorplan check judges a
-  placement made as the signed-off one is.
+  otherwise idle, 1,329 s on 4e55b9f and 1,370 s on d95b844, each pinned to
+  6 cores beside another run, and 1,420 to 1,500 s on earlier commits,
+  against an aim of 20 minutes. Global placement took 1,034 s of it on
+  07a912e, 1,053 s on 31a4e58 and 797 s on 83fbf40, for the same placed
+  database, and synthesis 233 s, 247 s and 197 s. Moving the column-pointer
+  proof (added in 8a8deac) from beside placement to beside synthesis
+  (31a4e58) left global placement at 1,061 and 1,053 s. Most of global
+  placement goes to nine routability passes that never reach the placer's
+  congestion target. The CI variant keeps the sign-off variant's placement
+  settings, so that the floorplan check judges a placement made as the
+  signed-off one is.
 
 ## Figures
 
