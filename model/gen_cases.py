@@ -465,6 +465,13 @@ def reset_traffic(taps=TAPS):
     return case
 
 
+# samples only, run low, for the bench that resets the block in mid-traffic (tb/pimc_reset_spacing_tb.sv)
+def reset_spacing(taps=TAPS):
+    case = CaseBuilder("reset_spacing", taps, seed=16)
+    case.sample(640)
+    return case
+
+
 # each window starts FLAG_SPAN history locations after the one before, once that one has ended
 FLAG_DELAY = 256
 FLAG_SPAN = 250
@@ -757,7 +764,7 @@ def schedule_floor(taps=TAPS):
 
 
 MAIN_CASES = (workload, readback, modes, phases, restart, reset_packet, reset_traffic, limits, idle)
-SCHEDULE_CASES = (schedule_restart, schedule_reinit, schedule_floor)
+SCHEDULE_CASES = (schedule_restart, schedule_reinit, schedule_floor, reset_spacing)
 SWEEP_SIZES = (6, 8)
 
 

@@ -96,6 +96,15 @@ module pimc_tap_window #(
 
   // the regressor holds for a whole pass
   window_still: assert property (@(posedge clk) disable iff (!rst_n) !shift |=> $stable(taps));
-  pass_apart: assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !($past(pass_start, 1) | $past(pass_start, 2) | $past(pass_start, 3) | $past(pass_start, 4) | $past(pass_start, 5) | $past(pass_start, 6) | $past(pass_start, 7)));
+
+  // A pass start counts only while no reset has been sampled since, because a reset ends the spacing and
+  // $past still returns the passes from before it.
+  pass_apart: assert property (@(posedge clk) disable iff (!rst_n) pass_start |-> !(
+    $past(pass_start, 1) || $past(rst_n, 1) && (
+    $past(pass_start, 2) || $past(rst_n, 2) && (
+    $past(pass_start, 3) || $past(rst_n, 3) && (
+    $past(pass_start, 4) || $past(rst_n, 4) && (
+    $past(pass_start, 5) || $past(rst_n, 5) && (
+    $past(pass_start, 6) || $past(rst_n, 6) && $past(pass_start, 7))))))));
 
 endmodule
