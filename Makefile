@@ -7,7 +7,7 @@ RESULTS := build/flow/results/ihp-sg13g2/pimc/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place placed cts route finish check-place check-floorplan early ci-flow ci-side ci-side-checks ci-side-proof ci views checks signoff release clean-flow
+.PHONY: all synth floorplan place placed cts route finish check-place check-placed-floorplan check-floorplan early ci-flow ci-side ci-side-checks ci-side-proof ci views checks signoff release clean-flow
 
 all: place
 
@@ -48,15 +48,22 @@ check-place: place
 LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-check-floorplan: check-place
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_3_place_gp_legal.def --config flow/config.mk $(addprefix --lef ,$(LEFS))
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --netlist $(RESULTS)/1_2_yosys.v --config flow/config.mk \
+	$(addprefix --lef ,$(LEFS))
+
+# the plan on a legalized copy of the global placement, and the delivered layout on the final database
+check-placed-floorplan: check-place
+	$(FLOORPLAN_CHECK) --def $(RESULTS)/3_3_place_gp_legal.def
+
+check-floorplan:
+	$(FLOORPLAN_CHECK) --final --def $(RESULTS)/6_final.def
 
 early: place
 	signoff run signoff/pimc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-# early and check-floorplan side by side on the placed database
+# early and the placement's floorplan check side by side on the placed database
 ci-flow: place
-	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-floorplan
+	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-placed-floorplan
 
 # The model tests, bench, coverage, mutants and the schedule runs take every core but two while synthesis runs on one and
 # the column-pointer proof (about 4 minutes) on the other. The proof ends about when synthesis does, and the mutants and the schedule
@@ -75,6 +82,7 @@ ci-side-checks:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage -j $(CI_SIDE_CORES) --out build/signoff-ci
 	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
 	scripts/run_schedule.sh
+	scripts/reset_spacing.sh
 
 ci-side-proof:
 	scripts/col0_proof.sh
@@ -115,6 +123,7 @@ checks:
 	scripts/xprop.sh $(RESULTS)/1_2_yosys.v || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_slow CORNERS=slow || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final_fast CORNERS=fast || status=1; \
+	$(MAKE) --no-print-directory check-placed-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

@@ -87,8 +87,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-# The engine fence is lifted before global routing (pre_global_route.tcl), so the repair there can legalize freely.
-# Without it, run f1 lost 1.4 ns between the tree and the routed database on long read-data wires from the file.
+# Buffers that repair puts on nets leaving the engine are not held to its region (fence.tcl). Held there in run f1,
+# the long read-data wires from the file lost 1.4 ns between the tree and the routed database.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2

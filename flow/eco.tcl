@@ -18,6 +18,8 @@ set_propagated_clock [all_clocks]
 # read here.
 source [file join [file dirname [info script]] read_spef.tcl]
 source [file join [file dirname [info script]] clock_fix.tcl]
+source [file join [file dirname [info script]] fence.tcl]
+pimc_fence_before_legalizing
 
 proc pimc_eco_extract {name} {
   set base $::env(RESULTS_DIR)/$name

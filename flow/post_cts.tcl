@@ -7,8 +7,6 @@ pimc_clock_fix
 estimate_parasitics -placement
 repair_timing_helper
 
-# the fence is lifted before the repair's buffers are legalized (fence.tcl)
-pimc_lift_fence
 detailed_placement
 check_placement -verbose
 

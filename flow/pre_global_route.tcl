@@ -1,8 +1,5 @@
-# The engine fence is lifted after the tree's repair (post_cts.tcl); a database from before that change still
-# has it, and antenna repair legalizes its diodes inside the router with no hook (DPL-0036 on 22 diodes in run
-# s3c), so it is lifted here too.
 source [file join [file dirname [info script]] fence.tcl]
-pimc_lift_fence
+pimc_fence_before_legalizing
 set block [ord::get_db_block]
 
 # The incremental global route after repair stopped with GRT-0183 (heap underflow during 3D maze routing) in run f2.

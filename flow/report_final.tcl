@@ -46,7 +46,7 @@ puts [format "utilization: %.1f%% (%d cells, %.0f um2 over %.0f um2; core %.2f x
   [expr {100.0 * $cell_area / ($core_x * $core_y - $blocked)}] $cells $cell_area [expr {$core_x * $core_y - $blocked}] \
   $core_x $core_y $die_x $die_y]
 
-# the share of the core that the file and both MACs span (the fence itself is lifted before global routing)
+# the share of the core that the file and both MACs span
 set x0 [$core xMax]
 set y0 [$core yMax]
 set x1 [$core xMin]
