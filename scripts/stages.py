@@ -24,10 +24,10 @@ STAGES = [
     ("floorplan", "2_", ["flow/outline.tcl", "flow/floorplan.tcl", "flow/tracks.tcl", "flow/fastroute.tcl",
                          "flow/pdn.tcl"]),
     ("place", "3_", ["flow/pins.tcl", "flow/scan_stitch.tcl", "flow/global_place.tcl", "flow/detail_place.tcl",
-                     "flow/post_detail_place.tcl", "flow/fence.tcl", "flow/layer_rc.tcl"]),
+                     "flow/post_detail_place.tcl", "flow/fence.tcl", "scripts/engine.py", "flow/layer_rc.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_fix.tcl", "flow/clock_gates.tcl",
-                   "flow/useful_skew.tcl", "flow/fence.tcl"]),
-    ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "flow/eco.tcl", "flow/read_spef.tcl",
+                   "flow/useful_skew.tcl", "flow/fence.tcl", "scripts/engine.py"]),
+    ("route", "5_", ["flow/pre_global_route.tcl", "flow/fence.tcl", "scripts/engine.py", "flow/eco.tcl", "flow/read_spef.tcl",
                      "flow/pre_fillcell.tcl", "flow/notch_fill.tcl", "flow/notch_fill.py"]),
     ("finish", "6_", []),
 ]
