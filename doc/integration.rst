@@ -276,7 +276,10 @@ never held. Only one configuration word fits between two samples on time, and
 a second one waits until 8 cycles after the sample. A sample held this way
 moves the carrier window with it, because the window counts from the uplink
 transfer. Where the carriers keep their own timing, the chip must therefore
-put configuration words only between samples 8 or more cycles apart. The
+put configuration words only between samples 8 or more cycles apart. Such
+carriers can also find TREADY low for up to 5 cycles inside their window while
+``CTRL.run`` is low. Their words are dropped then, and each still transfers
+within its window (*Nonthaburi-PIMC specification*, section *Data flow*). The
 testbench paces the carriers from the uplink transfer and does not test
 carriers that keep their own timing.
 
@@ -287,10 +290,14 @@ TUSER bit 0, and must be taken out of the stream ahead of the framer. The
 run-locked registers (0x08 to 0x0F) are written while ``CTRL.run`` is low, and
 CTRL is then written with ``run`` set and the forgetting factor K.
 
-A cancelled sample leaves at most 16 cycles after its uplink sample word
-transfers, when the output is not held (*Nonthaburi-PIMC specification*,
-section *Latency*). The workload measured 14 cycles at the sign-off of run
-f16.
+With the block's 6 taps and the output not held, a cancelled sample leaves 13
+cycles after its uplink sample word transfers if its filter pass starts in the
+next cycle, and at most 17 cycles after it in any traffic. A source at a
+spacing of 8, or of 9 and 7 in turn, with no configuration word between samples
+stays within the limit of 16 cycles from its first sample whose pass starts in
+the cycle after its transfer (*Nonthaburi-PIMC specification*, section
+*Latency*). The workload measured 14 cycles at the sign-off of run f16, with
+every sample after the packet that sets ``run`` waiting 2 cycles for its pass.
 
 Power
 -----

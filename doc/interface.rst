@@ -64,22 +64,27 @@ Uplink input
     between two samples, is never held.
     TUSER[1] on a sample word and TLAST on any word are ignored.
 
-    ============================== ===============================================
-    Event                          TREADY
-    ============================== ===============================================
-    sample word transfers          low in the next 3 cycles, and then until
-                                   3 cycles after the sample's filter pass starts
-    configuration word transfers   low until 8 cycles after the previous sample
-    less than 7 cycles after a     word transferred
-    sample word
-    skid register full             low until a word leaves
-    ============================== ===============================================
+    ================================== ===============================================
+    Event                              TREADY
+    ================================== ===============================================
+    sample word transfers              low in the next 3 cycles, and then until
+                                       3 cycles after the sample's filter pass starts
+    configuration word transfers       when less than 7 cycles after a sample word,
+                                       low until 8 cycles after that sample word
+                                       transferred
+    read request header at the head    the header waits until no configuration word
+                                       has been registered and no filter pass has
+                                       started in the 2 cycles before, and the words
+                                       behind it wait (skid register full)
+    skid register full                 low until a word leaves
+    ================================== ===============================================
 
     Filter passes start at least 8 cycles apart, so a sample word waits at most
     5 cycles for its pass, and two sample words transfer at least 4 cycles
-    apart. Configuration words are otherwise accepted back to back. A second
-    configuration word in the same slot waits for the eighth cycle after the
-    sample, so a source that keeps its samples on time can place one
+    apart. A read request header waits so that its reply shows every word
+    ahead of it. Configuration words are otherwise accepted back to back. A
+    second configuration word in the same slot waits for the eighth cycle after
+    the sample, so a source that keeps its samples on time can place one
     configuration word between two of them, and more where it leaves a gap.
 
 Output
@@ -127,15 +132,16 @@ Word       TUSER        TLAST           TDATA
 ========== ============ =============== =======================
 
 Only one reply is outstanding at a time. A read request that arrives while any
-word of the previous reply has not yet entered the output FIFO is discarded and
-raises READ_DROPPED, and changes neither the buffer nor the uplink flow.
+word of the previous reply has not yet entered the output FIFO is discarded,
+raises READ_DROPPED and leaves the buffer unchanged.
 
 ================================================= ==================================
 Malformed input                                   Outcome
 ================================================= ==================================
 unknown opcode                                    BAD_PACKET, no packet opens
 write with count 0                                BAD_PACKET, no packet opens
-read with count 0 or above RB_DEPTH               BAD_PACKET, no reply
+read with count 0 or above RB_DEPTH               BAD_PACKET, no reply, never
+                                                  READ_DROPPED
 data word with no packet open                     BAD_PACKET, word discarded
 data word past the count                          BAD_PACKET, word discarded
 data word after a read header                     BAD_PACKET, word discarded
@@ -183,7 +189,9 @@ A write to a run-locked register while ``CTRL.run`` is high is refused and
 raises WRITE_REFUSED. K values 0 to 3 are used as 4. Unused bits read 0. The
 registers marked undefined are defined from the first rise of ``run`` after
 reset. UPDATE_CYCLES counts from the first cycle of the snapshot pass to the
-last covariance or coefficient write.
+last covariance or coefficient write. An update enters it when it ends, so one
+that a re-initialize discards counts, and one that ``run`` falling aborts does
+not.
 
 STATUS
 ------

@@ -45,7 +45,7 @@ toward minus infinity.
 
 Some steps also use sh(x, a), which is x * 2^a for a >= 0 and floor(x / 2^-a)
 for a < 0. Where a step says that a value is held to 48 bits, it is saturated
-to the 48-bit two's-complement range, part by part.
+to the 48-bit two's-complement range, part by part, and raises no flag.
 
 Number formats
 --------------
@@ -83,20 +83,26 @@ coefficient set. The RLS update engine takes a snapshot of u(n) and e(n) once
 every M samples and computes the next coefficient set and the next P.
 
 Sample indices count from 0 when ``CTRL.run`` rises. Uplink sample 0 is the
-first uplink sample word after the packet that set ``run``. Carrier sample 0 of
-each carrier is its first transfer at or after the transfer of uplink sample 0,
-so carrier sample k belongs with uplink sample k. Carrier samples that transfer
-while ``run`` is low, or before uplink sample 0, are accepted and dropped.
+first uplink sample word after the data word that sets ``run``, even while its
+packet is still open. Carrier sample 0 of each carrier is its first transfer at
+or after the transfer of uplink sample 0, so carrier sample k belongs with
+uplink sample k. Carrier samples that transfer while ``run`` is low, or before
+uplink sample 0, are accepted and dropped.
 
 The uplink port makes this pairing unambiguous. After a configuration word,
 uplink TREADY stays low until 8 cycles after the previous sample word, so
 uplink sample 0 transfers at least 8 cycles after the sample ahead of the
 packet. Every carrier word of that earlier sample transfers within 7 cycles of
 it, and therefore before uplink sample 0, and is dropped. A carrier word that
-shares a cycle with uplink sample 0 is carrier sample 0. The uplink port also
-holds each sample word until its filter pass is at most 5 cycles away, which
-keeps the carriers' own TREADY high through their window. The pacing rules are
+shares a cycle with uplink sample 0 is carrier sample 0. The pacing rules are
 given with the uplink stream in the Nonthaburi-PIMC interface description.
+
+While ``CTRL.run`` is low, a carrier word waits in its port until the filter
+pass of the last uplink sample word that transferred at or before it has
+started, so carrier TREADY can be low for up to 5 cycles inside the carrier
+window. Those words are dropped, and a word offered in its window still
+transfers within it. With ``run`` high, carrier TREADY is high for every word
+offered in its window.
 
 Basis generator
 ---------------
@@ -185,8 +191,8 @@ active set, and the output word is e = R(d * 2^16 - y, 16, 16), where d is the
 uplink sample. While ``CTRL.run`` is low the output word is d, unchanged.
 Every uplink sample word gives exactly one output sample word.
 
-The filter pass of sample n starts when d(n) leaves the uplink skid register.
-Passes start at least 8 cycles apart for every N.
+The filter pass of sample n starts when d(n) leaves the uplink skid register,
+in the cycle given in `Latency`_.
 
 RLS update
 ----------
@@ -251,13 +257,13 @@ it and saturates.
 Update schedule
 ---------------
 
-After ``run`` rises, pass 0 takes a snapshot. The update of snapshot s commits
-its staged set and its flags at pass s + M, and the next snapshot is taken at
-the same pass. At a commit pass the commit takes place before the filter of
-that pass reads w, so that pass uses the new set. If an update has not ended by
-pass s + M, the commit and the next snapshot wait for the first pass that finds
-it ended, and OVERRUN is raised. With the schedule below this does not happen
-at full rate.
+After ``run`` rises, pass 0 takes a snapshot, or, with freeze set, the first
+pass after freeze is cleared. The update of snapshot s commits its staged set
+and its flags at pass s + M, and the next snapshot is taken at the same pass.
+At a commit pass the commit takes place before the filter of that pass reads w,
+so that pass uses the new set. If an update has not ended by pass s + M, the
+commit and the next snapshot wait for the first pass that finds it ended, and
+OVERRUN is raised. With the schedule below this does not happen at full rate.
 
 The update is counted in multiply operations issued to the MAC units:
 
@@ -480,30 +486,51 @@ Latency
 
 The latency is counted from the cycle an uplink sample word transfers into the
 block to the cycle its cancelled sample transfers out, when the output is not
-held by backpressure. The limit is 16 cycles. ``u_mac0`` issues at most eight
-filter taps from the first cycle of the pass. The taps above eight run on
-``u_mac1`` one cycle later, in the second accumulator, which is read at the
-error stage.
+held by backpressure. It is the wait for the filter pass plus min(N, 8) + 6
+cycles. ``u_mac0`` issues at most eight filter taps from the first cycle of the
+pass. The taps above eight run on ``u_mac1`` one cycle later, in the second
+accumulator, which is read at the error stage.
 
 ============================================ ==================
 Step                                         Cycles
 ============================================ ==================
-uplink skid register                         1
+transfer to the start of the pass            1 to 5
 filter issues on ``u_mac0``                  min(N, 8)
 operand, product, combine and accumulate     4
 error, round and saturate                    1
 output register                              1
-total in steady state                        min(N, 8) + 7
 ============================================ ==================
 
-A pass cannot start in the cycle that ``CTRL.run`` changes, so the sample
-that meets that cycle takes one cycle more. Passes start at least 8 cycles
-apart, so at a spacing of exactly 8 cycles every later sample is one cycle
-late as well, until a longer gap takes up the lag. The testbench reports the
-longest latency in the workload, which includes that case.
+The pass of a sample starts in the cycle after its transfer, unless one of
+these rules holds it back:
+
+- Passes start at least 8 cycles apart.
+- A pass starts no earlier than 2 cycles after the configuration word directly
+  ahead of the sample is registered. A sample that transfers in the cycle after
+  a configuration word therefore starts its pass a cycle late. A change of
+  ``CTRL.run`` takes effect in the cycle held this way and adds no delay of its
+  own.
+- A read request header can wait before it is registered (Nonthaburi-PIMC
+  interface description, section Streams), and the sample behind it waits
+  with it.
+
+The wait is at most 5 cycles, so the latency is at most min(N, 8) + 11 cycles.
+
+A sample without contention starts its pass in the cycle after its transfer,
+and its latency of min(N, 8) + 7 cycles is within the limit of 16 cycles. With
+no configuration word between samples, a gap of 7 cycles adds a cycle to the
+wait of the sample before it and a gap of 9 cycles takes one off, down to 1,
+so at a spacing of exactly 8 every sample waits as long as the one before it.
+A source at a spacing of 8, or of 9 and 7 in turn, with no configuration word
+between samples therefore stays within 16 cycles from its first sample without
+contention on.
+
+The longest figures below come from the workload, at a spacing of 8 counted
+from each transfer. Its uplink sample 0 transfers directly behind the packet
+that sets ``run``, so that sample and every later one wait 2 cycles.
 
 ==== ======================== =====================
-N    steady state, counted    longest, measured
+N    without contention       longest, measured
 ==== ======================== =====================
 6    13                       14
 7    14                       15
@@ -555,9 +582,10 @@ their input cone or among their loads keep the tree's latency, since the port
 budgets count from it. The hold repair that follows buffers the scan data
 pins that the later clocks leave short.
 
-Full scan uses eight chains of about 1,040 flops each (8,289 scan flops at N = 6), stitched by placement.
-Shift runs at 25 MHz. The synchronizer flops stay out of the chains, and
-``rst_n`` is held high during shift.
+Full scan uses eight chains, stitched by placement. In run f16 (release 1.1)
+they hold 1,096 and 1,097 flops, 8,772 scan flops at N = 6. Shift runs at
+25 MHz. The synchronizer flops stay out of the chains, and ``rst_n`` is held
+high during shift.
 
 ======= ============= ===========================
 Mode    Period        Use
@@ -569,11 +597,12 @@ shift   40 ns         scan shift, 25 MHz
 Floorplan
 ---------
 
-The core is about 1,480 x 1,140 um at 52% utilization, sized from about
-32,000 cells at N = 8 (about 615,000 um^2 of standard cells after scan).
-Utilization is the standard-cell area after scan insertion and before the clock
-tree, over the core less the keep-out and the SRAMs with their halos. These
-figures are estimates until the first synthesis replaces them.
+The core is 2,064.00 x 1,583.82 um, sized at RTL freeze for 52% utilization
+(1,372,884 um^2 of standard cells at N = 6, run f3). In run f16 (release 1.1)
+it holds 78,535 logic cells and 1,392,550 um^2 of standard cells, at 52.6%
+utilization. Utilization is the standard-cell area after scan insertion and
+before the clock tree, over the core less the keep-out and the SRAMs with their
+halos.
 
 The keep-out covers the north-east corner, 30% of the die width by 25% of its
 height, and holds no cells, straps or routing on any layer. The carrier SRAMs

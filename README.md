@@ -70,7 +70,7 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | target | specification | measured | source |
 |---|---|---|---|
 | sample interval | 8 cycles | 8 | sign-off's bench, run f16 |
-| uplink-to-output latency | 16 cycles | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10 | sign-off's bench, run f16; scripts/run_taps.sh, commit d95b844 |
+| uplink-to-output latency | 16 cycles at a spacing of 8, or 9 and 7 in turn, with no configuration word between samples, from the first sample whose pass starts in the cycle after its transfer (specification, section Latency) | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10, in the workload at a spacing of 8, where every sample after the packet that sets `run` waits 2 cycles for its pass | sign-off's bench, run f16; scripts/run_taps.sh, commit d95b844 |
 | update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 89 cycles | sign-off's bench, run f16 |
 | update at N = 7 | 16 samples, 128 cycles | longest 114 cycles, as in release 1.0 (113 at spacing 8, 114 at 9-7) | scripts/run_taps.sh, commit d95b844 |
 | update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
