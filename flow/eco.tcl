@@ -47,9 +47,10 @@ proc pimc_eco_needed {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set clock [dict size [pimc_clock_slow_sinks $::pimc_eco_clock_slew]]
+  set outside [llength [pimc_engine_outside]]
   puts "ECO: $slew slew and $cap capacitance misses, $clock clock nets over $::pimc_eco_clock_slew ns,\
-    setup [sta::format_time $setup 3] ns, hold [sta::format_time $hold 3] ns"
-  return [expr {$slew > 0 || $cap > 0 || $clock > 0 || $setup < 0 || $hold < 0}]
+    setup [sta::format_time $setup 3] ns, hold [sta::format_time $hold 3] ns, $outside engine cells outside the region"
+  return [expr {$slew > 0 || $cap > 0 || $clock > 0 || $setup < 0 || $hold < 0 || $outside > 0}]
 }
 
 # each instance's master
@@ -156,6 +157,29 @@ proc pimc_eco_fix_drivers {} {
   puts "ECO: [dict size $drivers] drivers over a limit, $resized buffers upsized, $buffered buffers added"
 }
 
+# Antenna repair legalizes its diodes without the region step. In run f17 the one of the global-route stage pushed
+# a tie cell of u_mac1 from the region's edge 4 um out of it, and the ECO then locked it there. Engine cells within
+# a margin of the edge are therefore moved that far inside, and left free for the legalization that follows.
+proc pimc_eco_clear_edge {margin} {
+  set inset [expr {round($margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set fence [lindex [[[ord::get_db_block] findRegion engine] getBoundaries] 0]
+  set moved {}
+  foreach inst [pimc_engine_cells] {
+    set box [$inst getBBox]
+    set x [expr {max([$fence xMin] + $inset, min([$box xMin], [$fence xMax] - $inset - [$box getDX]))}]
+    set y [expr {max([$fence yMin] + $inset, min([$box yMin], [$fence yMax] - $inset - [$box getDY]))}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      if {[$inst getPlacementStatus] ne "FIXED"} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend moved $inst
+      }
+    }
+  }
+  puts "ECO: [llength $moved] engine cells moved $margin um inside the region's edge"
+  return $moved
+}
+
 proc pimc_eco_repair {{repair_flags {}}} {
   set block [ord::get_db_block]
   set insts_before [pimc_eco_masters]
@@ -185,6 +209,9 @@ proc pimc_eco_repair {{repair_flags {}}} {
       dict set unchanged $name 1
     }
   }
+  foreach inst [pimc_eco_clear_edge 5] {
+    dict unset unchanged [$inst getName]
+  }
   pimc_eco_lock $unchanged LOCKED
   detailed_placement
   pimc_eco_lock $unchanged PLACED
@@ -199,6 +226,7 @@ proc pimc_eco_route {} {
     repair_antennas
     detailed_route {*}$::all_args
   }
+  puts "ECO: [llength [pimc_engine_outside]] engine cells outside the region after the route"
 }
 
 proc pimc_eco_destroy {nets} {

@@ -8,6 +8,11 @@ from collections import defaultdict
 from engine import engine_cells, netlist_cells
 
 SRAMS = ("u_dl_tx0", "u_dl_tx1", "u_dl_b3", "u_dl_b5")
+PLACED_ONLY = {
+    "utilization": "a planned figure, before the tree and repair",
+    "fence/density": "a planned figure, before the tree and repair",
+    "scan/chains": "the trace follows only buffers, and scripts/scan_shift.sh shifts the routed chains",
+}
 
 
 def read_settings(path):
@@ -182,9 +187,9 @@ class Report:
         if not ok:
             self.failed += 1
 
-    # a planning item on the routed database: its figure is printed, and it is judged on the placed copy only
+    # an item judged on the legalized global placement only, whose figure is printed for the routed database
     def skip(self, ok, item, detail):
-        print("SKIP %s: %s (planned figure, judged on the legalized global placement)" % (item, detail))
+        print("SKIP %s: %s (judged on the legalized global placement only: %s)" % (item, detail, PLACED_ONLY[item]))
 
 
 def footprint(component, macros):
