@@ -12,6 +12,8 @@ PLACED_ONLY = {
     "utilization": "a planned figure, before the tree and repair",
     "fence/density": "a planned figure, before the tree and repair",
     "scan/chains": "the trace follows only buffers, and scripts/scan_shift.sh shifts the routed chains",
+    "keepout/blockages": "the flow writes 6_final.def without routing obstructions, and the views' readback checks "
+                         "them in the LEF",
 }
 
 
@@ -284,7 +286,8 @@ def main():
     covering = {k for k, b in design["blockages"] if b[0] <= keepout[0] and b[1] <= keepout[1] and
                 b[2] >= keepout[2] and b[3] >= keepout[3]}
     missing = [k for k in ["PLACEMENT"] + routing_layers if k not in covering]
-    report.check(not missing, "keepout/blockages", "placement and %d routing layers covered, missing %s" %
+    judge = report.check if not args.final else report.skip
+    judge(not missing, "keepout/blockages", "placement and %d routing layers covered, missing %s" %
                  (len(routing_layers), missing or "none"))
 
     # pins on their edges
