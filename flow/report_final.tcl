@@ -46,26 +46,34 @@ puts [format "utilization: %.1f%% (%d cells, %.0f um2 over %.0f um2; core %.2f x
   [expr {100.0 * $cell_area / ($core_x * $core_y - $blocked)}] $cells $cell_area [expr {$core_x * $core_y - $blocked}] \
   $core_x $core_y $die_x $die_y]
 
-# the share of the core that the file and both MACs span
-set x0 [$core xMax]
-set y0 [$core yMax]
-set x1 [$core xMin]
-set y1 [$core yMin]
-set engine 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(u_cov_file|u_mac0|u_mac1)[./]} [$inst getName]]} {
-    continue
+# the share of the core that the engine spans, and the cells named under its units that lie outside its region
+source [file join [file dirname [info script]] fence.tcl]
+proc pimc_span {insts} {
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
   }
-  set box [$inst getBBox]
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
-  incr engine
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
 }
-set span [expr {double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
-puts [format "engine span: %.1f%% of the core (%.0f um2, %d cells of u_cov_file, u_mac0 and u_mac1)" \
-  [expr {100.0 * $span / ($core_x * $core_y)}] $span $engine]
+set engine [pimc_engine_cells]
+set named {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_cov_file|u_mac0|u_mac1)[./]} [$inst getName]]} {
+    lappend named $inst
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "engine span: %.1f%% of the core (%d engine cells, %d of them outside the region)" \
+  [expr {100.0 * [pimc_span $engine] / $core_area}] [llength $engine] [llength [pimc_engine_outside]]]
+puts [format "span of the cells named under u_cov_file, u_mac0 and u_mac1: %.1f%% of the core (%d cells)" \
+  [expr {100.0 * [pimc_span $named] / $core_area}] [llength $named]]
 
 # clock insertion delay and skew over every register and SRAM clock pin
 report_clock_latency -clock clk -digits 3

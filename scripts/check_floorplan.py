@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-from engine import engine_cells, netlist_cells
+from engine import ENGINE, engine_cells, netlist_cells
 
 SRAMS = ("u_dl_tx0", "u_dl_tx1", "u_dl_b3", "u_dl_b5")
 PLACED_ONLY = {
@@ -359,6 +359,12 @@ def main():
         ys = [box_of(cells[n])[i] for n in engine for i in (1, 3)]
         span = (max(xs) - min(xs)) * (max(ys) - min(ys)) / (area(core) or 1)
         print("INFO fence/span: the engine cells span %.1f%% of the core" % (100 * span))
+        named = sorted(n for n in placed - engine if ENGINE.match(n) and not (
+            fence[0] <= box_of(cells[n])[0] and fence[1] <= box_of(cells[n])[1]
+            and box_of(cells[n])[2] <= fence[2] and box_of(cells[n])[3] <= fence[3]))
+        print("INFO fence/named: %d cells named under u_cov_file, u_mac0 or u_mac1 lie outside the region, none of "
+              "the synthesized netlist, each added by the flow on a net that leaves the engine %s" %
+              (len(named), named[:3]))
 
         member_area = sum(macros[cells[n]["master"]]["size"][0] * macros[cells[n]["master"]]["size"][1]
                           for n in engine)
