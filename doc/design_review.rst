@@ -131,8 +131,11 @@ First review
      - The floorplan check on the legalized global placement (CI run of
        commit f2c89a1, frozen outline): the fence holds the 41,109 cells of
        the file and both MACs, with 181 other cells that global placement
-       left inside it, at 50.0% density (planned 50%) on 36.4% of the core. The fence binds global placement only and is lifted before the
-       first legalization (runs table, run f7).
+       left inside it, at 50.0% density (planned 50%) on 36.4% of the core.
+       The check on the final database, with the region at 37.5% of the
+       core: run f17 leaves 1 of its 47,489 engine cells outside, and
+       release 1.1's layout, rebuilt as trial e11, 68 (runs/f17.rst). Open
+       until a run holds every engine cell in the region.
    * - DR-12
      - With TREADY low for 8 cycles during a 9-word reply, the output fills and
        the next sample is dropped.

@@ -609,9 +609,14 @@ height, and holds no cells, straps or routing on any layer. The carrier SRAMs
 (``u_dl_tx0``, ``u_dl_tx1``) sit on the north edge west of the keep-out with
 their pins facing south, and the carrier ports enter between them. The basis
 SRAMs (``u_dl_b3``, ``u_dl_b5``) sit on the south edge, mirrored so that their
-pins face north. The register file and both MAC units form one placement region
-on the west side, between the uplink and output ports, of at most two fifths of
-the core. The vector registers and the sequencer are placed beside it. The
+pins face north. The register file and both MAC units, with the buffers and
+gates that repair places between their cells, lie in one region on the west
+side, between the uplink and output ports. The region spans x = 70.08 to
+1,248.96 um and y = 282.68 to 1,323.82 um of the outline, 37.5% of the core,
+against at most two fifths. Every stage of the flow holds them in it, and the
+floorplan check judges the final layout. Buffers on nets that leave these
+units are placed freely. The vector registers and the sequencer are placed
+beside the region. The
 basis generator lies between the two pairs of SRAMs, and the tap windows
 between the basis SRAMs and the region.
 

@@ -115,6 +115,14 @@ f16  fc526d1  routed, extracted     -1.579     -57.1      -0.054     0          
 f16  fc526d1  routed, first round   +0.089     0.0        +0.044     0             0          1,392,550  23 drivers mended, as f15
 f16  fc526d1  routed, late round    +0.096     0.0        +0.049     0             0          1,392,550  sizing only, DEF as e10
 f16  fc526d1  sign-off              +0.096     0.0        +0.049     0             0          1,392,550  SIGNOFF OPEN (mutants), 1.1
+f17  11e5194  placement, repaired   -0.504     -7.7       not read   .             .          1,392,550  engine held, runs/f17.rst
+f17  11e5194  clock tree, repaired  -0.259     -10.4      +0.050     .             .          1,392,550  engine held
+f17  11e5194  global routing        -0.318     -19.0      +0.050     0             .          1,392,550  engine held
+f17  11e5194  routed, extracted     -2.565     -88.6      -0.086     0             0          1,392,550  before the ECO
+f17  11e5194  routed, first round   -0.078     -0.078     +0.021     0             0          1,392,550  17 drivers mended
+f17  11e5194  routed, late round    -0.017     -0.017     +0.044     0             0          1,392,550  1 engine cell outside
+f17  11e5194  sign-off, two checks  -0.017     -0.017     +0.044     0             .          1,392,550  slack, electrical: FAIL
+e11  9fe2dbb  routed, late round    +0.096     0.0        +0.049     0             0          1,392,550  f16 rebuilt, 6 threads
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28

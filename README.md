@@ -17,6 +17,26 @@ corner, and the TopMetal1 straps over the whole core.
 
 ## Status
 
+The file-and-MAC region is open. The requirements place the register file
+and both MAC units in one region of at most two fifths of the core, held by
+the floorplan check. Release 1.1's flow held them there in global placement
+only and destroyed the region at the first legalization, and its floorplan
+check judged a legalized copy of the global placement. Rebuilt as trial e11,
+release 1.1's layout fails the floorplan check that now judges the final
+database: it has no region, and 68 engine cells lie outside the floorplan's
+region box, up to 11 um past its edge (runs/f17.rst). The flow now holds the
+engine, which is the file and MAC cells of the synthesized netlist with the
+cells that repair adds between them, in the region through every stage, and
+`make check-floorplan` judges 6_final.def. Run f17 (commit 11e5194), the
+first layout made so, left one engine cell outside, a tie cell that the
+antenna repair of the global-route stage pushed 3 um past the edge. It also
+missed setup at the slow corner by 0.017 ns, and one SRAM output carried
+64.42 fF against 64 (sign-off's slack and electrical checks alone). Commit
+b4ad99a mends the ECO for that cell, and run f18, its `make signoff` on f17's
+build up to the tree stage, had not finished when this was written. Until a
+run closes it, release 1.1 below stays the signed-off layout, and it does not
+meet the region requirement.
+
 Release 1.1 is commit a14fda3, whose flow inputs are those of commit fc526d1.
 It gives `u_mac0` a share of the pi phase through read port R0
 (specification, section Update schedule), with the results, the cases and
@@ -103,7 +123,8 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | clock latency over registers and SRAMs | recorded | 2.96 to 4.41 ns slow, 1.33 to 1.94 ns fast (useful skew included) | run f16, flow/report_final.tcl |
 | port skew | sign-off's clocks check | passes, 0.373 ns | run f16 |
 | power at the typical corner, workload activity | recorded | 96.7 mW (clock 40.1 mW) | run f16, runs/signoff.csv |
-| keep-out, pins, macros, fence | floorplan plan | floorplan check passes, fence 37.5% of the core at 50.0% density | run f16 |
+| keep-out, pins, macros | floorplan plan | floorplan check passes | run f16 |
+| file-and-MAC region | at most two fifths of the core, held by the floorplan check | open: the region is 37.5% of the core (x 70.08 to 1,248.96 um, y 282.68 to 1,323.82 um); release 1.1's layout, rebuilt, has no region in its database and 68 engine cells outside the box, and run f17 has 1 engine cell outside it, with the engine spanning 37.6% of the core | floorplan check on 6_final.def: trial e11 and run f17, runs/f17.rst |
 
 The hand-off views of run f16 were written and read back by `make views`: the
 block's netlist with its SPEF gives +0.096 ns of setup at the slow corner,
@@ -167,6 +188,14 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
+- The file-and-MAC region (section Status). Release 1.1's layout leaves 68
+  engine cells outside the region, and run f17, the first attempt with the
+  region held through every stage, leaves one, with setup -0.017 ns at the
+  slow corner and one SRAM output at 64.42 fF against 64. Run f18 (commit
+  b4ad99a) is the second attempt. Buffers on nets that leave the engine are
+  not held: 39 repeaters that the flow names under `u_cov_file` lie outside the
+  region in run f17, and with them the cells named under the three units span
+  49.0% of the core.
 - Release 1.1 (run f16) is SIGNOFF OPEN, not SIGNOFF PASS, for the mutants
   item below. Its margins are small: setup +0.096 ns at the slow corner, and
   the SRAM outputs keep about 3 fF of capacitance margin under sign-off's
@@ -192,7 +221,7 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with
   side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14, e10 and f16 and on
-  its own in runs m3 to m8 (the last on the sources of 83fbf40). `make
+  its own in runs m3 to m9 (the last on the sources of 9fe2dbb). `make
   release` therefore cannot pass until sign-off's proofs decide it.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
   in release 1.1 and 77,471 in release 1.0, against about 32,000), although
@@ -224,7 +253,8 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 Sign-off, routed and placed figures come from run f16 (runs/f16.rst,
 runs/README.rst), `make signoff` from a clean checkout of commit fc526d1,
-whose `signoff run --record` wrote runs/signoff.csv. Release 1.0's figures are
+whose `signoff run --record` wrote runs/signoff.csv, except for the region's
+row, which comes from run f17 and trial e11 (runs/f17.rst). Release 1.0's figures are
 in runs/f11.rst (commit 21ada7d), and the missed attempts at release 1.1 in
 runs/f12.rst to runs/f15.rst. Test figures at other tap counts come from
 `scripts/run_taps.sh` at the commit named in each row, and the basis latency
@@ -239,17 +269,19 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,547 s on a clean clone of 07a912e and 1,243 s on 83fbf40 (section Open items) |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh`, `scripts/reset_spacing.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the placed floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,547 s on a clean clone of 07a912e and 1,243 s on 83fbf40 (section Open items) |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
 | `make handoff` | hand-off views in build/handoff from the routed database (GDS, LEF with the antenna areas of each pin, Liberty and SPEF at each corner, netlists with and without supplies, SDC of both modes), each read back in the tool that consumes it |
-| `make checks` | scan shift through every chain, the four-state check after reset, utilization, the file and MAC span, clock latency and each read port's slack (flow/report_final.tcl), and the floorplan check |
-| `make check-floorplan` | holds the placed design to the floorplan and scan settings |
+| `make checks` | scan shift through every chain, the four-state check after reset, utilization, the engine's span, clock latency and each read port's slack (flow/report_final.tcl), and both floorplan checks |
+| `make check-floorplan` | holds the final database (6_final.def) to the floorplan: macros, keep-out, pins, layers, the region's share of the core, and every engine cell inside the region |
+| `make check-placed-floorplan` | the same on a legalized copy of the global placement, with the planned utilization, the region's density and the scan chains |
 | `scripts/run_taps.sh` | builds and runs short workloads at the other tap counts (7 to 10), each at an uplink spacing of 8 and of 9 then 7 |
 | `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
 | `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 2` must fail, and so must `OP_BOUND_STEPS=60 scripts/op_bound.sh 4` |
 | `scripts/col0_proof.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_col0.sv) that a shadow of `u_mac0`'s column pointer under the rule of mutant 20 of the mutants check equals the pointer in every cycle in which `u_mac0` advances along a row, at N = 6 under free inputs (runs/r11_survivors.rst); `scripts/col0_proof.sh 7` must fail |
+| `scripts/reset_spacing.sh` | runs tb/pimc_reset_spacing_tb.sv at N = 6 and 10: a pass one cycle before a 2-cycle reset and a sample in the first ready cycle after it, and random 2-cycle resets in mid-traffic, every output word against the model and every RTL assertion on |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
 | `python3 model/gen_cases.py` | regenerates the test vectors in tests/cases from the reference model |
