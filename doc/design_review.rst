@@ -133,9 +133,9 @@ First review
        the file and both MACs, with 181 other cells that global placement
        left inside it, at 50.0% density (planned 50%) on 36.4% of the core.
        The check on the final database, with the region at 37.5% of the
-       core: run f17 leaves 1 of its 47,489 engine cells outside, and
-       release 1.1's layout, rebuilt as trial e11, 68 (runs/f17.rst). Open
-       until a run holds every engine cell in the region.
+       core: run f18 holds all 47,482 engine cells in the region
+       (runs/f18.rst), run f17 left 1 outside, and release 1.1's layout,
+       rebuilt as trial e11, 68 (runs/f17.rst).
    * - DR-12
      - With TREADY low for 8 cycles during a 9-word reply, the output fills and
        the next sample is dropped.

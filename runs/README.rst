@@ -123,6 +123,10 @@ f17  11e5194  routed, first round   -0.078     -0.078     +0.021     0          
 f17  11e5194  routed, late round    -0.017     -0.017     +0.044     0             0          1,392,550  1 engine cell outside
 f17  11e5194  sign-off, two checks  -0.017     -0.017     +0.044     0             .          1,392,550  slack, electrical: FAIL
 e11  9fe2dbb  routed, late round    +0.096     0.0        +0.049     0             0          1,392,550  f16 rebuilt, 6 threads
+f18  b4ad99a  routed, extracted     -2.565     -88.6      -0.086     0             0          1,392,550  as f17, runs/f18.rst
+f18  b4ad99a  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  edge cells moved inside
+f18  b4ad99a  routed, late round    +0.022     0.0        +0.050     0             0          1,392,550  0 engine cells outside
+f18  b4ad99a  sign-off, two checks  +0.022     0.0        +0.050     0             .          1,392,550  slack, electrical: PASS
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28

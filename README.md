@@ -32,10 +32,14 @@ first layout made so, left one engine cell outside, a tie cell that the
 antenna repair of the global-route stage pushed 3 um past the edge. It also
 missed setup at the slow corner by 0.017 ns, and one SRAM output carried
 64.42 fF against 64 (sign-off's slack and electrical checks alone). Commit
-b4ad99a mends the ECO for that cell, and run f18, its `make signoff` on f17's
-build up to the tree stage, had not finished when this was written. Until a
-run closes it, release 1.1 below stays the signed-off layout, and it does not
-meet the region requirement.
+b4ad99a mends the ECO for that cell. Run f18, its `make signoff` on f17's
+build up to the tree stage (runs/f18.rst), holds every engine cell in the
+region, and the floorplan check passes on its final DEF. Sign-off's slack
+and electrical checks pass on it, with setup +0.022 ns at the slow corner,
+hold +0.050 ns at the fast corner and 61.94 fF of 64 on the worst SRAM
+output. Its whole sign-off run had not finished when this was written. Until
+it has, release 1.1 below stays the signed-off layout, and that layout does
+not meet the region requirement.
 
 Release 1.1 is commit a14fda3, whose flow inputs are those of commit fc526d1.
 It gives `u_mac0` a share of the pi phase through read port R0
@@ -124,7 +128,7 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | port skew | sign-off's clocks check | passes, 0.373 ns | run f16 |
 | power at the typical corner, workload activity | recorded | 96.7 mW (clock 40.1 mW) | run f16, runs/signoff.csv |
 | keep-out, pins, macros | floorplan plan | floorplan check passes | run f16 |
-| file-and-MAC region | at most two fifths of the core, held by the floorplan check | open: the region is 37.5% of the core (x 70.08 to 1,248.96 um, y 282.68 to 1,323.82 um); release 1.1's layout, rebuilt, has no region in its database and 68 engine cells outside the box, and run f17 has 1 engine cell outside it, with the engine spanning 37.6% of the core | floorplan check on 6_final.def: trial e11 and run f17, runs/f17.rst |
+| file-and-MAC region | at most two fifths of the core, held by the floorplan check | the region is 37.5% of the core (x 70.08 to 1,248.96 um, y 282.68 to 1,323.82 um), and run f18 holds all 47,482 engine cells in it (span 37.5%); run f17 left 1 outside, and release 1.1's layout, rebuilt, has no region in its database and 68 engine cells outside the box | floorplan check on 6_final.def: run f18, run f17 and trial e11 (runs/f18.rst, runs/f17.rst) |
 
 The hand-off views of run f16 were written and read back by `make views`: the
 block's netlist with its SPEF gives +0.096 ns of setup at the slow corner,
@@ -192,10 +196,11 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   engine cells outside the region, and run f17, the first attempt with the
   region held through every stage, leaves one, with setup -0.017 ns at the
   slow corner and one SRAM output at 64.42 fF against 64. Run f18 (commit
-  b4ad99a) is the second attempt. Buffers on nets that leave the engine are
-  not held: 39 repeaters that the flow names under `u_cov_file` lie outside the
-  region in run f17, and with them the cells named under the three units span
-  49.0% of the core.
+  b4ad99a), the second attempt, holds every engine cell, with setup
+  +0.022 ns, but its whole sign-off run had not finished when this was
+  written. Buffers on nets that leave the engine are not held: 38 repeaters
+  that the flow names under `u_cov_file` lie outside the region in run f18,
+  and with them the cells named under the three units span 49.0% of the core.
 - Release 1.1 (run f16) is SIGNOFF OPEN, not SIGNOFF PASS, for the mutants
   item below. Its margins are small: setup +0.096 ns at the slow corner, and
   the SRAM outputs keep about 3 fF of capacitance margin under sign-off's
