@@ -126,7 +126,7 @@ e11  9fe2dbb  routed, late round    +0.096     0.0        +0.049     0          
 f18  b4ad99a  routed, extracted     -2.565     -88.6      -0.086     0             0          1,392,550  as f17, runs/f18.rst
 f18  b4ad99a  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  edge cells moved inside
 f18  b4ad99a  routed, late round    +0.022     0.0        +0.050     0             0          1,392,550  0 engine cells outside
-f18  b4ad99a  sign-off, two checks  +0.022     0.0        +0.050     0             .          1,392,550  slack, electrical: PASS
+f18  b4ad99a  sign-off              +0.022     0.0        +0.050     0             0          1,392,550  SIGNOFF OPEN (mutants)
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -145,6 +145,7 @@ f13  0.127% (1.52 mV)   0.081% (0.97 mV)
 f14  0.128% (1.53 mV)   0.081% (0.97 mV)
 e10  0.127% (1.52 mV)   0.081% (0.97 mV)
 f16  0.127% (1.52 mV)   0.081% (0.97 mV)
+f18  0.110% (1.32 mV)   0.074% (0.89 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the
@@ -284,7 +285,8 @@ png_file=runs/f4/placed_units.png sdc_file=flow/pimc_func.sdc paths=5
 paths_file=runs/f4/placed_units_paths.txt``.
 
 runs/signoff.csv is written by ``signoff run --record``; it now holds run
-f16's figures (release 1.1). Release 1.0's, from run f11, which equal run
+f18's figures. Release 1.1's, from run f16, are in the file as it stands at
+commit a14fda3. Release 1.0's, from run f11, which equal run
 f10's, are in the file as it stands at commit f08866f.
 
 Records: `first placement <r1_first_placement.rst>`_, `trial synthesis of the

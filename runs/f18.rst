@@ -94,5 +94,53 @@ file::
    10.7167 ^ u_cov_file/g_entry[3].value[30]$_SDFF_PP0_/D
                                                     slack +0.0216
 
-The whole sign-off run of ``make signoff`` was still running when this
-record was written.
+The whole sign-off run, as ``make signoff`` calls it (``--record``, 8
+threads, after the views)::
+
+    PASS  electrical   19 of 19 items passed, 246 s
+    PASS  slack        42 of 42 items passed, 255 s
+    PASS  clocks       10 of 10 items passed, 415 s
+    PASS  routing      6 of 6 items passed, 588 s
+    PASS  ir           2 of 2 items passed, 680 s
+    PASS  lvs          10 of 10 items passed, 844 s
+    OPEN  mutants      1 of 2 items passed, 892 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 4168 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pimc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check of the design and its layout passed: design, size, bench,
+coverage, gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, drc (clean with no waiver, the SRAMs as the
+kit's black boxes, density not checked), lvs (the SRAMs as black boxes),
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+and goals. Mutants stayed open as the tool item of ``signoff/pending``, with
+the same 25 of 30 and the same five survivors, so the verdict is SIGNOFF
+OPEN, as for release 1.1. The run's ``--record`` wrote runs/signoff.csv.
+
+Clock slew is 107.4 ps at the typical corner, port skew 0.357 ns, power
+96.4 mW at the typical corner with the workload's activity (clock 39.7 mW),
+static IR drop 0.110% (1.32 mV) on VSS and 0.074% (0.89 mV) on VDD, 78,535
+logic cells by sign-off's count, and 0 router violations.
+
+Project checks and views
+------------------------
+
+``make views`` wrote the hand-off views from this database and read them
+back (build/handoff/README.txt): the block's netlist and SPEF give +0.022,
++2.121 and +2.601 ns of setup and +0.195, +0.105 and +0.050 ns of hold at the
+slow, typical and fast corners, as sign-off does.
+
+``make checks`` ran after sign-off. The scan shift passed through all 8
+chains of 1,096 and 1,097 flops (2,258 cycles at 40 ns), and 0 of 7 control
+outputs are unknown after reset. The placed floorplan check passed
+(utilization 52.6% of the free core, region density 50.0%). The clock latency
+over registers and SRAMs is 2.84 to 4.20 ns at the slow corner and 1.26 to
+1.88 ns at the fast. The floorplan check of the final database failed in the
+run's own checkout on one item, ``keepout/blockages``, because the script of
+b4ad99a looks for the keep-out's routing obstructions in 6_final.def, which
+the flow writes without them (the final database keeps all seven, and the
+views' readback checks them in the LEF). Commit 16581dd leaves that item to
+the readback, and with the script of 5408593 the check passes on the same
+DEF, as shown above. The run's make therefore ended with an error, from that
+item and from the SIGNOFF OPEN verdict.

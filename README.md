@@ -8,38 +8,35 @@ that follow recursive least squares, and subtracts the estimate from the uplink.
 It is a flat IHP SG13G2 block clocked at 122.88 MHz, with four 512x32 SRAMs and
 the inverse covariance in a flop register file. The tap count is N = 6.
 
-![routed layout](runs/f16/routed.png)
+![routed layout](runs/f18/routed.png)
 
-The picture is the routed GDS of run f16, the release run of version 1.1,
+The picture is the routed GDS of run f18, the current layout,
 Metal1 to TopMetal1 in the kit's colours: the carrier SRAMs on the north edge,
 the basis SRAMs on the south edge, the empty keep-out in the north-east
 corner, and the TopMetal1 straps over the whole core.
 
 ## Status
 
-The file-and-MAC region is open. The requirements place the register file
-and both MAC units in one region of at most two fifths of the core, held by
-the floorplan check. Release 1.1's flow held them there in global placement
-only and destroyed the region at the first legalization, and its floorplan
-check judged a legalized copy of the global placement. Rebuilt as trial e11,
-release 1.1's layout fails the floorplan check that now judges the final
-database: it has no region, and 68 engine cells lie outside the floorplan's
-region box, up to 11 um past its edge (runs/f17.rst). The flow now holds the
-engine, which is the file and MAC cells of the synthesized netlist with the
-cells that repair adds between them, in the region through every stage, and
-`make check-floorplan` judges 6_final.def. Run f17 (commit 11e5194), the
-first layout made so, left one engine cell outside, a tie cell that the
-antenna repair of the global-route stage pushed 3 um past the edge. It also
-missed setup at the slow corner by 0.017 ns, and one SRAM output carried
-64.42 fF against 64 (sign-off's slack and electrical checks alone). Commit
-b4ad99a mends the ECO for that cell. Run f18, its `make signoff` on f17's
-build up to the tree stage (runs/f18.rst), holds every engine cell in the
-region, and the floorplan check passes on its final DEF. Sign-off's slack
-and electrical checks pass on it, with setup +0.022 ns at the slow corner,
-hold +0.050 ns at the fast corner and 61.94 fF of 64 on the worst SRAM
-output. Its whole sign-off run had not finished when this was written. Until
-it has, release 1.1 below stays the signed-off layout, and that layout does
-not meet the region requirement.
+The current layout is run f18, `make signoff NUM_CORES=8` from a clean clone
+of commit b4ad99a (runs/f18.rst). It holds the register file and both MAC
+units in their region, as the requirements ask: the floorplan check on its
+final database finds all 47,482 engine cells, which are the file and MAC
+cells of the synthesized netlist with the cells that repair adds between
+them, inside the region of 37.5% of the core. Sign-off gave **SIGNOFF OPEN**,
+27 passed, every check of the design and its layout among them, with
+mutants, the tool item below, the only open check, as for release 1.1.
+Setup is +0.022 ns at the slow corner and hold +0.050 ns at the fast corner.
+Its `--record` wrote runs/signoff.csv. The commits after b4ad99a change no
+flow input, only the floorplan check, the final report and documents. Run
+f18 took run f17's stages up to the tree, whose inputs are the same
+(runs/f18.rst).
+
+Release 1.1's flow held the file and MAC units in their region during global
+placement only. Rebuilt as trial e11, release 1.1's layout fails the
+floorplan check that now judges the final database: it has no region, and 68
+engine cells lie outside the floorplan's region box, up to 11 um past its
+edge (runs/f17.rst). Run f17, the first attempt with the region held through
+every stage, left one tie cell outside and missed setup by 0.017 ns.
 
 Release 1.1 is commit a14fda3, whose flow inputs are those of commit fc526d1.
 It gives `u_mac0` a share of the pi phase through read port R0
@@ -82,8 +79,7 @@ run f15 byte for byte up to the routed database before the ECO, and its
 routed DEF is byte for byte that of trial e10, which had run 6bd4e72's late
 round on f15's database (runs/f15.rst).
 
-The figures below are those of release 1.1 (run f16) unless a row names
-another run.
+The figures below are those of run f18 unless a row names another run.
 
 For release 1.1, closed since run f12: setup at the slow corner, -0.450 ns
 to +0.096 ns, by an ECO that repairs on the routed database's extracted
@@ -93,9 +89,9 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sample interval | 8 cycles | 8 | sign-off's bench, run f16 |
+| sample interval | 8 cycles | 8 | sign-off's bench, run f18 |
 | uplink-to-output latency | 16 cycles at a spacing of 8, or 9 and 7 in turn, with no configuration word between samples, from the first sample whose pass starts in the cycle after its transfer (specification, section Latency) | 14 at N = 6, 15 at N = 7, 16 at N = 8 to 10, in the workload at a spacing of 8, where every sample after the packet that sets `run` waits 2 cycles for its pass | sign-off's bench, run f16; scripts/run_taps.sh, commit d95b844 |
-| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 89 cycles | sign-off's bench, run f16 |
+| update at N = 6 (locked goal) | 12 samples, 96 cycles | 12 samples, 89 cycles | sign-off's bench, run f18 |
 | update at N = 7 | 16 samples, 128 cycles | longest 114 cycles, as in release 1.0 (113 at spacing 8, 114 at 9-7) | scripts/run_taps.sh, commit d95b844 |
 | update at N = 8 | 20 samples, 160 cycles | 144 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
 | update at N = 9 | 27 samples, 216 cycles | 195 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
@@ -103,37 +99,38 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
 | bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (36.9 s with the Verilator build, beside other checks) | sign-off's bench, run f16 |
 | mutants | 85% all, 70% control | open, a tool item: 83.3%, 25 of 30 caught; survivors 2, 3, 20, 27 and 30; mutant 2 proved equivalent by the project's own proof, which would give 25 of 29 (86.2%); the sequencer's part of the argument for mutant 20 proved, and mutants 3, 27 and 30 argued, in runs/r11_survivors.rst | sign-off, run f16; scripts/op_bound.sh; scripts/col0_proof.sh |
-| coverage | 90% lines and branches | passes | sign-off, run f16 |
-| size (sign-off's own count) | within the locked limit | passes, 78,535 logic cells | sign-off, run f16 |
+| coverage | 90% lines and branches | passes | sign-off, run f18 |
+| size (sign-off's own count) | within the locked limit | passes, 78,535 logic cells | sign-off, run f18 |
 | logic cells at the first synthesis | about 32,000 (estimate) | 77,580 at N = 6 (8,719 flops) | run f4, runs/f4/cells.txt |
-| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 52.6% of the free core in cells | run f16, floorplan check |
-| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.262 ns after repair (TNS -16.1 ns), on the corrected estimate | run f16 |
-| setup at the slow corner, routed | 0 ns | -1.579 ns before the ECO, +0.096 ns after it (flow's extraction at sign-off's scale) | run f16 |
-| setup at the slow corner, signed off | 0 ns | +0.096 ns; typical +2.038 ns, fast +2.561 ns; shift mode passes | run f16 |
-| hold at every corner | 0 ns | +0.049 ns at the fast corner | run f16 |
-| worst slow-corner slack of each read port | recorded | R0 +0.605, R1 +0.367, R2 +0.726, R3 +0.616 ns (flow's extraction at sign-off's scale) | run f16, flow/report_final.tcl |
-| slew, capacitance, fanout | kit and locked limits | passes at every corner | run f16 |
-| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes | run f16 |
-| routing | clean | passes; the router left 0 violations | run f16 |
-| antennas | clean | passes | run f16 |
-| LVS | clean | passes (SRAMs as black boxes) | run f16 |
-| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f16 |
-| static IR drop | 3% per rail | 0.127% (1.52 mV) | run f16 |
-| equivalence with the synthesized netlist | equal | passes | run f16 |
-| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f16 |
-| gate-level simulation | every bench run | passes | run f16 |
-| scan shift through every chain | 8 chains | 8 chains of 1,096 to 1,097 flops pass | scripts/scan_shift.sh on run f16's routed database |
-| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f16's synthesized netlist |
-| clock latency over registers and SRAMs | recorded | 2.96 to 4.41 ns slow, 1.33 to 1.94 ns fast (useful skew included) | run f16, flow/report_final.tcl |
-| port skew | sign-off's clocks check | passes, 0.373 ns | run f16 |
-| power at the typical corner, workload activity | recorded | 96.7 mW (clock 40.1 mW) | run f16, runs/signoff.csv |
-| keep-out, pins, macros | floorplan plan | floorplan check passes | run f16 |
-| file-and-MAC region | at most two fifths of the core, held by the floorplan check | the region is 37.5% of the core (x 70.08 to 1,248.96 um, y 282.68 to 1,323.82 um), and run f18 holds all 47,482 engine cells in it (span 37.5%); run f17 left 1 outside, and release 1.1's layout, rebuilt, has no region in its database and 68 engine cells outside the box | floorplan check on 6_final.def: run f18, run f17 and trial e11 (runs/f18.rst, runs/f17.rst) |
+| outline | die-area goal 3,348,200 to 3,348,210 um2 | die 2084.16 x 1606.50 um (3,348,203 um2), core 2064.00 x 1583.82 um, 52.6% of the free core in cells | run f18, floorplan check |
+| setup at the slow corner, placed | -0.41 ns (5% of the period) | -0.504 ns after repair (TNS -7.7 ns), on the corrected estimate | run f18 (placement of f17) |
+| setup at the slow corner, routed | 0 ns | -2.565 ns before the ECO, +0.022 ns after it (flow's extraction at sign-off's scale) | run f18 |
+| setup at the slow corner, signed off | 0 ns | +0.022 ns; typical +2.121 ns, fast +2.601 ns; shift mode passes | run f18 |
+| hold at every corner | 0 ns | +0.050 ns at the fast corner | run f18 |
+| worst slow-corner slack of each read port | recorded | R0 +0.469, R1 +0.361, R2 +0.261, R3 +0.748 ns (flow's extraction at sign-off's scale) | run f18, flow/report_final.tcl |
+| slew, capacitance, fanout | kit and locked limits | passes at every corner; worst SRAM output 61.94 fF of 64 | run f18 |
+| clock slew, fanout on clocks | 150 ps at typical, fanout 8 | passes, 107.4 ps | run f18 |
+| routing | clean | passes; the router left 0 violations | run f18 |
+| antennas | clean | passes | run f18 |
+| LVS | clean | passes (SRAMs as black boxes) | run f18 |
+| DRC | clean, no waiver | passes (SRAMs as the kit's black boxes; density not checked) | run f18 |
+| static IR drop | 3% per rail | 0.110% (1.32 mV) | run f18 |
+| equivalence with the synthesized netlist | equal | passes | run f18 |
+| equivalence with the RTL | equal | passes (a few compare points rest on 20,000 random cycles, as sign-off notes) | run f18 |
+| gate-level simulation | every bench run | passes | run f18 |
+| scan shift through every chain | 8 chains | 8 chains of 1,096 to 1,097 flops pass | scripts/scan_shift.sh on run f18's routed database |
+| control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f18's synthesized netlist |
+| clock latency over registers and SRAMs | recorded | 2.84 to 4.20 ns slow, 1.26 to 1.88 ns fast (useful skew included) | run f18, flow/report_final.tcl |
+| port skew | sign-off's clocks check | passes, 0.357 ns | run f18 |
+| power at the typical corner, workload activity | recorded | 96.4 mW (clock 39.7 mW) | run f18, runs/signoff.csv |
+| keep-out, pins, macros | floorplan plan | floorplan check passes | run f18 |
+| file-and-MAC region | at most two fifths of the core, held by the floorplan check | passes: the region is 37.5% of the core (x 70.08 to 1,248.96 um, y 282.68 to 1,323.82 um), and run f18 holds all 47,482 engine cells in it (span 37.5%); run f17 left 1 outside, and release 1.1's layout, rebuilt, has no region in its database and 68 engine cells outside the box | floorplan check on 6_final.def: run f18, run f17 and trial e11 (runs/f18.rst, runs/f17.rst) |
 
-The hand-off views of run f16 were written and read back by `make views`: the
-block's netlist with its SPEF gives +0.096 ns of setup at the slow corner,
-+2.038 ns at typical and +2.561 ns at fast, and +0.049 ns of hold at fast, as
-sign-off does (runs/f16.rst). doc/integration.rst gives run f16's figures;
+The hand-off views of run f18 were written and read back by `make views`: the
+block's netlist with its SPEF gives +0.022 ns of setup at the slow corner,
++2.121 ns at typical and +2.601 ns at fast, and +0.050 ns of hold at fast, as
+sign-off does (build/handoff/README.txt of the run). doc/integration.rst gives
+the figures of the run named in its opening paragraph;
 the record of the views themselves, runs/handoff.rst, is of runs f4b and f8.
 
 ## Release 1.1
@@ -192,20 +189,17 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Open items
 
-- The file-and-MAC region (section Status). Release 1.1's layout leaves 68
-  engine cells outside the region, and run f17, the first attempt with the
-  region held through every stage, leaves one, with setup -0.017 ns at the
-  slow corner and one SRAM output at 64.42 fF against 64. Run f18 (commit
-  b4ad99a), the second attempt, holds every engine cell, with setup
-  +0.022 ns, but its whole sign-off run had not finished when this was
-  written. Buffers on nets that leave the engine are not held: 38 repeaters
-  that the flow names under `u_cov_file` lie outside the region in run f18,
-  and with them the cells named under the three units span 49.0% of the core.
-- Release 1.1 (run f16) is SIGNOFF OPEN, not SIGNOFF PASS, for the mutants
-  item below. Its margins are small: setup +0.096 ns at the slow corner, and
-  the SRAM outputs keep about 3 fF of capacitance margin under sign-off's
-  extraction (61.05 fF of 64 on `u_dl_b3.u_macro/A_DOUT[15]`). Read port R1
-  has the least read-port margin, +0.367 ns. Seeded placements that keep each
+- Buffers that repair puts on nets leaving the file and MAC units are not
+  held to their region: 38 repeaters that the flow names under `u_cov_file`
+  lie outside it in run f18, and with them the cells named under the three
+  units span 49.0% of the core. Held in the region, such repeaters cost the
+  read-data wires 1.4 ns in run f1.
+- Run f18, like release 1.1 (run f16), is SIGNOFF OPEN, not SIGNOFF PASS,
+  for the mutants item below. Its margins are small: setup +0.022 ns at the
+  slow corner (f16: +0.096 ns), and the SRAM outputs keep about 2 fF of
+  capacitance margin under sign-off's extraction (61.94 fF of 64 on
+  `u_dl_b3.u_macro/A_DOUT[30]`). Read port R2 has the least read-port
+  margin, +0.261 ns. Seeded placements that keep each
   multiply-accumulate unit in one part of the fence did better at placement
   and worse at global routing (runs s2 and s3, runs/s2.rst).
 - The mutants check catches 25 of 30 after the change, against 26 needed.
@@ -257,10 +251,10 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 ## Figures
 
-Sign-off, routed and placed figures come from run f16 (runs/f16.rst,
-runs/README.rst), `make signoff` from a clean checkout of commit fc526d1,
-whose `signoff run --record` wrote runs/signoff.csv, except for the region's
-row, which comes from run f17 and trial e11 (runs/f17.rst). Release 1.0's figures are
+Sign-off, routed and placed figures come from run f18 (runs/f18.rst,
+runs/README.rst), `make signoff` from a clean checkout of commit b4ad99a,
+whose `signoff run --record` wrote runs/signoff.csv. Release 1.1's are in
+runs/f16.rst (commit fc526d1), and run f17 and trial e11 in runs/f17.rst. Release 1.0's figures are
 in runs/f11.rst (commit 21ada7d), and the missed attempts at release 1.1 in
 runs/f12.rst to runs/f15.rst. Test figures at other tap counts come from
 `scripts/run_taps.sh` at the commit named in each row, and the basis latency
