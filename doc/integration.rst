@@ -22,19 +22,25 @@ File                              View
 ``README.txt``                    source database and caveats of the views
 ================================= ============================================
 
-The figures below come from run f16, the release run of version 1.1, built
-from commit fc526d1, and the views are written from its routed database.
-Sign-off's run of f16 gives SIGNOFF OPEN (run record *Run f16: release run of
-version 1.1, SIGNOFF OPEN*): every check of the design and its layout passes,
-and only the mutants check, which grades the testbench rather than the block,
-stays open as a listed tool item (README, section Open items). Version 1.1
-changes the update schedule inside the block (the update at N = 6 takes 89
-cycles instead of 95) and no port or mode, and the output words are those of
-version 1.0; the pin positions, port margins, clock figures, power and
-antenna areas below are those of the new layout and differ from version 1.0's.
-Setup is met by 0.096 ns at the slow corner and hold by 0.049 ns at the fast
+The figures below come from run f18, built from commit b4ad99a, and the views
+are written from its routed database. Run f18 is a new layout of version 1.1,
+in which the register file and both MAC units stay inside their placement
+region up to the final database (run record *Run f18: the engine held to its
+region, second attempt*). Its RTL differs from that of release 1.1 only in an
+assertion that synthesis leaves out. Version 1.1 changes the update schedule
+inside the block (the update at N = 6 takes 89 cycles instead of 95) and no
+port or mode, and the output words are those of version 1.0. The pin
+positions, supply straps and keep-out of run f18 are those of release 1.1 (run
+f16), while its port margins, clock figures, power and antenna areas differ.
+
+Sign-off's run of f18 gives SIGNOFF OPEN. Every check of the design and its
+layout passes, and only the mutants check, which grades the testbench rather
+than the block, stays open as a listed tool item (README, section Open items).
+Setup is met by 0.022 ns at the slow corner and hold by 0.050 ns at the fast
 corner. DRC is clean with no waiver, but the SRAMs are checked as the kit's
-black boxes and density is not checked.
+black boxes and density is not checked. The scan shift, the four-state
+check and the floorplan checks of ``make checks`` pass (see `Keep-out`_ for
+the one item that the run's own checkout failed).
 
 Outline and pins
 ----------------
@@ -45,7 +51,7 @@ and west sides and by 11.34 um on the north and south sides. Signals are routed
 on Metal2 to Metal5, and the power grid uses Metal1, Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, which is left to the chip. The pins on the north
 and south edges are on Metal2, and those on the east and west edges are on
-Metal3. The positions are pin centres taken from the LEF of run f16.
+Metal3. The positions are pin centres taken from the LEF of run f18.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +163,12 @@ one period with no hold check. ``scan_en`` is held low in ``func`` and high in
 ``s_axis_ul_tlast`` is not interpreted and reaches no register, so it may be
 tied low. The VDD and VSS pins are described under `Power`_.
 
-At the sign-off of run f16 every port path meets its budget at the slow,
-typical and fast corners. The least setup margin is 0.83 ns, from
-``m_axis_out_tready`` at the slow corner, and the least hold margin is
-0.075 ns, from ``s_axis_tx0_tdata`` at the fast corner.
+At the sign-off of run f18 every port path meets its budget at the slow,
+typical and fast corners. The least setup margin is 0.91 ns, from
+``s_axis_ul_tvalid`` at the slow corner, and the least hold margin is
+0.055 ns, from ``scan_in[3]`` at the fast corner. Among the stream inputs the
+least hold margin is 0.063 ns, from ``s_axis_tx0_tdata[14]`` at the fast
+corner.
 
 Clock
 -----
@@ -171,12 +179,12 @@ crosses a clock domain inside the block, so the upconverter, the downconverter
 and the framer must be clocked from the same clock.
 
 ================================================ ================ ================ ======================
-Figure                                           slow             fast             Source, run f16
+Figure                                           slow             fast             Source, run f18
                                                  (1.08 V, 125 C)  (1.32 V, -40 C)
 ================================================ ================ ================ ======================
-insertion delay over every register and SRAM     2.96 to 4.41 ns  1.33 to 1.94 ns  ``make checks``
-mean arrival at the 8,774 registers              3.47 ns          1.54 ns          sign-off
-largest offset of a port register from the mean  0.37 ns          0.19 ns          sign-off
+insertion delay over every register and SRAM     2.81 to 4.21 ns  1.26 to 1.88 ns  ``make checks``
+mean arrival at the 8,774 registers              3.32 ns          1.48 ns          sign-off
+largest offset of a port register from the mean  0.36 ns          0.18 ns          sign-off
 ================================================ ================ ================ ======================
 
 The insertion delays carry the 5% derates, early for the shortest and late for
@@ -192,7 +200,7 @@ The port budgets count from the mean arrival at the registers, not from the
 registers of the upconverter, the downconverter and the framer that face the
 block are clocked at that mean arrival, at the slow and at the fast corner
 alike. Any difference between the two comes out of the port budgets. Note that
-the mean arrival changes by 1.93 ns between the corners, so the chip's clock
+the mean arrival changes by 1.84 ns between the corners, so the chip's clock
 path to those registers must track it.
 
 The Liberty views refer their port timing to the ``clk`` pin, so their input
@@ -296,7 +304,7 @@ next cycle, and at most 17 cycles after it in any traffic. A source at a
 spacing of 8, or of 9 and 7 in turn, with no configuration word between samples
 stays within the limit of 16 cycles from its first sample whose pass starts in
 the cycle after its transfer (*Nonthaburi-PIMC specification*, section
-*Latency*). The workload measured 14 cycles at the sign-off of run f16, with
+*Latency*). The workload measured 14 cycles at the sign-off of run f18, with
 every sample after the packet that sets ``run`` waiting 2 cycles for its pass.
 
 Power
@@ -316,7 +324,7 @@ TopMetal1  straps over the core, supply pins 4.0        75.6 for each rail,
                                                         VDD and VSS 37.8 apart
 ========== ================================= ========== ========================
 
-In the LEF of run f16 each rail has 28 pin shapes. VSS straps are centred at
+In the LEF of run f18 each rail has 28 pin shapes. VSS straps are centred at
 x = 23.68 + 75.6 n um and VDD straps at x = 61.48 + 75.6 n um. They run from
 about y = 11 um to y = 1,595.4 um, except those under the width of the keep-out
 (x above 1,458 um), which stop at y = 1,203.24 um. One VDD shape is a short
@@ -326,23 +334,23 @@ segment over the carrier channel (x 460.0 to 464.0 um, y 1,382.9 to
 ====================================== ===================== ==========================
 Figure                                 Value                 Source
 ====================================== ===================== ==========================
-power at the workload, typical corner  96.7 mW               sign-off, run f16
-average current from VDD               80.6 mA               run f16, 96.7 mW at 1.20 V
-static IR drop on VSS                  0.127% (1.52 mV)      sign-off, run f16
-static IR drop on VDD                  0.081% (0.97 mV)      sign-off, run f16
+power at the workload, typical corner  96.4 mW               sign-off, run f18
+average current from VDD               80.3 mA               run f18, 96.4 mW at 1.20 V
+static IR drop on VSS                  0.110% (1.32 mV)      sign-off, run f18
+static IR drop on VDD                  0.074% (0.89 mV)      sign-off, run f18
 static IR drop limit of the block      3% per rail (36 mV)   specification
 ====================================== ===================== ==========================
 
 The workload is the testbench's sustained run at full stream rate. Its activity
 comes from a simulation without cell delays, so glitch power is not included.
-The clock network takes 40.1 mW of the total, and two instances draw about
+The clock network takes 39.7 mW of the total, and two instances draw about
 161 mA.
 
 The static drops of the chip's grid and of the block add. Sign-off held all 28
 pin shapes of each rail at the ideal supply, so the drop along the TopMetal1
 straps between the chip's vias belongs to the chip's share, as does everything
-above them. Against 3% for the whole path on each rail, run f16 leaves 2.87%
-(34.5 mV) on VSS and 2.92% (35.0 mV) on VDD to the chip's grid.
+above them. Against 3% for the whole path on each rail, run f18 leaves 2.89%
+(34.7 mV) on VSS and 2.93% (35.1 mV) on VDD to the chip's grid.
 
 Keep-out
 --------
@@ -363,11 +371,17 @@ pins or wires in it on any layer, and the chip may use the whole corner. A
 routing obstruction covers it on all routing layers, and the TopMetal1 straps
 below it end at y = 1,203.24 um. The placement rows end about 1 um short of it
 (x = 1,457.76 um and y = 1,202.04 um), so that the wells and implants of the
-cells along its edges stay outside. In run f16 the floorplan check of
-``make checks`` passes on it, and the readback of the GDS finds no shape in it
-on any layer.
+cells along its edges stay outside. In run f18 the floorplan check of
+``make checks`` finds no row, cell, strap or wire in it on the placed or the
+final database, and the readback of the GDS finds no shape in it on any layer.
+The flow writes ``6_final.def`` without the routing obstructions, so the
+check judges them on the placed database and leaves them to the views'
+readback on the final one. The final database keeps them on Metal1 to
+TopMetal2, as sign-off's export of it shows. The check of commit b4ad99a,
+which the run's own ``make checks`` ran, still looked for them in
+``6_final.def`` and failed on that item alone.
 
-The LEF of run f16 obstructs the outline less the keep-out on Metal1 to
+The LEF of run f18 obstructs the outline less the keep-out on Metal1 to
 TopMetal1 and on OVERLAP, so the notch is described to the chip's tools. It has
 no obstruction on TopMetal2, and the chip may route over the block on that
 layer.
@@ -428,9 +442,9 @@ Chain   Ports                              Flops
 7       ``scan_in[7]`` to ``scan_out[7]``  1,097
 ======= ================================== =======
 
-The chain lengths are those that ``make checks`` traced in run f16, where a
+The chain lengths are those that ``make checks`` traced in run f18, where a
 simulation of the routed netlist at 40 ns shifted through all eight chains
-without a fault. At the sign-off of run f16 the ``shift`` mode meets setup and
+without a fault. At the sign-off of run f18 the ``shift`` mode meets setup and
 hold at all three corners.
 
 Because ``func`` holds ``scan_en`` low and ``shift`` holds it high, a change of
@@ -456,11 +470,11 @@ that the net reaches inside the block, because the gates are joined to the pin
 only once that layer is made. The LEF of version 1.0 as released has no antenna areas,
 and a chip that uses it must place a diode beside each input pin.
 
-In run f16's routed database, 81 of the 113 inputs that reach a cell drive one
-``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 31 drive a buffer with 0.1807
-to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16`` with 1.4508 um2. Seven
-inputs (``m_axis_out_tready``, ``s_axis_tx0_tdata[13]`` to ``[16]``, ``[20]``
-and ``[23]``) also carry an ``sg13g2_antennanp`` diode inside the block, and
+In run f18's routed database, 72 of the 113 inputs that reach a cell drive one
+``sg13g2_dlygate4sd3_1`` with 0.1092 um2 of gate, 40 drive a buffer with 0.1807
+to 0.3146 um2, and ``clk`` drives an ``sg13g2_buf_16`` with 1.4508 um2. Six
+inputs (``m_axis_out_tready``, ``s_axis_tx0_tdata[13]`` to ``[16]`` and
+``[23]``) also carry an ``sg13g2_antennanp`` diode inside the block, and
 ``s_axis_ul_tlast`` reaches no cell and carries only its pin's metal area.
 Every output is driven by a buffer with 0.7086 to 1.4136 um2 of diffusion.
 

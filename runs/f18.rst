@@ -135,7 +135,7 @@ slow, typical and fast corners, as sign-off does.
 chains of 1,096 and 1,097 flops (2,258 cycles at 40 ns), and 0 of 7 control
 outputs are unknown after reset. The placed floorplan check passed
 (utilization 52.6% of the free core, region density 50.0%). The clock latency
-over registers and SRAMs is 2.84 to 4.20 ns at the slow corner and 1.26 to
+over registers and SRAMs is 2.81 to 4.21 ns at the slow corner and 1.26 to
 1.88 ns at the fast. The floorplan check of the final database failed in the
 run's own checkout on one item, ``keepout/blockages``, because the script of
 b4ad99a looks for the keep-out's routing obstructions in 6_final.def, which

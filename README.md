@@ -120,7 +120,7 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | gate-level simulation | every bench run | passes | run f18 |
 | scan shift through every chain | 8 chains | 8 chains of 1,096 to 1,097 flops pass | scripts/scan_shift.sh on run f18's routed database |
 | control outputs known after reset | none unknown | 0 of 7 unknown | scripts/xprop.sh on run f18's synthesized netlist |
-| clock latency over registers and SRAMs | recorded | 2.84 to 4.20 ns slow, 1.26 to 1.88 ns fast (useful skew included) | run f18, flow/report_final.tcl |
+| clock latency over registers and SRAMs | recorded | 2.81 to 4.21 ns slow, 1.26 to 1.88 ns fast (useful skew included) | run f18, flow/report_final.tcl |
 | port skew | sign-off's clocks check | passes, 0.357 ns | run f18 |
 | power at the typical corner, workload activity | recorded | 96.4 mW (clock 39.7 mW) | run f18, runs/signoff.csv |
 | keep-out, pins, macros | floorplan plan | floorplan check passes | run f18 |
