@@ -26,7 +26,11 @@ them, inside the region of 37.5% of the core. Sign-off gave **SIGNOFF OPEN**,
 27 passed, every check of the design and its layout among them, with
 mutants, the tool item below, the only open check, as for release 1.1.
 Setup is +0.022 ns at the slow corner and hold +0.050 ns at the fast corner.
-Its `--record` wrote runs/signoff.csv. The commits after b4ad99a change no
+The project's checks pass: scan shift, the four-state check and both
+floorplan checks. The run's own checkout failed the final floorplan check on
+the keep-out's routing obstructions alone, which 6_final.def does not carry
+and which commit 16581dd leaves to the views' readback. Its `--record` wrote
+runs/signoff.csv. The commits after b4ad99a change no
 flow input, only the floorplan check, the final report and documents. Run
 f18 took run f17's stages up to the tree, whose inputs are the same
 (runs/f18.rst).
@@ -55,7 +59,7 @@ would give 25 of 29 (86%). A second proof (`scripts/col0_proof.sh`) covers
 the sequencer's part of the argument for mutant 20, and the other three
 survivors are argued, not proved (runs/r11_survivors.rst). Every project
 check passed, the hand-off views were written from the run's database and
-read back, and its `--record` wrote runs/signoff.csv. `make release` cannot
+read back, and its `--record` wrote runs/signoff.csv as it stands at a14fda3. `make release` cannot
 pass while the mutants item is open (section Release 1.1).
 
 Release 1.0 is commit f08866f, whose flow inputs are those of commit 21ada7d;
@@ -219,7 +223,7 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   proved. The other three survivors (3, 27 and 30) are argued to change no
   output at N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with
   side-by-side simulation but no formal proof.
-  Sign-off 1.6d gave the same result in runs f13, f14, e10 and f16 and on
+  Sign-off 1.6d gave the same result in runs f13, f14, e10, f16 and f18 and on
   its own in runs m3 to m9 (the last on the sources of 9fe2dbb). `make
   release` therefore cannot pass until sign-off's proofs decide it.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
