@@ -238,8 +238,9 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) took 1,388 s on a clean clone of 5408593, pinned to 7 cores
-  beside run f18 (global placement 919 s), 1,547 s on a clean clone of 07a912e, 1,587 s on
+- CI (`.ci/run`) took 1,553 s on a clean clone of ff9d814 with the machine
+  otherwise idle, 1,388 s on 5408593, pinned to 7 cores beside run f18
+  (global placement 919 s), 1,547 s on a clean clone of 07a912e, 1,587 s on
   31a4e58, 1,582 s on 8a8deac and 1,243 s on 83fbf40, each with the machine
   otherwise idle, 1,329 s on 4e55b9f and 1,370 s on d95b844, each pinned to
   6 cores beside another run, and 1,420 to 1,500 s on earlier commits,
@@ -273,7 +274,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh`, `scripts/reset_spacing.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the placed floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,388 s on a clean clone of 5408593 (7 cores) and 1,547 s on 07a912e (section Open items) |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh`, `scripts/reset_spacing.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the placed floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,553 s on a clean clone of ff9d814 and 1,388 s on 5408593 (7 cores) (section Open items) |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
