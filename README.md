@@ -240,7 +240,7 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   worked out above N = 8 (runs/f10_survivors.rst).
 - CI (`.ci/run`) took 1,553 s on a clean clone of ff9d814 with the machine
   otherwise idle, 1,388 s on 5408593, pinned to 7 cores beside run f18
-  (global placement 919 s), 1,547 s on a clean clone of 07a912e, 1,587 s on
+  (global placement 919 s; 1,048 s on ff9d814), 1,547 s on a clean clone of 07a912e, 1,587 s on
   31a4e58, 1,582 s on 8a8deac and 1,243 s on 83fbf40, each with the machine
   otherwise idle, 1,329 s on 4e55b9f and 1,370 s on d95b844, each pinned to
   6 cores beside another run, and 1,420 to 1,500 s on earlier commits,
