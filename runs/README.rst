@@ -127,6 +127,11 @@ f18  b4ad99a  routed, extracted     -2.565     -88.6      -0.086     0          
 f18  b4ad99a  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  edge cells moved inside
 f18  b4ad99a  routed, late round    +0.022     0.0        +0.050     0             0          1,392,550  0 engine cells outside
 f18  b4ad99a  sign-off              +0.022     0.0        +0.050     0             0          1,392,550  SIGNOFF OPEN (mutants)
+f19  ec7e259  placement, repaired   -0.504     -7.7       not read   .             .          1,392,550  from scratch, runs/f19.rst
+f19  ec7e259  clock tree, repaired  -0.259     -10.4      +0.050     .             .          1,392,550  as f17
+f19  ec7e259  global routing        -0.318     -19.0      +0.050     0             .          1,392,550  as f17
+f19  ec7e259  routed, extracted     -2.565     -88.6      -0.086     0             0          1,392,550  as f18
+f19  ec7e259  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  as f18; stopped, no sign-off
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28

@@ -33,7 +33,10 @@ and which commit 16581dd leaves to the views' readback. Its `--record` wrote
 runs/signoff.csv. The commits after b4ad99a change no
 flow input, only the floorplan check, the final report and documents. Run
 f18 took run f17's stages up to the tree, whose inputs are the same
-(runs/f18.rst).
+(runs/f18.rst). Run f19 made every stage again from a clean clone of
+ec7e259, whose flow inputs are f18's, on another machine: each stage that it
+finished, through the ECO's first round, gave f18's figures, and it was
+stopped at the end of its session before sign-off (runs/f19.rst).
 
 Release 1.1's flow held the file and MAC units in their region during global
 placement only. Rebuilt as trial e11, release 1.1's layout fails the
@@ -238,7 +241,10 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) took 1,553 s on a clean clone of ff9d814 with the machine
+- CI (`.ci/run`) passed in 2,620 s on a clean clone of ec7e259, pinned to 7
+  cores beside run f19 on a machine on which each flow stage took about twice
+  as long as in run f17 (synthesis 505 s, global placement 1,668 s). It took
+  1,553 s on a clean clone of ff9d814 with the machine
   otherwise idle, 1,388 s on 5408593, pinned to 7 cores beside run f18
   (global placement 919 s; 1,048 s on ff9d814), 1,547 s on a clean clone of 07a912e, 1,587 s on
   31a4e58, 1,582 s on 8a8deac and 1,243 s on 83fbf40, each with the machine
