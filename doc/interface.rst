@@ -74,8 +74,9 @@ Uplink input
                                        transferred
     read request header at the head    the header waits until no configuration word
                                        has been registered and no filter pass has
-                                       started in the 2 cycles before, and the words
-                                       behind it wait (skid register full)
+                                       started in the 2 cycles before, and TREADY is
+                                       low from the second cycle of the wait until
+                                       the cycle after the header is registered
     skid register full                 low until a word leaves
     ================================== ===============================================
 

@@ -100,9 +100,11 @@ given with the uplink stream in the Nonthaburi-PIMC interface description.
 While ``CTRL.run`` is low, a carrier word waits in its port until the filter
 pass of the last uplink sample word that transferred at or before it has
 started, so carrier TREADY can be low for up to 5 cycles inside the carrier
-window. Those words are dropped, and a word offered in its window still
-transfers within it. With ``run`` high, carrier TREADY is high for every word
-offered in its window.
+window, and those words are dropped. With ``run`` high, carrier TREADY is high
+for every word offered in its window while uplink sample words transfer at
+least 7 cycles apart, as from a source at a spacing of 8, or of 9 and 7 in
+turn. After sample words that come closer it can be low inside the window. A
+word offered in its window always transfers within it.
 
 Basis generator
 ---------------
