@@ -123,4 +123,5 @@ Runs m7 and m8 repeated it on the sources of d95b844 and 83fbf40, whose RTL,
 bench and cases are those of fc526d1: the same 25 of 30 and the same five
 survivors, in 263 s and 261 s at 4 threads, with each proof still under
 ``prlimit --cpu=20``. Run m9, on the sources of 9fe2dbb, gave the same in 251 s, and run m10, on
-the sources of ec7e259, in 393 s beside a layout run.
+the sources of ec7e259, in 393 s beside a layout run. Run m11, on the sources of 2f874ad
+(RTL, bench and cases those of ec7e259), gave the same in 464 s beside a layout run.
