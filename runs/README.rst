@@ -131,7 +131,9 @@ f19  ec7e259  placement, repaired   -0.504     -7.7       not read   .          
 f19  ec7e259  clock tree, repaired  -0.259     -10.4      +0.050     .             .          1,392,550  as f17
 f19  ec7e259  global routing        -0.318     -19.0      +0.050     0             .          1,392,550  as f17
 f19  ec7e259  routed, extracted     -2.565     -88.6      -0.086     0             0          1,392,550  as f18
-f19  ec7e259  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  as f18; stopped, no sign-off
+f19  ec7e259  routed, first round   -0.071     -0.071     +0.017     0             0          1,392,550  as f18
+f19  ec7e259  routed, late round    +0.022     0.0        +0.050     0             0          1,392,550  as f18, after a restart
+f19  ec7e259  sign-off              +0.022     0.0        +0.050     0             0          1,392,550  SIGNOFF OPEN, as f18
 ===  =======  ====================  =========  =========  =========  ============  =========  =========  ============================
 
 Sign-off's static IR drop on each rail, with ideal supplies on the 28
@@ -151,6 +153,7 @@ f14  0.128% (1.53 mV)   0.081% (0.97 mV)
 e10  0.127% (1.52 mV)   0.081% (0.97 mV)
 f16  0.127% (1.52 mV)   0.081% (0.97 mV)
 f18  0.110% (1.32 mV)   0.074% (0.89 mV)
+f19  0.110% (1.32 mV)   0.074% (0.89 mV)
 ===  =================  =================
 
 Run f5 (a clean checkout of a8f951c, the frozen RTL) is the first with the

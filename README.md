@@ -34,9 +34,12 @@ runs/signoff.csv. The commits after b4ad99a change no
 flow input, only the floorplan check, the final report and documents. Run
 f18 took run f17's stages up to the tree, whose inputs are the same
 (runs/f18.rst). Run f19 made every stage again from a clean clone of
-ec7e259, whose flow inputs are f18's, on another machine: each stage that it
-finished, through the ECO's first round, gave f18's figures, and it was
-stopped at the end of its session before sign-off (runs/f19.rst).
+ec7e259, whose flow inputs are f18's, with an empty build folder on another
+machine, and ran on through sign-off after one restart from its saved
+stages: every stage gave f18's figures, sign-off gave the same SIGNOFF OPEN
+with the same 27 checks passed, its `--record` wrote the same 20 figures as
+the committed runs/signoff.csv, the project's checks passed, and its layout
+picture equals f18's (runs/f19.rst).
 
 Release 1.1's flow held the file and MAC units in their region during global
 placement only. Rebuilt as trial e11, release 1.1's layout fails the
@@ -86,7 +89,8 @@ run f15 byte for byte up to the routed database before the ECO, and its
 routed DEF is byte for byte that of trial e10, which had run 6bd4e72's late
 round on f15's database (runs/f15.rst).
 
-The figures below are those of run f18 unless a row names another run.
+The figures below are those of run f18 unless a row names another run; run
+f19 repeated each of f18's (runs/f19.rst).
 
 For release 1.1, closed since run f12: setup at the slow corner, -0.450 ns
 to +0.096 ns, by an ECO that repairs on the routed database's extracted
@@ -264,7 +268,8 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
 
 Sign-off, routed and placed figures come from run f18 (runs/f18.rst,
 runs/README.rst), `make signoff` from a clean checkout of commit b4ad99a,
-whose `signoff run --record` wrote runs/signoff.csv. Release 1.1's are in
+whose `signoff run --record` wrote runs/signoff.csv; run f19, from an empty
+build folder at commit ec7e259, recorded the same figures. Release 1.1's are in
 runs/f16.rst (commit fc526d1), and run f17 and trial e11 in runs/f17.rst. Release 1.0's figures are
 in runs/f11.rst (commit 21ada7d), and the missed attempts at release 1.1 in
 runs/f12.rst to runs/f15.rst. Test figures at other tap counts come from
