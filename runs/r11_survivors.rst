@@ -125,3 +125,6 @@ survivors, in 263 s and 261 s at 4 threads, with each proof still under
 ``prlimit --cpu=20``. Run m9, on the sources of 9fe2dbb, gave the same in 251 s, and run m10, on
 the sources of ec7e259, in 393 s beside a layout run. Run m11, on the sources of 2f874ad
 (RTL, bench and cases those of ec7e259), gave the same in 464 s beside a layout run.
+Run m12, on the sources of 8859c97 (RTL, bench and cases those of ec7e259),
+gave the same in 330 s with the machine otherwise idle, each proof still under
+``prlimit --cpu=20``.
