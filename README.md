@@ -245,8 +245,11 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) passed in 2,320 s on a clean clone of 6aad2de with the
-  machine otherwise idle (synthesis 425 s, global placement 1,461 s), and in 2,620 s on a clean clone of ec7e259, pinned to 7
+- CI (`.ci/run`) passed in 1,908 s on a clean clone of 55406a0 with the
+  machine otherwise idle (synthesis 299 s, global placement 1,282 s, whose
+  database has the SHA-1 of run f19's, 2e0618f4), in 2,320 s on a clean
+  clone of 6aad2de with the machine otherwise idle (synthesis 425 s, global
+  placement 1,461 s), and in 2,620 s on a clean clone of ec7e259, pinned to 7
   cores beside run f19 on a machine on which each flow stage took about twice
   as long as in run f17 (synthesis 505 s, global placement 1,668 s). It took
   1,553 s on a clean clone of ff9d814 with the machine
