@@ -74,9 +74,10 @@ Uplink input
                                        transferred
     read request header at the head    the header waits until no configuration word
                                        has been registered and no filter pass has
-                                       started in the 2 cycles before, and TREADY is
-                                       low from the second cycle of the wait until
-                                       the cycle after the header is registered
+                                       started in the 2 cycles before, and if it
+                                       waits, TREADY is low from its second cycle at
+                                       the head until the cycle after it is
+                                       registered
     skid register full                 low until a word leaves
     ================================== ===============================================
 
