@@ -128,3 +128,6 @@ the sources of ec7e259, in 393 s beside a layout run. Run m11, on the sources of
 Run m12, on the sources of 8859c97 (RTL, bench and cases those of ec7e259),
 gave the same in 330 s with the machine otherwise idle, each proof still under
 ``prlimit --cpu=20``.
+Run m13, on the sources of e64e484 (RTL, bench and cases those of ec7e259),
+gave the same in 338 s with the machine otherwise idle, each proof still under
+``prlimit --cpu=20``.

@@ -231,7 +231,7 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with
   side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14, e10, f16 and f18 and on
-  its own in runs m3 to m12 (the last on the sources of 8859c97). `make
+  its own in runs m3 to m13 (the last on the sources of e64e484). `make
   release` therefore cannot pass until sign-off's proofs decide it.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
   in release 1.1 and 77,471 in release 1.0, against about 32,000), although
