@@ -54,7 +54,8 @@
       "+case=reset_packet +drop",
       "+case=reset_traffic +phase=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+case=limits +phase=6",
-      "+case=idle +phase=2"
+      "+case=idle +phase=2",
+      "+case=rounding"
     ]
   },
   "spec": "doc/specification.rst",

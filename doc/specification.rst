@@ -701,6 +701,12 @@ limits         6    format extremes, every malformed packet, clamped delays and 
                     flags they raise
 idle           6    carriers idle until the exponent reaches COV_CEIL at K = 4, then
                     traffic again
+rounding       6    400 samples of two carriers at -12 dBFS, then carrier pairs that
+                    put each rounding point of the basis generator at half an LSB
+                    and one unit either side, each with an even and an odd
+                    quotient; a pair counts only if each one-unit move of its
+                    exact value that rounds the other way changes the expected
+                    words
 workload_n7    7    short workload
 workload_n8    8    short workload
 workload_n9    9    short workload

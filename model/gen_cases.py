@@ -197,18 +197,56 @@ class CaseBuilder:
 
     def sample(self, count=1):
         for _ in range(count):
-            x0 = self.carrier0.next()
-            x1 = self.carrier1.next()
-            pim = self.pim_value()
-            other = self.desired.next() + self.noise.next()
-            data = word(pim + other)
-            self.ul.append((0, 0, data))
-            self.tx0.append(x0)
-            self.tx1.append(x1)
-            self.pim.append(pim)
-            self.other.append(other)
-            self.out.append(self.model.sample(data, x0, x1))
-            self.since_reply += 1
+            self.sample_carriers(self.carrier0.next(), self.carrier1.next())
+
+    def sample_carriers(self, x0, x1):
+        pim = self.pim_value()
+        other = self.desired.next() + self.noise.next()
+        data = word(pim + other)
+        self.ul.append((0, 0, data))
+        self.tx0.append(x0)
+        self.tx1.append(x1)
+        self.pim.append(pim)
+        self.other.append(other)
+        self.out.append(self.model.sample(data, x0, x1))
+        self.since_reply += 1
+
+    def sample_tie(self, rng, targets):
+        # Sends one sample whose carrier pair puts a rounding point of its basis sample at one of the
+        # targets, and returns the basis index and the target met. A target (point, offset, parity) is
+        # met when the remainder of the point's exact value below its rounding position is half the
+        # position's weight plus offset and the quotient has that parity. Pairs are drawn at the
+        # carriers' level until one meets a target; pairs whose basis sample saturates are passed over.
+        # One pair in four is drawn on a grain of 64 or 128, since the sum of squares pw has its exact
+        # value at half an LSB only when all four parts are multiples of 64.
+        model = self.model
+        if not model.run or model.d0 != model.d1:
+            raise RuntimeError("tie samples need run high and D0 = D1")
+        index = model.pass_index + model.d0
+        phase3 = (index * model.freq3) & 0xFFFFFF
+        phase5 = (index * model.freq5) & 0xFFFFFF
+        wanted = {}
+        for point, offset, parity in targets:
+            wanted.setdefault(point, set()).add((offset, parity))
+        sigma = dbfs(TIE_LEVEL) / math.sqrt(2)
+        for _ in range(TIE_DRAWS):
+            grain = 1 << rng.choice(TIE_GRAINS)
+            x0, x1 = [word(complex(*[grain * round(rng.gauss(0, sigma) / grain) for _ in range(2)]))
+                      for _ in range(2)]
+            trace = {}
+            _, _, sat = pm.basis_sample(pm.unpack(x0), pm.unpack(x1), phase3, phase5,
+                                        model.shift3, model.shift5, trace)
+            if sat:
+                continue
+            for point in pm.BASIS_POINTS:
+                if point not in wanted:
+                    continue
+                value, shift = trace[point]
+                key = ((value & ((1 << shift) - 1)) - (1 << (shift - 1)), (value >> shift) & 1)
+                if key in wanted[point] and self.tie_moves_basis(x0, x1, phase3, phase5, point, key):
+                    self.sample_carriers(x0, x1)
+                    return index, (point,) + key
+        raise RuntimeError("case %s: no carrier pair met a tie target in %d draws" % (self.name, TIE_DRAWS))
 
     def sample_until(self, index):
         if self.model.pass_index > index:
@@ -246,6 +284,25 @@ class CaseBuilder:
         words["reset"] = ["%08x" % (NO_RESET if self.reset_index is None else self.reset_index)]
         words["count"] = ["%08x" % len(words[key]) for key in ("ul", "tx0", "out", "rb")]
         return words
+
+    def tie_moves_basis(self, x0, x1, phase3, phase5, point, key):
+        # True when every unit move of the point's value that moves its rounded value changes b3 or b5
+        model = self.model
+        args = (pm.unpack(x0), pm.unpack(x1), phase3, phase5, model.shift3, model.shift5)
+        basis = pm.basis_sample(*args)[:2]
+        return all(pm.basis_sample(*args, nudge={point: delta})[:2] != basis
+                   for delta in moving_deltas(*key))
+
+    def tie_seen(self, index, target):
+        # True when every unit move of the tie's exact value that moves its rounded value changes the
+        # words that the case expects so far; the model is replayed with that one value moved
+        point, offset, parity = target
+        for delta in moving_deltas(offset, parity):
+            out, readback = pm.run_case(self.ul, self.tx0, self.tx1, self.reset_index, self.dropped,
+                                        self.taps, {index: {point: delta}})
+            if out == self.out and readback == self.rb:
+                return False
+        return True
 
     def check(self):
         out, readback = pm.run_case(self.ul, self.tx0, self.tx1, self.reset_index,
@@ -297,6 +354,59 @@ def readback(taps=TAPS):
 
 
 LONG_FREEZE = 8200
+
+# rounding ties: every rounding point of the basis generator with its exact value at half an LSB
+# and one unit either side of it, each with an even and an odd quotient
+TIE_LEVEL = -12.0
+TIE_DRAWS = 1 << 22
+TIE_GRAINS = (0, 0, 0, 0, 0, 0, 6, 7)
+TIE_OFFSETS = (-1, 0, 1)
+TIE_LEAD = 400
+TIE_GAP = 2
+TIE_SAMPLES = 200
+
+
+def moving_deltas(offset, parity):
+    # the unit moves of an exact value at half an LSB plus offset that change its rounded value, ties
+    # to even; the remainders half - 1 with an even quotient and half + 1 with an odd one have none
+    up = offset > 0 or (offset == 0 and parity == 1)
+    moves = []
+    for delta in (1, -1):
+        moved = offset + delta
+        if (moved > 0 or (moved == 0 and parity == 1)) != up:
+            moves.append(delta)
+    return moves
+
+
+def rounding(taps=TAPS):
+    case = CaseBuilder("rounding", taps, seed=17)
+    case.sample(16)
+    case.setup()
+    case.ctrl(k=8)
+    # the coefficients settle before the first tie sample
+    case.sample(TIE_LEAD)
+    rng = random.Random(171)
+    targets = [(point, offset, parity) for point in pm.BASIS_POINTS for offset in TIE_OFFSETS for parity in (0, 1)]
+    ties = []
+    waiting = []
+    while targets or waiting:
+        # a tie sample is judged once the last filter pass that reads it has run; one whose move the
+        # expected words do not show gives its target back
+        for tie in [tie for tie in waiting if case.model.pass_index > tie[0] + case.model.db + case.taps]:
+            waiting.remove(tie)
+            if not case.tie_seen(*tie):
+                targets.append(tie[1])
+        if targets:
+            if len(ties) == TIE_SAMPLES:
+                raise RuntimeError("case %s: %d tie samples sent, %d targets not met"
+                                   % (case.name, TIE_SAMPLES, len(targets)))
+            index, target = case.sample_tie(rng, targets)
+            ties.append(index)
+            targets.remove(target)
+            waiting.append((index, target))
+        case.sample(TIE_GAP)
+    case.read_results()
+    return case
 
 
 def modes(taps=TAPS):
@@ -763,7 +873,7 @@ def schedule_floor(taps=TAPS):
     return case
 
 
-MAIN_CASES = (workload, readback, modes, phases, restart, reset_packet, reset_traffic, limits, idle)
+MAIN_CASES = (workload, readback, modes, phases, restart, reset_packet, reset_traffic, limits, idle, rounding)
 SCHEDULE_CASES = (schedule_restart, schedule_reinit, schedule_floor, reset_spacing)
 SWEEP_SIZES = (6, 8)
 

@@ -160,30 +160,41 @@ def rotate(value, phase):
     return (value[0] * cos - value[1] * sin, value[0] * sin + value[1] * cos)
 
 
-def basis_sample(x0, x1, phase3, phase5, shift3, shift5):
+# the basis generator's rounding points, in the order of the specification's table
+BASIS_POINTS = ("sq_re", "sq_im", "pw", "t3_re", "t3_im", "t5_re", "t5_im", "b3_re", "b3_im", "b5_re", "b5_im")
+
+
+def basis_sample(x0, x1, phase3, phase5, shift3, shift5, trace=None, nudge=None):
+    # trace, if given, receives each rounding point's exact value and shift by name; nudge adds an
+    # offset to the exact value of the points it names, so that the case generator can show that a
+    # case sees a value one off at a point
     a0, q0 = x0
     a1, q1 = x1
-    sat = False
+    flags = []
 
-    sq_re, flag = round_shift(a0 * a0 - q0 * q0, 14, 18)
-    sat |= flag
-    sq_im, flag = round_shift(a0 * q0, 13, 18)
-    sat |= flag
-    power, flag = round_shift(a0 * a0 + q0 * q0 + a1 * a1 + q1 * q1, 15, 18)
-    sat |= flag
+    def point(name, value, shift, width):
+        if nudge:
+            value += nudge.get(name, 0)
+        if trace is not None:
+            trace[name] = (value, shift)
+        result, flag = round_shift(value, shift, width)
+        flags.append(flag)
+        return result
 
-    t3_re, flag = round_shift(sq_re * a1 + sq_im * q1, 15, 18)
-    sat |= flag
-    t3_im, flag = round_shift(sq_im * a1 - sq_re * q1, 15, 18)
-    sat |= flag
-    t5, flag = round_complex((t3_re * power, t3_im * power), 15, 18)
-    sat |= flag
+    sq_re = point("sq_re", a0 * a0 - q0 * q0, 14, 18)
+    sq_im = point("sq_im", a0 * q0, 13, 18)
+    power = point("pw", a0 * a0 + q0 * q0 + a1 * a1 + q1 * q1, 15, 18)
 
-    b3, flag = round_complex(rotate((t3_re, t3_im), phase3), 16 - shift3, 16)
-    sat |= flag
-    b5, flag = round_complex(rotate(t5, phase5), 16 - shift5, 16)
-    sat |= flag
-    return b3, b5, sat
+    t3_re = point("t3_re", sq_re * a1 + sq_im * q1, 15, 18)
+    t3_im = point("t3_im", sq_im * a1 - sq_re * q1, 15, 18)
+    t5_re = point("t5_re", t3_re * power, 15, 18)
+    t5_im = point("t5_im", t3_im * power, 15, 18)
+
+    r3 = rotate((t3_re, t3_im), phase3)
+    b3 = (point("b3_re", r3[0], 16 - shift3, 16), point("b3_im", r3[1], 16 - shift3, 16))
+    r5 = rotate((t5_re, t5_im), phase5)
+    b5 = (point("b5_re", r5[0], 16 - shift5, 16), point("b5_im", r5[1], 16 - shift5, 16))
+    return b3, b5, any(flags)
 
 
 def reciprocal(gamma):
@@ -315,6 +326,9 @@ class PimcModel:
         self.taps5 = taps // 2
         self.interval = INTERVAL[taps]
         self.readback_depth = 2 * taps
+        # basis index -> offsets for basis_sample's nudge, kept across resets; empty but in the
+        # case generator's check of what a case sees
+        self.basis_nudge = {}
         self.reset()
 
     def reset(self):
@@ -465,7 +479,8 @@ class PimcModel:
         x1 = unpack(self.carrier1[i1]) if i1 >= 0 else (0, 0)
         phase3 = (index * self.freq3) & 0xFFFFFF
         phase5 = (index * self.freq5) & 0xFFFFFF
-        result = basis_sample(x0, x1, phase3, phase5, self.shift3, self.shift5)
+        result = basis_sample(x0, x1, phase3, phase5, self.shift3, self.shift5,
+                              nudge=self.basis_nudge.get(index))
         self.basis_cache[index] = result
         return result
 
@@ -539,8 +554,9 @@ class PimcModel:
         return pack(e)
 
 
-def run_case(ul, tx0, tx1, reset_index=None, dropped=(), taps=8):
+def run_case(ul, tx0, tx1, reset_index=None, dropped=(), taps=8, basis_nudge=None):
     model = PimcModel(taps)
+    model.basis_nudge = basis_nudge or {}
     out = []
     readback = []
     sample_index = 0
