@@ -83,6 +83,7 @@ ci-side-checks:
 	signoff run signoff/pimc.toml --only mutants -j $(CI_SIDE_CORES) --out build/signoff-mutants
 	scripts/run_schedule.sh
 	scripts/reset_spacing.sh
+	scripts/run_cases.sh
 
 ci-side-proof:
 	scripts/col0_proof.sh

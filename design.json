@@ -54,8 +54,7 @@
       "+case=reset_packet +drop",
       "+case=reset_traffic +phase=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+case=limits +phase=6",
-      "+case=idle +phase=2",
-      "+case=rounding"
+      "+case=idle +phase=2"
     ]
   },
   "spec": "doc/specification.rst",

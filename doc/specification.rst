@@ -713,6 +713,10 @@ workload_n9    9    short workload
 workload_n10   10   short workload
 ============== ==== ===============================================================
 
+Sign-off's bench replays the cases of N = 6 in the table but rounding, which
+``scripts/run_cases.sh`` replays on the same testbench, since sign-off allows
+12 bench runs. ``scripts/run_taps.sh`` replays the short workloads.
+
 The cases below are replayed by ``tb/pimc_schedule_tb.sv`` through
 ``scripts/run_schedule.sh``, which paces the uplink around the pi phase of each
 update and times configuration words to the state of the sequencer.
