@@ -65,9 +65,9 @@ early: place
 ci-flow: place
 	$(MAKE) --no-print-directory -j 2 --output-sync=target early check-placed-floorplan
 
-# The model tests, bench, coverage, mutants and the schedule runs take every core but two while synthesis runs on one and
-# the column-pointer proof (about 4 minutes) on the other. The proof ends about when synthesis does, and the mutants and the schedule
-# runs reach into the first minutes of placement. Their output is printed at the end.
+# The model tests, bench, coverage, mutants, the schedule runs and the cases outside the bench list take every core but two
+# while synthesis runs on one and the column-pointer proof (about 4 minutes) on the other. The proof ends about when synthesis
+# does, and the mutants and the later runs reach into the first minutes of placement. Their output is printed at the end.
 # The flow builds its own variant (ci) and skips the stage reports, which no check here reads. In variant base
 # the changed stage keys would throw away the sign-off build.
 CI_CORES := $(shell nproc)

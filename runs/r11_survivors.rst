@@ -131,3 +131,7 @@ gave the same in 330 s with the machine otherwise idle, each proof still under
 Run m13, on the sources of e64e484 (RTL, bench and cases those of ec7e259),
 gave the same in 338 s with the machine otherwise idle, each proof still under
 ``prlimit --cpu=20``.
+Run m14, on the sources of 81f59c8, whose bench list held a 13th run (the case
+rounding), and run m15, on the sources of 4866e47, whose bench list is that of
+ec7e259 again, gave the same in 194 s and 212 s, each beside another sign-off
+run and each proof still under ``prlimit --cpu=20``.

@@ -109,6 +109,7 @@ f14 (a detoured net, an SRAM output); the late round's fault of run f15.
 | update at N = 10 | 35 samples, 280 cycles | 269 cycles at spacings 8 and 9-7, as in release 1.0 | scripts/run_taps.sh, commit d95b844 |
 | basis latency L_b at D_MIN = 8 | at most 58 cycles | 56 cycles | scripts/basis_latency.sh, commit babf28d |
 | bench against the model | every word | 15 of 15 items pass, with uplink bursts, the 9-then-7 phase sweep and two runs from random register values; the 12 runs take 11.6 s of simulation together (36.9 s with the Verilator build, beside other checks) | sign-off's bench, run f16 |
+| rounding ties of the basis generator | every word | both runs of the rounding case pass, 699 output samples each; with each of seven one-unit faults in the sums of `pimc_basis_gen` added to the RTL in turn (not committed), the case fails, and for three of them (the sums of sq_re and pw, and the addend of t3_im) no other bench run fails | scripts/run_cases.sh, commit 4866e47; sign-off's bench with the case added, on copies of commit 81f59c8 |
 | mutants | 85% all, 70% control | open, a tool item: 83.3%, 25 of 30 caught; survivors 2, 3, 20, 27 and 30; mutant 2 proved equivalent by the project's own proof, which would give 25 of 29 (86.2%); the sequencer's part of the argument for mutant 20 proved, and mutants 3, 27 and 30 argued, in runs/r11_survivors.rst | sign-off, run f16; scripts/op_bound.sh; scripts/col0_proof.sh |
 | coverage | 90% lines and branches | passes | sign-off, run f18 |
 | size (sign-off's own count) | within the locked limit | passes, 78,535 logic cells | sign-off, run f18 |
@@ -231,8 +232,13 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   output at N = 6 (runs/r11_survivors.rst, runs/f10_survivors.rst), with
   side-by-side simulation but no formal proof.
   Sign-off 1.6d gave the same result in runs f13, f14, e10, f16 and f18 and on
-  its own in runs m3 to m13 (the last on the sources of e64e484). `make
+  its own in runs m3 to m15 (the last on the sources of 4866e47). `make
   release` therefore cannot pass until sign-off's proofs decide it.
+- The rounding case runs in `make ci` through `scripts/run_cases.sh`, not
+  in sign-off's bench, whose design check allows 12 runs (commit 81f59c8 added
+  a 13th, and the check failed). Sign-off's mutants, coverage and gate-level
+  simulation therefore do not see it; it has not run at gate level, and the
+  layout and sign-off of run f18 came before it. The RTL is that of f18.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
   in release 1.1 and 77,471 in release 1.0, against about 32,000), although
   sign-off's own size check passes.
@@ -292,7 +298,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh`, `scripts/reset_spacing.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the placed floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,553 s on a clean clone of ff9d814 and 1,388 s on 5408593 (7 cores) (section Open items) |
+| `make ci` | the test command: model tests, the queue-index proof (`scripts/op_bound.sh`), `signoff run --only lock,design,bench,coverage`, the mutants, `scripts/run_schedule.sh`, `scripts/reset_spacing.sh`, `scripts/run_cases.sh` and the column-pointer proof (`scripts/col0_proof.sh`) beside the flow through global placement, then `signoff run --early` on the placed database beside the placed floorplan check; the flow builds its own variant (ci) without stage reports, and the whole took 1,553 s on a clean clone of ff9d814 and 1,388 s on 5408593 (7 cores) (section Open items) |
 | `make synth`, `make floorplan`, `make place`, `make placed`, `make cts`, `make route`, `make finish` | the flow stages; each saves its database under build/flow and restarts from the first stage whose inputs changed in content; `make route` ends with the ECO on the extracted routed database (flow/eco.tcl) and fills the router's notches (flow/notch_fill.tcl) |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff run`, and the project's own checks (`make checks`) |
 | `make release` | `signoff run --release` on the finished build: every check, with nothing allowed to stay open |
@@ -304,6 +310,7 @@ read_slang, Verilator, OpenROAD, KLayout and Python 3 with pytest.
 | `scripts/run_schedule.sh` | 54 directed runs of the update schedule on tb/pimc_schedule_tb.sv at N = 6 to 10: take-over and squash, a pass start in every column of a row held by `u_mac0`, the stopped stream against the derived figures, restarts, re-initializes, the gamma floor and the workloads, with the sequencer's cover points |
 | `scripts/op_bound.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_ops.sv) that the sequencer's operation queue holds only indices 0 to N - 1 at N = 6 under free inputs, which makes mutant 2 of the mutants check equivalent (runs/r11_survivors.rst); `scripts/op_bound.sh 2` must fail, and so must `OP_BOUND_STEPS=60 scripts/op_bound.sh 4` |
 | `scripts/col0_proof.sh` | proves by induction (Yosys `sat -tempinduct`, wrapper formal/pimc_seq_col0.sv) that a shadow of `u_mac0`'s column pointer under the rule of mutant 20 of the mutants check equals the pointer in every cycle in which `u_mac0` advances along a row, at N = 6 under free inputs (runs/r11_survivors.rst); `scripts/col0_proof.sh 7` must fail |
+| `scripts/run_cases.sh` | runs cases that sign-off's bench list leaves out (default: rounding) on tb/pimc_tb.sv at N = 6, each at an uplink spacing of 8 and at random spacing, output TREADY and carrier phases |
 | `scripts/reset_spacing.sh` | runs tb/pimc_reset_spacing_tb.sv at N = 6 and 10: a pass one cycle before a 2-cycle reset and a sample in the first ready cycle after it, and random 2-cycle resets in mid-traffic, every output word against the model and every RTL assertion on |
 | `scripts/basis_latency.sh` | counts the basis latency L_b in the RTL against its 58-cycle bound at D_MIN |
 | `scripts/random_start.sh` | shows that the random-start bench runs begin from different register values |
@@ -325,6 +332,16 @@ under rb_mask.mem. The results depend only on the order of the words, never on
 their cycle timing, so the chip's own stream timing can be used as long as the
 block's TREADY is obeyed. The specification's section Test vectors gives the
 file formats, and tb/pimc_tb.sv is a complete example.
+
+The case rounding holds carrier pairs that put every rounding point of the
+basis generator (specification, section Basis generator) at half an LSB and
+one unit either side, each with an even and an odd quotient. The generator
+keeps a pair only if every one-unit move of the point's exact value that
+rounds it the other way changes the output or readback words of a replay of
+the model, so a value one unit off at any of those points in such a sample
+shows at the ports. In the other cases no exact value of t3_im lies where
+one unit more would round it the other way, and a fault that adds one to it
+passed all 12 runs of sign-off's bench.
 
 ## Layout of the repository
 
