@@ -251,10 +251,12 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   from the RTL to change no output at N = 6, with side-by-side simulation but
   no formal proof, and the argument for mutant 27 covers N = 6 and was not
   worked out above N = 8 (runs/f10_survivors.rst).
-- CI (`.ci/run`) passed in 1,804 s (from the clone to the last line of its
-  log) on a clean clone of 1ef78a5 with the machine otherwise idle (synthesis
-  260 s, global placement 1,234 s, whose database has the SHA-1 of run f19's,
-  2e0618f4), in 1,908 s on a clean clone of 55406a0 with the machine
+- CI (`.ci/run`) passed in 1,919 s (from the clone to the last line of its
+  log) on a clean clone of c649fec, which adds `scripts/run_cases.sh`, with
+  the machine otherwise idle (synthesis 301 s, global placement 1,311 s,
+  whose database has the SHA-1 of run f19's, 2e0618f4), in 1,804 s on a
+  clean clone of 1ef78a5 with the machine otherwise idle (synthesis 260 s,
+  global placement 1,234 s, the same SHA-1), in 1,908 s on a clean clone of 55406a0 with the machine
   otherwise idle (synthesis 299 s, global placement 1,282 s, the same SHA-1),
   in 2,320 s on a clean
   clone of 6aad2de with the machine otherwise idle (synthesis 425 s, global
