@@ -239,6 +239,9 @@ bench, coverage and mutants passed again on it (`signoff run --only`).
   a 13th, and the check failed). Sign-off's mutants, coverage and gate-level
   simulation therefore do not see it; it has not run at gate level, and the
   layout and sign-off of run f18 came before it. The RTL is that of f18.
+  The case puts b3 and b5 at their ties only at the default setup of N = 6,
+  SHIFT3 = 3 and SHIFT5 = 5 with the default rotator steps; other shifts
+  round b3 and b5 at other positions, which it does not tie.
 - The design is 2.5 times the planned cell count at N = 6 (78,535 logic cells
   in release 1.1 and 77,471 in release 1.0, against about 32,000), although
   sign-off's own size check passes.
